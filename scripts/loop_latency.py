@@ -83,11 +83,15 @@ module latency_probe;
   wire [2:0] f0_channel = {channel};
   wire [9:0] f0_sample  = {sample};
 
+  // The registers hold no defined value before the first reset (interface
+  // specification, resets), so events are logged from the first reset on
+  reg        reset_seen = 1'b0;
+
   always @(posedge {dut}.clk) begin : f0
     realtime launched;
     launched = $realtime;
     #1.0;
-    if (f0_valid !== 1'b0)
+    if (reset_seen && f0_valid !== 1'b0)
       $display("latency: F0 %0d %0d %0d %b", $rtoi(launched * 1000.0), f0_channel, f0_sample, f0_valid);
   end
 
@@ -95,12 +99,15 @@ module latency_probe;
     realtime launched;
     launched = $realtime;
     #1.0;
-    if ({dut}.code_valid !== 1'b0)
+    if (reset_seen && {dut}.code_valid !== 1'b0)
       $display("latency: CODE %0d %0d %0d %b", $rtoi(launched * 1000.0), {dut}.code_channel, {dut}.code_value,
                {dut}.code_valid);
   end
 
-  always @(negedge {dut}.rst_n) $display("latency: RESET %0d", $rtoi($realtime * 1000.0));
+  always @(negedge {dut}.rst_n) begin
+    reset_seen = 1'b1;
+    $display("latency: RESET %0d", $rtoi($realtime * 1000.0));
+  end
 
 endmodule
 """
@@ -148,6 +155,8 @@ def read_events(path):
             raise CheckError(f"{path}:{number}: unknown value in {line.strip()!r}")
         values = [int(field) for field in fields[:3 if kind != "RESET" else 1]]
         events.append((kind, *values))
+    if events and events[0][0] != "RESET":
+        raise CheckError(f"{path}: a {events[0][0]} event comes before the first reset")
     if not any(kind == "F0" for kind, *_ in events) or not any(kind == "CODE" for kind, *_ in events):
         raise CheckError(f"{path}: no FIFO read or no code word logged")
     return events
