@@ -180,8 +180,33 @@ proc free_pieces {strap layer net other horizontal} {
   foreach piece $pieces {
     lassign $piece x0 y0 x1 y1
     if {($horizontal ? $y1 - $y0 : $x1 - $x0) >= [ord::microns_to_dbu 4.0]} {
-      lappend result $piece
+      lappend result {*}[fingers $piece $horizontal]
     }
+  }
+  return $result
+}
+
+# A piece wider than PDN_FINGER_WIDTH is split along the pad edge into equal
+# fingers PDN_FINGER_SLOT apart. The kit's rules want a slit in top metal
+# wider than 30 um (Slt.c), and a pad's bus is 65 to 80 um wide; the slot is
+# the TM2.bR space that wide TopMetal2 lines keep over a long parallel run.
+proc fingers {piece horizontal} {
+  lassign $piece x0 y0 x1 y1
+  set start [expr {$horizontal ? $y0 : $x0}]
+  set end   [expr {$horizontal ? $y1 : $x1}]
+  set most  [ord::microns_to_dbu $::env(PDN_FINGER_WIDTH)]
+  set slot  [ord::microns_to_dbu $::env(PDN_FINGER_SLOT)]
+  set grid  [ord::microns_to_dbu 0.01]
+  set count [expr {int(ceil(double($end - $start + $slot) / ($most + $slot)))}]
+  if {$count <= 1} {
+    return [list $piece]
+  }
+  set width [expr {(($end - $start - ($count - 1) * $slot) / $count) / $grid * $grid}]
+  set result {}
+  for {set index 0} {$index < $count} {incr index} {
+    set from [expr {$start + $index * ($width + $slot)}]
+    set to   [expr {$index == $count - 1 ? $end : $from + $width}]
+    lappend result [expr {$horizontal ? [list $x0 $from $x1 $to] : [list $from $y0 $to $y1]}]
   }
   return $result
 }
