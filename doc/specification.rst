@@ -314,6 +314,24 @@ the west, north and east pads, and its straps are not thinned. The limit of
 2% static drop at 1.25 times full-load power is 1.6% at full load, because
 static drop scales with current.
 
+Each core supply pad joins its ring by a strap from its bus on the pad's core
+side. A pad's bus is 65 to 80 um wide, and the kit wants a slit in top metal
+wider than 30 um (Slt.c), so each strap is split along the pad edge into
+fingers of 25 um at most, 5 um apart, the TM2.bR space of wide TopMetal2.
+
+6.6 Metal fill
+--------------
+
+Metal1 to Metal5 fill is cut from the free area of each layer, 0.42 um from
+its drawn metal, the kit's least filler space. Open ground takes squares of
+3.0 um at a pitch of 4.2 um (51%); the rest, between the routes, takes
+squares of 1.2 um 0.42 um apart, and keeps every piece that is 1.0 um wide,
+the kit's least filler width. The coverage of open ground stays below the
+60% global and 75% window limits. Bond pads and macros keep their own metal,
+and of the I/O cells only Metal2 is filled, since their Metal3 to Metal5
+buses already cover 75 to 90% and their Metal2 only 2 to 4%. Active and
+poly fill lie outside every cell outline.
+
 7 Test
 ======
 

@@ -28,17 +28,36 @@ NO_FILL_DATATYPE = 23
 # Fill shapes
 # ----------------------------------------------------------------------------
 
-# Metal layers: layer, fill width and height, pitch in x and y, space to
-# drawn metal (all um). Sizes and spaces keep to the kit's fill rules (least
-# area and width, least space to drawn metal). Metal fill stays out of the
-# pads, bond pads and macros, whose metal is their own.
+# Metal fill is cut from the free area of each layer: all that lies
+# FILL_SPACE or more from the layer's drawn and pin shapes, inside the seal
+# ring. Open ground first takes whole large squares, which keep the shape
+# count down. A grid of small squares, FILL_SPACE apart, then splits what is
+# left, and a piece stays where it is FILL_WIDTH wide or more, so that
+# between routes every channel that a least-width shape fits is filled. The
+# squares and their pitches bound the coverage of open ground: 51% for the
+# large ones and 55% for the small, below the 60% global and 75% window
+# limits (Mn.k, MnFil.k). FILL_SPACE and FILL_WIDTH are the kit's least
+# filler space and width (MnFil.b, MnFil.a1).
+FILL_SPACE = 0.42
+FILL_WIDTH = 1.0
+LARGE_SQUARE = 3.0
+LARGE_PITCH = 4.2
+SMALL_SQUARE = 1.2
+
+# Layer name, layer, and whether the fill enters the I/O cells. The I/O
+# cells hold almost no Metal2 (2 to 4% over a pad), and the pad ring is a
+# third of the die, so Metal2 fill enters them; their Metal3 to Metal5 buses
+# already cover 75 to 90%, so those layers stay out, and Metal1 reaches 41%
+# of the die without them. Bond pads and macros keep their own metal on
+# every layer.
 METAL_FILL = [
-    ("Metal1",    8,   2.0, 2.1,  3.1,  3.2,  0.5),
-    ("Metal2",    10,  2.0, 2.1,  3.1,  3.2,  0.5),
-    ("Metal3",    30,  2.0, 2.1,  3.1,  3.2,  0.5),
-    ("Metal4",    50,  2.0, 2.1,  3.1,  3.2,  0.5),
-    ("Metal5",    67,  2.0, 2.1,  3.1,  3.2,  0.5),
+    ("Metal1", 8,  False),
+    ("Metal2", 10, True),
+    ("Metal3", 30, False),
+    ("Metal4", 50, False),
+    ("Metal5", 67, False),
 ]
+PIN_DATATYPE = 2
 
 # Active and poly fill share one tile, an active square beside a poly
 # square, 1.1 um apart, and stay out of every cell outline, so that no
@@ -54,7 +73,8 @@ TILE_Y = 5.0
 
 SEAL_DEVICE_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 0), (14, 0), (31, 0)]
 
-HARD_CELL_PREFIXES = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad", "RM_IHPSG13")
+IO_CELL_PREFIXES = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")
+SEALED_CELL_PREFIXES = ("bondpad", "RM_IHPSG13")
 
 
 def um(value):
@@ -99,15 +119,19 @@ outside = db.Region(box) - frame
 
 # Vias of the routing and the seal ring are no cells
 all_cells = db.Region()
-hard_cells = db.Region()
+io_cells = db.Region()
+sealed_cells = db.Region()
 for instance in top.each_inst():
     if instance.cell.name.startswith(("VIA", "sealring")) or instance.cell.is_pcell_variant():
         continue
     all_cells.insert(instance.bbox())
-    if instance.cell.name.startswith(HARD_CELL_PREFIXES):
-        hard_cells.insert(instance.bbox())
+    if instance.cell.name.startswith(IO_CELL_PREFIXES):
+        io_cells.insert(instance.bbox())
+    if instance.cell.name.startswith(SEALED_CELL_PREFIXES):
+        sealed_cells.insert(instance.bbox())
 all_cells.merge()
-hard_cells.merge()
+io_cells.merge()
+sealed_cells.merge()
 print(f"gds fill: frame {box.width() * dbu:.1f} x {box.height() * dbu:.1f} um")
 
 # ----------------------------------------------------------------------------
@@ -146,11 +170,32 @@ total += place("GatPoly", POLY_LAYER, poly, db.Region())
 # Metal
 # ----------------------------------------------------------------------------
 
-for name, layer, width, height, pitch_x, pitch_y, space in METAL_FILL:
-    keep_out = drawn(layer, 0).sized(um(space))
-    keep_out += drawn(layer, NO_FILL_DATATYPE).sized(um(space))
-    keep_out += hard_cells.sized(um(space)) + outside.sized(um(space))
-    total += place(name, layer, grid(box, width, height, pitch_x, pitch_y), keep_out)
+large_squares = grid(box, LARGE_SQUARE, LARGE_SQUARE, LARGE_PITCH, LARGE_PITCH)
+small_squares = grid(box, SMALL_SQUARE, SMALL_SQUARE, SMALL_SQUARE + FILL_SPACE, SMALL_SQUARE + FILL_SPACE)
+
+
+def metal_fill(name, layer, into_io):
+    space = um(FILL_SPACE)
+    blocked = drawn(layer, 0) + drawn(layer, PIN_DATATYPE) + drawn(layer, NO_FILL_DATATYPE)
+    blocked += sealed_cells
+    if not into_io:
+        blocked += io_cells
+    free = frame.sized(-space) - blocked.sized(space)
+    # A large square lies wholly in the free area where its cut keeps its
+    # whole area
+    area = um(LARGE_SQUARE) * um(LARGE_SQUARE)
+    large = (free & large_squares).with_area(area, area + 1, False)
+    pieces = free & small_squares
+    # An opening by half the least width drops every part narrower than it
+    half = um(FILL_WIDTH / 2)
+    pieces = pieces.sized(-half).sized(half) & pieces
+    # Small pieces keep the filler space from the large squares
+    pieces = pieces.not_interacting(large.sized(space))
+    return place(name, layer, large + pieces, db.Region())
+
+
+for name, layer, into_io in METAL_FILL:
+    total += metal_fill(name, layer, into_io)
 
 # ----------------------------------------------------------------------------
 # Output
