@@ -206,14 +206,27 @@ SIGNOFF_CONFIG    = signoff/clampa.toml
 SIGNOFF_OUT       ?= build/signoff-full
 SIGNOFF_QUICK_OUT ?= build/signoff-quick
 
+# The project's own checks on the final layout: the hand-off netlist, the
+# final DEF and its extracted parasitics
+FINAL_CHECKS = CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v CHECK_DEF=$(FINAL_DEF) \
+               CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME).spef CHECKS_DIR=$(BUILD_DIR)/checks
+
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
+
 # The whole run starts from an empty build folder, as from a clean checkout
 signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) --no-print-directory gds handoff
 	@failed=""; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || failed="$$failed signoff"; \
 	  $(MAKE) --no-print-directory measure-layout || failed="$$failed measure-layout"; \
+	  $(MAKE) --no-print-directory checks $(FINAL_CHECKS) || failed="$$failed checks"; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# The own checks alone, on the final layout
+final-checks: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory checks $(FINAL_CHECKS)
 
 # Slack and electrical rules alone, between layouts
 signoff-quick: $(FINAL_GDS)
@@ -262,5 +275,5 @@ clean-layout:
 FORCE:
 
 .PHONY: ci-function ci-early FORCE synth floorplan place cts route gds handoff picture ci equiv check-reports \
-        check-floorplan test-check-floorplan clean-layout signoff signoff-quick measure-layout \
+        check-floorplan test-check-floorplan clean-layout signoff signoff-quick final-checks measure-layout \
         test-measure-layout
