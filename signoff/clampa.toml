@@ -162,19 +162,19 @@ workload = "test=full_load"
 from_ns = "workload_start_ns"
 to_ns   = "workload_end_ns"
 
-# Each rail is fed where the strap from a core supply pad meets the pad's
-# bus, as the power grid stage reports them
+# Each rail is fed where the first finger of the strap from a core supply
+# pad meets the pad's bus, as the power grid stage reports them
 sources.VDD = [
-  ["TopMetal2", 2436.00, 820.00],   # u_pad_vdd_east0
-  ["TopMetal2", 476.00, 1459.00],   # u_pad_vdd_north0
-  ["TopMetal2", 1064.00, 1459.00],   # u_pad_vdd_north1
-  ["TopMetal2", 1652.00, 1459.00],   # u_pad_vdd_north2
-  ["TopMetal2", 289.00, 577.00],   # u_pad_vdd_west0
+  ["TopMetal2", 2436.00, 796.66],   # u_pad_vdd_east0
+  ["TopMetal2", 452.67, 1459.00],   # u_pad_vdd_north0
+  ["TopMetal2", 1040.66, 1459.00],   # u_pad_vdd_north1
+  ["TopMetal2", 1628.66, 1459.00],   # u_pad_vdd_north2
+  ["TopMetal2", 289.00, 553.66],   # u_pad_vdd_west0
 ]
 sources.VSS = [
-  ["TopMetal2", 2416.00, 908.22],   # u_pad_vss_east0
-  ["TopMetal1", 671.70, 1439.00],   # u_pad_vss_north0
+  ["TopMetal2", 2416.00, 896.86],   # u_pad_vss_east0
+  ["TopMetal1", 649.50, 1439.00],   # u_pad_vss_north0
   ["TopMetal1", 1225.85, 1439.00],   # u_pad_vss_north1
-  ["TopMetal1", 1822.92, 1439.00],   # u_pad_vss_north2
-  ["TopMetal2", 309.00, 672.84],   # u_pad_vss_west0
+  ["TopMetal1", 1814.88, 1439.00],   # u_pad_vss_north2
+  ["TopMetal2", 309.00, 651.97],   # u_pad_vss_west0
 ]
