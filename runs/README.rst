@@ -33,4 +33,7 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 11    final netlist checks            sign-off     -        -        -         -          -      -           ``009_netlist_checks``
 12    window gate ECO                 ECO          +0.061   0.000    +0.111    -          0      1,278,864   ``010_window_gate_eco``
 13    clean build, whole sign-off     sign-off     -0.177   -0.177   +0.057    -          29     1,260,181   ``011_release_signoff``
+14    fill between routes, fingers    ECO          -0.040   -0.040   +0.100    -          0      1,278,786   ``012_fill_and_straps``
+15    tree slew aim 300 ps            clock tree   -0.266   -0.266   +0.100    -          -      1,240,979   ``013_clock_tree_trial``
+16    clean build with ECO, sign-off  sign-off     +0.038   0.000    +0.110    -          0      1,278,786   ``014_release_signoff``
 ====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  ======================

@@ -19,13 +19,15 @@ under the power grid.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (18 filter taps), and the
-flow reaches a routed, filled and seal-ringed GDS with an ECO stage on the
-routed database. The last whole sign-off run (runs 011, the layout before the
-ECO stage) failed on one setup endpoint, on the top-layer rule at the bond
-pads, and in the DRC decks on metal density and TopMetal slits; the idle and
-partial-load power ratios are missed. Every open item stands in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**. The RTL is frozen (18 filter taps), and
+`make signoff` builds the chip from an empty build folder to a routed,
+filled and seal-ringed GDS with an ECO stage on the routed database. The last
+whole sign-off (runs 014, on that clean build) passes every check with a
+target but one: the top-layer rule, which counts the chip's ports on the
+bond pads at TopMetal2 while no signal wire is routed above Metal5. Timing
+closes in both modes at all three corners, the DRC decks count no marker and
+LVS matches. The idle and partial-load power ratios are missed. Every open
+item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -34,19 +36,20 @@ the measured figure and the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.5 ns at slow_1p08V_125C | setup +0.061 ns and hold +0.111 ns after the ECO stage (slack-only run); -0.177 ns at one endpoint before it | sign-off, runs 010, 011 |
+| Core clock | 7.5 ns at slow_1p08V_125C | setup +0.038 ns, hold +0.110 ns (worst of both modes and three corners) | sign-off, runs 014 |
 | Size | about 32,000 instances | 30,469 synthesized at 18 taps | runs 001, 006 |
-| Core utilization | 53% | 53% at the floorplan, 59.4% routed | runs 005, 008 |
-| Sample throughput | 48 MS/s, none lost | 50.0 MS/s, 0 lost | sign-off bench, `test=full_load` |
-| Loop latency | 8 clk cycles | 4 to 5 cycles on the placed netlist; the check does not run on the final netlist yet | `make check-loop-latency`, runs 009 |
-| Static IR drop | 2% at 1.25 x full load (1.6% at full load) | 0.05% (0.61 mV) at full load | sign-off ir, runs 011 |
-| Idle power | 15% of full load | 41.6% (3.63 of 8.71 mW), routed with parasitics | `make checks`, runs 009 |
-| Partial-load power | 40% of full load | 61.4% (5.35 mW) | `make checks`, runs 009 |
-| Clock gating | 90% of flops, two levels | 96.3% of flops, three levels | `make check-clock-gating`, runs 009 |
-| SRAM enables | only in access cycles, none at idle | pass on all three workloads, final netlist | `make check-sram-enables`, runs 009 |
-| Memory BIST | passes on every macro, final netlist | passes in sign-off's gate simulation (2,570 cycles) | sign-off gatesim, runs 011 |
-| Scan | every flop, four balanced chains | 4 x 1,739 flops, shift passes on the final netlist | `make check-scan-shift`, runs 009 |
-| DRC, LVS | clean | LVS 26 of 26; DRC open on Metal2 to Metal5 density (19 markers) and TopMetal slits (10) | sign-off, runs 011 |
+| Core utilization | 53% | 53% at the floorplan, 60.3% after the ECO stage | runs 005, 014 |
+| Sample throughput | 48 MS/s, none lost | 50.0 MS/s, 0 lost | sign-off bench, `test=full_load`, runs 014 |
+| Loop latency | 8 clk cycles | 4 to 5 cycles on the final netlist | `make checks`, runs 014 |
+| Static IR drop | 2% at 1.25 x full load (1.6% at full load) | 0.07% (0.84 mV) at full load | sign-off ir, runs 014 |
+| Idle power | 15% of full load | 41.8% (3.66 of 8.75 mW), routed with parasitics | `make checks`, runs 014 |
+| Partial-load power | 40% of full load | 61.5% (5.38 mW) | `make checks`, runs 014 |
+| Clock gating | 90% of flops, two levels | 96.3% of flops, three levels | `make checks`, runs 014 |
+| SRAM enables | only in access cycles, none at idle | pass on all three workloads, final netlist | `make checks`, runs 014 |
+| Memory BIST | passes on every macro, final netlist | passes in sign-off's gate simulation (2,570 cycles) | sign-off gatesim, runs 014 |
+| Scan | every flop, four balanced chains | 4 x 1,739 flops, shift passes on the final netlist | `make checks`, runs 014 |
+| DRC, LVS | clean | no marker counted (738 Pad.fR markers inside the pad cells are noted, not counted); LVS 26 of 26 | sign-off, runs 014 |
+| Top routing layer | Metal5 | 39 ports on the bond pads at TopMetal2; no signal wire above Metal5 | sign-off routing, runs 014 |
 
 Power figures come from gate-level simulation of the bench workloads on the
 routed netlist at the typical corner, and the SRAM views used are the kit's.
@@ -79,7 +82,8 @@ required, and only its SIGNOFF PASS counts as signed off.
 | `make ci` | the landing checks (this is the test command) |
 | `make place` | synthesis, floorplan, power grid, placement and scan |
 | `make gds handoff` | clock trees, routing, GDS with seal ring and fill, hand-off views |
-| `make signoff` | everything from an empty build folder, then the whole sign-off and the layout measures |
+| `make signoff` | everything from an empty build folder, then the whole sign-off, the layout measures and `make checks` on the final layout (`SIGNOFF_RECORD=--record` records the figures) |
+| `make final-checks` | `make checks` on the final layout of a finished build |
 | `make checks` | scan shift, reset, clock gating, SRAM enables, power and loop latency on a netlist |
 | `make picture` | the layout picture |
 
