@@ -292,7 +292,8 @@ macros take 53% of the core. With the synthesized netlist of the frozen RTL
 (30,469 instances at 18 taps) this gives a core of 2,024.16 x 1,047.06 um, or
 2,119,400 um2, and a die of 2,725.00 x 1,748.60 um, or 4,764,900 um2. The
 clock trees, timing repair and hold buffers then raise the utilization to
-59.4% in the routed chip (runs 008).
+59.4% in the routed chip (runs 008) and to 60.3% after the ECO stage
+(runs 014).
 
 6.4 RTL freeze
 --------------
