@@ -131,24 +131,29 @@ Run                Checks                                                       
                    reset in 13 phases of a word crossing the sample FIFO
 ``spi``            ``ID`` first; single-word accesses then all 100 registers       R2, R6, C5
                    (reset values, no stray access); unmapped addresses; unused
-                   and read-only bits; bursts, a partial last word, a cut
-                   address; unknown commands ignored with ``spi_miso``
-                   released; parity count, W1C and ``irq``
+                   and read-only bits; every ``FRAME_READ_PTR`` written and
+                   read back; bursts, a partial last word, a cut address;
+                   unknown commands ignored with ``spi_miso`` released; parity
+                   count, W1C and ``irq``
 ``windows``        bus 0 alone, capture disarmed and no SPI through its first      R3, C1
                    window; statuses 0 to 4 (a response at the window's first
                    chip, a frame cut after four symbols, wrong CRC, invalid
                    symbols 1 1 1 and 2 2 2, no response); a sync in an open
-                   window; pre-roll and window flags; a bad-parity sync and
-                   words dropped and counted
+                   window; pre-roll and window flags; a bus disabled in its
+                   open window writes its frame there and, enabled again, waits
+                   for a sync; a bad-parity sync and words dropped and counted
 ``errors``         generated cases ``errors`` and ``filter_timing``: every frame   R3
                    and code, parity count
 ``capture``        a ramp on every bus; trigger while not armed ignored; reads     R7
                    while armed 0; software trigger and window trigger stop after
                    ``CAPTURE_POST`` samples; ring read in order from
-                   ``CAPTURE_PTR``; every bus stopped and still
+                   ``CAPTURE_PTR``; every bus stopped and still; sync flags in
+                   both halves of the ring words of seven buses
 ``buffer``         64 unread frames set buffer full; the next frame is dropped     C4
                    and counted with ``irq`` bit 12; no stored frame overwritten;
-                   a frame written between the two halves of a read does not tear
+                   a frame written between the two halves of a read does not
+                   tear; a read pointer written 64 ahead drops the next frame,
+                   and an ``IRQ_STATUS`` write leaves the dropped count of bus 2
 ``codeport``       loop latency of one spike per channel; every code against the   R4
                    tracker arithmetic; ``CODE`` b; codes sent again after reset
 =================  ==============================================================  ============
@@ -216,3 +221,53 @@ pins under legal traffic or is checked elsewhere.
   4 to 8
 - test mode and scan shift, which have a simulation of their own, and
   timing, which sign-off checks
+
+5.1 Mutants that the pins cannot show
+-------------------------------------
+
+With its default draw, the mutation check of sign-off leaves five survivors
+that no run can catch, because each changes no pin under legal traffic.
+
+- The chip timing of bus 0 setting its done flag one chip late
+  (``chip_count + 0`` in place of ``+ 1``). The frame is complete at its last
+  symbol and the frame assembler closes it there. The one extra chip fills no
+  symbol, and an end event that now passes finds the frame closed. Only the
+  filter works one chip longer.
+- The frame assembler's open flag of bus 7 held at 1. With slots in
+  increasing order of start, detections, symbols and end events of a bus
+  reach the assembler only while its frame is open: a response is detected
+  once per window, after the window's first sample, and the chip timing
+  stops the bus at the chip that completes the frame and blocks the window
+  end that follows.
+- The slot read term of the window clock enable inverted. Each slot read is
+  also in the macro clock request, and the cycle after it holds the read
+  capture or, during BIST, the BIST request. The window clock therefore only
+  runs in more cycles, in which every register behind it keeps its value
+  through its own gate or enable. Only power differs.
+- The first stage of the error event synchronizer in the sample FIFO without
+  its reset. It samples the error toggles on every ``clk`` edge, and the
+  toggles are held at 0 through the reset, during which both clocks must run.
+  It is clear before the core leaves reset, so the counts cannot differ.
+- A slot entry read kept although its bus restarts or is disabled in the
+  cycle before the entry returns. After a restart the bus reads slot 0, which
+  replaces the stale entry a few cycles later. The stale entry is slot 0
+  itself or, with slots in increasing order of start, one that starts at
+  least 9 us after the sync, so it opens no pre-roll or window in between.
+  After a disable the bus's next word ends the walk again, and no SPI write
+  can enable the bus between two of its words.
+
+5.2 Known miss
+--------------
+
+One run of the chip testbench fails on the RTL and is a listed miss. Run
+``overlap`` gives bus 0 a slot 1 that starts with slot 0 (start 5, lengths
+10 and 20 us), against the slot order. By the interface specification,
+slot 1 then opens late, when slot 0's window has ended, and each window
+writes its own frame. When the bus's next word follows the closing word of
+slot 0 within about 12 ``clk`` cycles, as bunched words may, slot 0's end
+event is still in the pipeline when slot 1 opens, and it closes slot 1's
+frame too. One frame (slot 1, no response, timestamp T0 + 15) is written for
+the two windows. With the normal word spacing (``+spread``) both frames are
+written, and the run passes. ``make bench-overlap`` runs both. The run stays
+out of the sign-off bench, since a failing run there stops the coverage and
+mutation checks.
