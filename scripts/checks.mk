@@ -132,6 +132,21 @@ test-check-loop-latency:
 	  --events tests/cases/latency_bad/code_port.log)
 
 # ----------------------------------------------------------------------------
+# Bench run that still fails
+# ----------------------------------------------------------------------------
+
+# test=overlap fails on the RTL and is a listed miss. It stays out of the
+# sign-off bench, because a failing run stops the coverage and mutation
+# checks there. The run with +spread, normal word spacing, must pass.
+BENCH_RUN_ARGS  = --rtl $(RTL_FILES) --models $(CELL_MODELS) --defines $(CELL_DEFINES) --bench $(BENCH_FILES) \
+                  --bench-library $(BENCH_LIBRARY) --bench-top $(BENCH_TOP) --simulator "$(SIM_RUN)" \
+                  --work $(CHECKS_DIR)/bench_runs
+
+bench-overlap:
+	python3 scripts/bench_run.py $(BENCH_RUN_ARGS) --test overlap --plusargs +spread
+	python3 scripts/bench_run.py $(BENCH_RUN_ARGS) --test overlap
+
+# ----------------------------------------------------------------------------
 # Clock gating
 # ----------------------------------------------------------------------------
 
@@ -168,4 +183,4 @@ test-checks:
 	@failed=""; for check in $(TEST_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "test-checks: failed:$$failed"; exit 1; fi; echo "test-checks: all passed"
 
-.PHONY: checks test-checks check-loop-latency-rtl $(CHECKS) $(TEST_CHECKS)
+.PHONY: checks test-checks check-loop-latency-rtl bench-overlap $(CHECKS) $(TEST_CHECKS)

@@ -84,6 +84,7 @@ required, and only its SIGNOFF PASS counts as signed off.
 | `make gds handoff` | clock trees, routing, GDS with seal ring and fill, hand-off views |
 | `make signoff` | everything from an empty build folder, then the whole sign-off, the layout measures and `make checks` on the final layout (`SIGNOFF_RECORD=--record` records the figures) |
 | `make final-checks` | `make checks` on the final layout of a finished build |
+| `make bench-overlap` | the bench run that still fails on the RTL (a listed miss), and its control |
 | `make checks` | scan shift, reset, clock gating, SRAM enables, power and loop latency on a netlist |
 | `make picture` | the layout picture |
 
