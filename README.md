@@ -26,8 +26,10 @@ whole sign-off (runs 014, on that clean build) passes every check with a
 target but one: the top-layer rule, which counts the chip's ports on the
 bond pads at TopMetal2 while no signal wire is routed above Metal5. Timing
 closes in both modes at all three corners, the DRC decks count no marker and
-LVS matches. The idle and partial-load power ratios are missed. Every open
-item stands in `signoff/pending` with its figure and cause.
+LVS matches. The idle and partial-load power ratios are missed, and one bench
+run (`make bench-overlap`, a slot table against the slot order with bunched
+words) fails on the RTL. Every open item stands in `signoff/pending` with its
+figure and cause.
 
 ## Targets and results
 
@@ -48,6 +50,7 @@ the measured figure and the run that made it (records in `runs/`).
 | SRAM enables | only in access cycles, none at idle | pass on all three workloads, final netlist | `make checks`, runs 014 |
 | Memory BIST | passes on every macro, final netlist | passes in sign-off's gate simulation (2,570 cycles) | sign-off gatesim, runs 014 |
 | Scan | every flop, four balanced chains | 4 x 1,739 flops, shift passes on the final netlist | `make checks`, runs 014 |
+| Coverage | 90% of lines and branches, with mutants | 98.9% of lines, 98.2% of branches; 90% of mutants caught in both draws | sign-off coverage and mutants, runs 014 |
 | DRC, LVS | clean | no marker counted (738 Pad.fR markers inside the pad cells are noted, not counted); LVS 26 of 26 | sign-off, runs 014 |
 | Top routing layer | Metal5 | 39 ports on the bond pads at TopMetal2; no signal wire above Metal5 | sign-off routing, runs 014 |
 
