@@ -78,7 +78,10 @@ sign-off read 0.078 ns better, as it did on the layout of runs 010.
 
 The DRC decks found no marker that sign-off counts. The 738 Pad.fR markers
 where a bond pad meets its I/O cell lie inside the cells that sign-off reads
-as black boxes, and are noted, not counted. The density deck gave Activ
+as black boxes, and are noted, not counted. No marker of any other rule
+appears inside those cells, so the Metal2 fill that now enters the I/O cells
+raised none there; note that a marker inside them would be noted in the same
+way and would not fail the check. The density deck gave Activ
 35.80%, GatPoly 15.26%, Metal1 to Metal5 41.31, 42.76, 50.55, 52.39 and
 50.24%, TopMetal1 34.31% and TopMetal2 32.83%, and no window under its
 limit. LVS matched 26 of 26 items. IR drop was 0.07% (0.84 mV) at full load with
