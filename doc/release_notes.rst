@@ -96,7 +96,7 @@ Integration Notes, section 6.
 3 Open items
 ============
 
-The open items are listed below. Each stands in ``signoff/pending`` with its
+The open items are listed below. Each stands in ``tb/pending`` with its
 figure and cause, and the limitations of the chip are given in the Clampa
 Integration Notes, section 7.
 

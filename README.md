@@ -27,7 +27,7 @@ sign-off of the same build with the release bars ends **SIGNOFF PASS** with
 modes at all three corners, the DRC decks count no marker, LVS matches, and
 the hand-off views read back. Two targets of the specification stay missed
 after three attempts, the idle and partial-load power ratios, so the chip is
-handed off with them listed in `signoff/pending` and in the release notes.
+handed off with them listed in `tb/pending` and in the release notes.
 `make signoff` rebuilds it from a clean checkout in about 63 minutes on 8
 threads, and ends with the workload power check failing on those two ratios.
 
