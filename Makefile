@@ -158,6 +158,24 @@ test-check-floorplan:
 equiv: $(RESULTS_DIR)/3_3_detail_place.odb
 	$(EQUIV_RUN) $(BUILD_DIR)/equiv $(RESULTS_DIR)/3_place.v 2>&1 | tee $(LOG_DIR)/equiv.log
 
+# Power after the clock tree, with parasitics estimated from the placement,
+# which judges a change to the gating or the tree before routing
+TREE_NETLIST = $(RESULTS_DIR)/4_cts.v
+
+$(TREE_NETLIST): $(RESULTS_DIR)/4_2_shift_hold.odb scripts/tree_netlist.tcl
+	$(PNR_CMD) scripts/tree_netlist.tcl > $(LOG_DIR)/4_cts_netlist.log 2>&1
+	@test -s $@
+
+# The power check fails while a ratio misses its target, so its verdict is
+# printed and the table is still written; the table fails on missing reports
+TREE_CHECKS = CHECK_NETLIST=$(TREE_NETLIST) CHECK_DEF=$(RESULTS_DIR)/4_2_shift_hold.def CHECK_SPEF= \
+              CHECKS_DIR=$(BUILD_DIR)/checks_tree
+
+power-tree: $(TREE_NETLIST)
+	rm -rf $(BUILD_DIR)/checks_tree/power
+	-$(MAKE) --no-print-directory check-power $(TREE_CHECKS)
+	$(MAKE) --no-print-directory power-table $(TREE_CHECKS) POWER_TABLE=$(BUILD_DIR)/checks_tree/power_table.rst
+
 # ----------------------------------------------------------------------------
 # Own measures of the final layout
 # ----------------------------------------------------------------------------
@@ -275,4 +293,4 @@ FORCE:
 
 .PHONY: ci-function ci-early FORCE synth floorplan place cts route gds handoff picture ci equiv check-reports \
         check-floorplan test-check-floorplan clean-layout signoff signoff-quick final-checks measure-layout \
-        test-measure-layout
+        test-measure-layout power-tree
