@@ -11,6 +11,54 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------------
+# Sample path fences
+# ----------------------------------------------------------------------------
+
+# The sample path runs in every workload, idle included. With SAMPLE_FENCES
+# set, its units are fenced at the south core edge beside their pads, which
+# runs 024 found to cost power and setup. A fence is a stack of
+# stripes with free rows between them, because the units' logic and
+# inferred clock gates carry no unit name and are kept out of it, as are
+# the tree and repair buffers added later.
+proc add_fence {name x0 x1 stripes patterns} {
+  set block      [ord::get_db_block]
+  set core       [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set stripe     [expr {$::env(FENCE_STRIPE_ROWS) * $row_height}]
+  set pitch      [expr {($::env(FENCE_STRIPE_ROWS) + $::env(FENCE_CHANNEL_ROWS)) * $row_height}]
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  for {set index 0} {$index < $stripes} {incr index} {
+    set y [expr {[$core yMin] + $index * $pitch}]
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] $y [ord::microns_to_dbu $x1] [expr {$y + $stripe}]
+  }
+
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "fence $name: no cell matches $patterns"
+  }
+  puts [format "fence %s: %d cells, x %.2f to %.2f um, y %.2f to %.2f um in %d stripes" $name $members \
+          $x0 $x1 [ord::dbu_to_microns [$core yMin]] \
+          [ord::dbu_to_microns [expr {[$core yMin] + ($stripes - 1) * $pitch + $stripe}]] $stripes]
+}
+
+if {$::env(SAMPLE_FENCES)} {
+  add_fence sample_fence {*}$::env(SAMPLE_FENCE) {u_core.u_sample_capture.* u_core.u_sample_fifo.*}
+  add_fence code_fence {*}$::env(CODE_FENCE) {u_core.u_quiescent_tracker.* u_core.u_code_port.*}
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 

@@ -163,6 +163,18 @@ export SCAN_OUT_PADS      = u_pad_scan_out0 u_pad_scan_out1 u_pad_scan_out2 u_pa
 export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
 
+# Fences of the sample path on the south core edge, as west edge, east edge
+# (um) and stripe count: capture and FIFO under the sample pads, tracker and
+# code port by the code pads. The stripes are filled to about 58% by the
+# units' named cells, and the free rows between them take their logic. The
+# fences are off, because they cost 0.03 mW at idle and 0.13 ns of setup
+# after the tree (runs 024).
+export SAMPLE_FENCES      = 0
+export SAMPLE_FENCE       = 470.40 1209.60 5
+export CODE_FENCE         = 1320.00 2001.60 3
+export FENCE_STRIPE_ROWS  = 4
+export FENCE_CHANNEL_ROWS = 2
+
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
