@@ -176,6 +176,12 @@ power-tree: $(TREE_NETLIST)
 	-$(MAKE) --no-print-directory check-power $(TREE_CHECKS)
 	$(MAKE) --no-print-directory power-table $(TREE_CHECKS) POWER_TABLE=$(BUILD_DIR)/checks_tree/power_table.rst
 
+# Wire length and power of the sample path's nets on the same run
+sample-path-wires:
+	python3 scripts/sample_path_wires.py --netlist $(TREE_NETLIST) --def $(RESULTS_DIR)/4_2_shift_hold.def \
+	  --lef $(ALL_LEFS) --liberty $(CHECK_LIBS) --constants test_mode=0 scan_en=0 --workloads $(WORKLOADS) \
+	  --reports $(BUILD_DIR)/checks_tree/power
+
 # ----------------------------------------------------------------------------
 # Own measures of the final layout
 # ----------------------------------------------------------------------------
@@ -293,4 +299,4 @@ FORCE:
 
 .PHONY: ci-function ci-early FORCE synth floorplan place cts route gds handoff picture ci equiv check-reports \
         check-floorplan test-check-floorplan clean-layout signoff signoff-quick final-checks measure-layout \
-        test-measure-layout power-tree
+        test-measure-layout power-tree sample-path-wires

@@ -41,10 +41,10 @@ def read_lef_macros(paths):
 
 
 def read_def(path, connections=False):
-    """Die, components and, if asked, the instances on each net."""
+    """Die, region boxes, components and, if asked, the instances on each net."""
     if not Path(path).is_file():
         raise LayoutError(f"no DEF file {path}")
-    design = {"scale": None, "die": None, "components": {}, "nets": {}}
+    design = {"scale": None, "die": None, "regions": {}, "components": {}, "nets": {}}
     section = None
     entry = []
     net = None
@@ -58,6 +58,8 @@ def read_def(path, connections=False):
                     design["scale"] = float(fields[3])
                 elif fields[0] == "DIEAREA":
                     design["die"] = [int(value) / design["scale"] for value in fields[2:4] + fields[6:8]]
+                elif fields[0] == "REGIONS":
+                    section = "regions"
                 elif fields[0] == "COMPONENTS":
                     section = "components"
                 elif fields[0] == "NETS" and connections:
@@ -71,6 +73,13 @@ def read_def(path, connections=False):
                 entry += fields
                 if entry[-1] == ";":
                     add_component(design, entry, path, number)
+                    entry = []
+                continue
+
+            if section == "regions":
+                entry += fields
+                if entry[-1] == ";":
+                    add_region(design, entry, path, number)
                     entry = []
                 continue
 
@@ -114,6 +123,22 @@ def add_component(design, entry, path, number):
             except ValueError:
                 raise LayoutError(f"{path}:{number}: unparsed placement of {name}") from None
     design["components"][name] = component
+
+
+def add_region(design, entry, path, number):
+    """Boxes of a region, each given by two corners before the first '+'."""
+    if len(entry) < 3 or entry[0] != "-":
+        raise LayoutError(f"{path}:{number}: unparsed region")
+    corners = entry[2:entry.index("+")] if "+" in entry else entry[2:-1]
+    if not corners or len(corners) % 8 or any(corners[index] != "(" or corners[index + 3] != ")"
+                                              for index in range(0, len(corners), 4)):
+        raise LayoutError(f"{path}:{number}: unparsed boxes of region {entry[1]}")
+    try:
+        values = [int(corners[index + offset]) / design["scale"]
+                  for index in range(0, len(corners), 4) for offset in (1, 2)]
+    except ValueError:
+        raise LayoutError(f"{path}:{number}: unparsed boxes of region {entry[1]}") from None
+    design["regions"][entry[1]] = [tuple(values[index:index + 4]) for index in range(0, len(values), 4)]
 
 
 def net_instances(tokens, path, number):

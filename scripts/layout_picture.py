@@ -139,7 +139,8 @@ def unit_labels(design, macros, units):
 
 def chip_parts(design, macros, labels):
     """Boxes of the cells by unit, and the macros, pads and core."""
-    chip = {"cells": defaultdict(list), "macros": [], "io_cells": [], "bond_pads": [], "die": design["die"]}
+    chip = {"cells": defaultdict(list), "macros": [], "io_cells": [], "bond_pads": [], "die": design["die"],
+            "regions": [box for boxes in design["regions"].values() for box in boxes]}
     rows = []
     for name, component in design["components"].items():
         if component["status"] == "UNPLACED":
@@ -198,6 +199,7 @@ def draw(chip, units, path, area, width, label_pixels, pad_names):
     die_style = drawing.style("die", fill="#ffffff", frame="#606060")
     core_style = drawing.style("core", fill="#f0f0f0")
     cell_styles = {label: drawing.style(label, fill=colour) for label, colour, _ in legend}
+    region_style = drawing.style("regions", frame="#000000", width=2)
     macro_style = drawing.style("macros", fill="#fafafa", frame="#202020", width=2)
     io_style = drawing.style("io cells", fill="#d6d6d6", frame="#8a8a8a")
     bond_style = drawing.style("bond pads", fill="#c9b27c", frame="#8a7440")
@@ -210,6 +212,9 @@ def draw(chip, units, path, area, width, label_pixels, pad_names):
     for label, boxes in chip["cells"].items():
         for box in boxes:
             drawing.box(cell_styles[label], box)
+
+    for box in chip["regions"]:
+        drawing.box(region_style, box)
 
     for macro in chip["macros"]:
         box = macro["box"]
