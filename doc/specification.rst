@@ -434,13 +434,14 @@ edges of both rows, the SPI slave, the BIST, ``sample_fifo`` and the east
 half of ``frame_assembler``, and the SPI pads enter it from the west edge.
 ``delay_lines`` fills the west edge from the south pad row up to row 2, with
 ``filter_array`` east of it in the south-west quarter. ``sample_capture``
-sits below capture ring 0, some 500 um north of the sample pads.
-``slot_scheduler`` lies in the centre below capture ring 1, with
-``capture_writer`` and ``quiescent_tracker`` south of it and ``code_port``
-at the west end of the code pads. ``chip_timing`` lies below capture ring 3,
-and ``symbol_decoder`` takes the south-east quarter. The register bank lies
-in the centre, with groups of its configuration registers beside the units
-that they drive.
+and ``sample_fifo`` sit around capture rings 0 and 1, their registers at a
+median y of 1,117 and 1,011 um, some 770 and 660 um north of the core's
+south edge. ``slot_scheduler`` lies in the centre below capture ring 1, with
+``capture_writer`` and ``quiescent_tracker`` south of it and ``code_port`` at
+the west end of the code pads. ``chip_timing`` lies below capture ring 3, and
+``symbol_decoder`` takes the south-east quarter. The register bank lies in
+the centre, with groups of its configuration registers beside the units that
+they drive.
 
 .. figure:: images/clampa_layout_large.png
    :width: 100%
@@ -461,6 +462,16 @@ scale.
 
    Figure 2. Macro rows and channel of the final layout of runs 020, drawn by
    ``scripts/layout_picture.py``.
+
+The sample path runs in every workload, so a placement with it fenced at the
+south core edge was tried (runs 024). Capture and FIFO were fenced under the
+sample pads and the tracker and code port by the code pads, each fence a
+stack of four-row stripes with two free rows between them for the logic that
+carries no unit name. It shortened the ``smp_clk`` tree and the sample lines,
+but the FIFO's read word then ran north to the window region, and after the
+clock tree the idle power was 0.030 mW higher and setup 0.133 ns lower than
+with the placement above. The fences are therefore off (``SAMPLE_FENCES`` =
+0), and the placement above stands.
 
 6.3 Utilization
 ---------------
