@@ -135,6 +135,32 @@ test-power-table:
 	  --reports tests/cases/power_table_bad/short $(POWER_TABLE_ARGS))
 
 # ----------------------------------------------------------------------------
+# Power record
+# ----------------------------------------------------------------------------
+
+# Reads the same reports as the power table, with their pin activity, bench
+# logs and CHECK_DEF; POWER_RECORD_RUN names the run record, and
+# POWER_RECORD_LAYOUT the runs that built the layout
+POWER_RECORD        ?= $(CHECKS_DIR)/power/power_record.rst
+POWER_RECORD_RUN    ?=
+POWER_RECORD_LAYOUT ?=
+POWER_RECORD_ARGS    = --liberty $(CHECK_LIBS) --constants test_mode=0 scan_en=0 --workloads $(WORKLOADS) \
+                       --window $(POWER_WINDOW) --period-ns $(CORE_CLOCK_PERIOD) --sample-rate 48 --idle-target 15
+
+power-record:
+	python3 scripts/power_record.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --reports $(CHECKS_DIR)/power \
+	  $(POWER_RECORD_ARGS) --run "$(POWER_RECORD_RUN)" --layout-runs "$(POWER_RECORD_LAYOUT)" --output $(POWER_RECORD)
+
+# A pin activity without a gate's GATE pin, and an instance report cut short
+POWER_RECORD_BAD = tests/cases/power_record_bad
+
+test-power-record:
+	$(call expect_fail,power_record,python3 scripts/power_record.py --netlist $(POWER_RECORD_BAD)/clampa.v \
+	  --def $(POWER_RECORD_BAD)/placed.def --reports $(POWER_RECORD_BAD)/gate_pin $(POWER_RECORD_ARGS))
+	$(call expect_fail,power_record,python3 scripts/power_record.py --netlist $(POWER_RECORD_BAD)/clampa.v \
+	  --def $(POWER_RECORD_BAD)/placed.def --reports $(POWER_RECORD_BAD)/short $(POWER_RECORD_ARGS))
+
+# ----------------------------------------------------------------------------
 # Compensation loop latency
 # ----------------------------------------------------------------------------
 
@@ -227,7 +253,7 @@ endef
 
 CHECKS          = check-scan-shift check-reset-x check-clock-gating check-sram-enables check-power \
                   check-loop-latency
-TEST_CHECKS     = $(addprefix test-,$(CHECKS)) test-power-table
+TEST_CHECKS     = $(addprefix test-,$(CHECKS)) test-power-table test-power-record
 
 checks:
 	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
@@ -238,4 +264,4 @@ test-checks:
 	  if [ -n "$$failed" ]; then echo "test-checks: failed:$$failed"; exit 1; fi; echo "test-checks: all passed"
 
 .PHONY: checks test-checks check-loop-latency-rtl bench-overlap formal-window-enable test-formal-window-enable \
-        formal-capture-writer test-formal-capture-writer power-table $(CHECKS) $(TEST_CHECKS)
+        formal-capture-writer test-formal-capture-writer power-table power-record $(CHECKS) $(TEST_CHECKS)

@@ -97,6 +97,7 @@ required, and only its SIGNOFF PASS counts as signed off.
 | `make clock-tree-report` | cells, gates, levels and insertion of each clock tree of the final layout |
 | `make worst-endpoints` | the ten worst func setup endpoints at the slow corner with their path classes |
 | `make power-table` | the workload power of the last power check by unit and cell class |
+| `make power-record` | the run record of the last power check by register group, clock gate and sample path stage, with the clk trunk's sinks and the window gate's enable terms |
 | `make checks` | scan shift, reset, clock gating, SRAM enables, power and loop latency on a netlist |
 | `make picture` | the layout pictures of the final layout, into `doc/images/` |
 | `make ir-map` | the static IR drop map at 1.25 x full load of the final layout, into `doc/images/` (`IR_POWER` names the per-instance power of full load, by default that of the whole sign-off) |
