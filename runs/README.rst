@@ -44,4 +44,5 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 22    clean build, 276 rows           sign-off     +0.936   0.000    +0.131    -          1      -           ``020_clean_signoff``
 23    clean build, SIGNOFF PASS       sign-off     +0.791   0.000    +0.123    -          0      1,228,190   ``020_clean_signoff``
 24    release sign-off of that build  sign-off     +0.791   0.000    +0.123    -          0      1,228,190   ``021_release``
+25    power by register group, 1.0    power        -        -        -         -          -      -           ``022_power_record``
 ====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  ======================
