@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
 # ============================================================================
-# equiv.sh : eqcheck of the placed netlist against the RTL
+# equiv.sh : eqcheck of a netlist against the RTL
 # ============================================================================
 set -euo pipefail
 
 work_dir=$1
 netlist=$2
+compare=${3:-ports}
+tools_dir=$(dirname "$(realpath "$0")")
+signoff_points=${EQUIV_SIGNOFF_POINTS:+$(realpath -m "$EQUIV_SIGNOFF_POINTS")}
 
 # eqcheck refuses paths through a symbolic link and inputs in its own folder
 mkdir -p "$work_dir/in"
@@ -58,6 +61,17 @@ if tied != len(pads.split()):
     sys.exit(f"equivalence: found {tied} of the scan output pads")
 open(target, "w").write(text[:start] + header + body + text[end:])
 PYTHON
+
+# With "registers", every register of the netlist is also an output of both
+# designs, so that each is compared in every cycle and not only through the
+# outputs and macro pins that it reaches
+if [[ $compare == registers ]]; then
+  python3 "$tools_dir/equiv_registers.py" observe --reference "$inputs/ref.v" --netlist "$inputs/net.v" \
+    --top "$DESIGN_NAME" --registers "$inputs/registers.txt"
+elif [[ $compare != ports ]]; then
+  echo "equivalence: unknown comparison $compare"
+  exit 3
+fi
 
 # ----------------------------------------------------------------------------
 # Job
@@ -129,4 +143,9 @@ eqcheck --config job.yaml
 status=$?
 set -e
 echo "equivalence: eqcheck exit $status"
+
+if [[ $compare == registers ]]; then
+  python3 "$tools_dir/equiv_registers.py" verdict --report report.json --registers in/registers.txt \
+    --status "$status" ${signoff_points:+--signoff-points "$signoff_points"}
+fi
 exit $status

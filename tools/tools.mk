@@ -43,6 +43,12 @@ EQUIV_RUN        = tools/equiv.sh
 EQUIV_BUDGET    ?= 1800
 export EQUIV_BUDGET
 
+# Sign-off's list of the registers that its RTL check left to simulation,
+# such as build/signoff-full/rtl/points.txt. When it is given, a register
+# comparison passes only if every one of them was compared.
+EQUIV_SIGNOFF_POINTS ?=
+export EQUIV_SIGNOFF_POINTS
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
