@@ -158,6 +158,24 @@ test-check-floorplan:
 equiv: $(RESULTS_DIR)/3_3_detail_place.odb
 	$(EQUIV_RUN) $(BUILD_DIR)/equiv $(RESULTS_DIR)/3_place.v 2>&1 | tee $(LOG_DIR)/equiv.log
 
+# The hand-off netlist against the RTL, with every register compared as well
+equiv-final: $(HANDOFF_NETLIST)
+	$(EQUIV_RUN) $(BUILD_DIR)/equiv_final $(HANDOFF_NETLIST) registers 2>&1 | tee $(LOG_DIR)/equiv_final.log
+
+# The same run must reject a copy of that netlist with one gate of a filter
+# multiplier swapped for its dual
+FAULT_REGISTER  = u_core.u_filter_array.product[3][10]
+FAULT_WORD      = u_core.u_filter_array.product[3]
+FAULT_DIR       = $(BUILD_DIR)/equiv_final_bad
+
+test-equiv-final: $(HANDOFF_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	python3 scripts/netlist_fault.py --netlist $(HANDOFF_NETLIST) --liberty $(SC_LIB_SLOW) \
+	  --register '$(FAULT_REGISTER)' -o $(FAULT_DIR)/$(DESIGN_NAME).v
+	$(call expect_fail,equivalence,$(EQUIV_RUN) $(FAULT_DIR)/run $(FAULT_DIR)/$(DESIGN_NAME).v registers)
+	@grep -qF 'FAIL: register $(FAULT_WORD)[' $(CHECKS_DIR)/test-equivalence.log || \
+	  { echo "equivalence: no register of $(FAULT_WORD) named as differing"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Own measures of the final layout
 # ----------------------------------------------------------------------------
@@ -211,7 +229,8 @@ SIGNOFF_RECORD  ?=
 SIGNOFF_RELEASE ?=
 
 # Measures, views and deliverables of the final layout, after sign-off
-SIGNOFF_AFTER = measure-layout clock-tree-report handoff-check worst-endpoints ir-map picture final-checks check-bist test-check-bist
+SIGNOFF_AFTER = measure-layout clock-tree-report handoff-check worst-endpoints ir-map picture final-checks check-bist test-check-bist \
+                equiv-final test-equiv-final
 
 # The whole run starts from an empty build folder, as from a clean checkout
 signoff:
@@ -275,4 +294,4 @@ FORCE:
 
 .PHONY: ci-function ci-early FORCE synth floorplan place cts route gds handoff picture ci equiv check-reports \
         check-floorplan test-check-floorplan clean-layout signoff signoff-quick final-checks measure-layout \
-        test-measure-layout
+        test-measure-layout equiv-final test-equiv-final
