@@ -258,7 +258,118 @@ falling edge, which gives the same gated clock while the enable changes only
 after rising edges. The same check runs in simulation as an assertion in
 ``clampa_core`` over the whole enable.
 
-6 Not covered
+6 Equivalence with the RTL
+==========================
+
+6.1 Sign-off's RTL check
+------------------------
+
+Sign-off's ``rtl`` check compares the netlist with the RTL at every output
+and at the next state of every register. It passes in every run of release
+1.0, but a part of its compare points is not proved. Its SAT sweep gives up
+on them, and they are only simulated in 64 random runs of 20,000 cycles,
+which found no difference. The note of the release sign-off (runs 021) is
+shown below, and the full list is ``rtl/points.txt`` in sign-off's output
+folder.
+
+.. code-block:: text
+
+   not a full proof: 187 of 22030 compare points rest on 20000 random cycles
+   (u_core.u_chip_timing.change_size[1], u_core.u_chip_timing.g_bus[3].detected_q,
+   u_core.u_filter_array.half_sum[10] and 184 more)
+
+The count depends on the netlist and on the run, as the table below shows.
+The four sign-offs of release 1.0 gave two lists of 187 points, which share
+180. The filter array's points are the same in both, while seven of the
+symbol decoder and chip timing change with the run.
+
+=============================  ===============  ============  ==============
+Sign-off                       RTL              Not proved    Compare points
+=============================  ===============  ============  ==============
+runs 011                       runs 011 to 014  201           22,207
+runs 014, both runs            runs 011 to 014  99            22,207
+runs 020, first attempt        release 1.0      187           22,030
+runs 020                       release 1.0      187           22,030
+runs 021, release              release 1.0      187           22,030
+runs 021, second clean build   release 1.0      187           22,030
+=============================  ===============  ============  ==============
+
+The 187 points of the release sign-off are grouped by unit and register in
+the table below.
+
+==============  ================================  ====  ======================================
+Unit            Register                          Bits  Bits not proved
+==============  ================================  ====  ======================================
+filter array    ``product[0]`` to ``product[8]``  117   5 to 17 of each of the nine products
+filter array    ``half_sum``                      20    2 to 21
+symbol decoder  ``scale_gain``                    12    1 to 12
+symbol decoder  ``g_bus[b].level_two_q``          32    all 13 of buses 0 and 1, one of buses
+                                                        2, 5, 6 and 7, two of bus 4
+symbol decoder  ``g_bus[b].level_one_q``          4     two of bus 0, one of buses 1 and 4
+chip timing     ``change_size``                   1     bit 1
+chip timing     ``g_bus[3].detected_q``           1     the flag
+==============  ================================  ====  ======================================
+
+Every one of them is loaded from wide arithmetic, which synthesis rebuilds
+in another structure than the RTL's. A SAT proof of two differently built
+multipliers or multi-operand adders grows steeply with their width, and the
+sweep stops at its limit.
+
+- ``product[i]`` is the product of a 10-bit unsigned sample and an 8-bit
+  signed coefficient, with both operands chosen between the two halves of
+  the tap line and of the coefficients. Its five low bits depend on few
+  partial products and are proved, while the 13 upper bits depend on most
+  of them and on their carries.
+- ``half_sum`` is the 22-bit sum of the nine 18-bit products through a
+  four-level adder tree.
+- ``scale_gain`` is loaded with the filter's DC gain, the sum of the 18
+  sign-extended coefficient bytes through a five-level adder tree.
+- ``level_one_q`` and ``level_two_q`` are loaded either with the quiescent
+  level plus half or twice the rise of the first chip, saturated, or with
+  the update ``(v + 3 l) / 4``. Both ``l`` and ``v`` are chosen by 8-to-1
+  bus multiplexers and the chip-level decode, and the eight buses share the
+  adders.
+- ``change_size`` is the absolute value of a 14-bit difference of filter
+  values, and ``detected_q`` compares a sample with its channel's quiescent
+  level plus half the level step, chosen by an 8-to-1 multiplexer.
+
+6.2 Register comparison of the hand-off netlist
+-----------------------------------------------
+
+``make equiv-final`` proves the hand-off netlist equal to the RTL with the
+equivalence checker. The checker compares the outputs and the pins of the
+macros in every cycle, for every input sequence and from every power-up
+state of the netlist, and leaves registers free to be matched by its own
+search. To compare the registers as well, every register of the netlist is
+brought out on an extra output of both designs. The RTL's value of a
+register that resets to 1 is the complement of its scan flop's output,
+since the kit's scan flop has only a reset. The intermediate netlists that
+synthesis writes are given to the checker as hints, which guide its search
+through the rebuilt multipliers and adder trees.
+
+The proof holds under the conditions below.
+
+- ``scan_en`` is held at 0, and the scan outputs are left out of both
+  designs.
+- The two unknowns of the RTL that the reference's findings name, an x
+  constant and an indexed select, may take any value.
+- Glitches on clocks and resets are not looked for, since the chip has
+  three clocks.
+- A clock gate of the netlist may stand for the enable of its registers.
+- The signal pads are read as buffers. The tristate pad and the seven
+  SRAMs are compared at their pins.
+
+The hand-off netlist of release 1.0 passes in 21 to 23 s on 4 threads
+(runs 023), with all 6,897 registers, the 15 outputs and 1,336 macro pins
+compared and none left open. Every one of the 187 points of sign-off's note
+is one of those registers. Given sign-off's list (``EQUIV_SIGNOFF_POINTS``),
+the run fails unless each point is among the registers compared.
+
+``make test-equiv-final`` puts a NAND2 in place of a NOR2 inside the
+multiplier of ``product[3]``, in a copy of the netlist, and the run must
+then name a register of ``product[3]`` as differing.
+
+7 Not covered
 =============
 
 The bench does not cover the cases below. Each is either not reachable at the
@@ -273,7 +384,7 @@ pins under legal traffic or is checked elsewhere.
 - test mode and scan shift, which have a simulation of their own, and
   timing, which sign-off checks
 
-6.1 Mutants that the pins cannot show
+7.1 Mutants that the pins cannot show
 -------------------------------------
 
 With its default draw, the mutation check of sign-off leaves four survivors

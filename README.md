@@ -31,6 +31,34 @@ handed off with them listed in `tb/pending` and in the release notes.
 `make signoff` rebuilds it from a clean checkout in about 63 minutes on 8
 threads, and ends with the workload power check failing on those two ratios.
 
+## Equivalence with the RTL
+
+Sign-off's `rtl` check compares the netlist with the RTL at every output and
+register. It passes in every run of release 1.0, but with a note that a part
+of its compare points is not proved and rests on 64 random runs of 20,000
+cycles. In the release sign-off (runs 021) the note reads:
+
+```
+not a full proof: 187 of 22030 compare points rest on 20000 random cycles (u_core.u_chip_timing.change_size[1], u_core.u_chip_timing.g_bus[3].detected_q, u_core.u_filter_array.half_sum[10] and 184 more)
+```
+
+The count depends on the netlist and on the run. All four sign-offs of the
+1.0 RTL (runs 020 and 021) left 187, though not always the same 187, and the
+sign-offs of the earlier RTL left 201 (runs 011) and 99 (runs 014). The
+points are registers loaded from wide arithmetic: 137 in the filter array
+(the upper 13 bits of each of the nine tap products and 20 bits of the
+adder tree's sum), 48 in the symbol decoder (the DC gain and the per-bus
+level references) and 2 in the chip timing. The Clampa Verification Plan,
+section 6, lists them by register and says why each is hard to prove.
+
+`make equiv-final` proves the hand-off netlist equal to the RTL with the
+equivalence checker, with all 6,897 registers compared in every cycle as
+well as the outputs and macro pins. It passes on the hand-off netlist of
+release 1.0 in about 22 s on 4 threads, and all 187 points are among the
+registers proved (runs 023). `make test-equiv-final` shows it failing on a
+copy of that netlist with one gate of a filter multiplier changed, in five
+to six minutes. Both run after sign-off in `make signoff`.
+
 ## Targets and results
 
 The table gives each target of the Clampa Implementation Specification with
@@ -54,6 +82,7 @@ the measured figure and the run that made it (records in `runs/`).
 | Coverage | 90% of lines and branches, with mutants | 98.9% of lines, 98.3% of branches; 90% and 95% of mutants caught | sign-off coverage and mutants, runs 020 |
 | DRC, LVS | clean | no marker counted (738 Pad.fR markers inside the pad cells are noted, not counted); LVS 26 of 26 | sign-off, runs 020 |
 | Signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 | `make measure-layout`, runs 020 |
+| Equivalence | hand-off netlist equal to the RTL | proved at all 6,897 registers, 15 outputs and 1,336 macro pins | `make equiv-final`, runs 023 |
 | Clock tree | - | clk 2,227 cells, 12 levels, 1.56 to 2.77 ns at the slow corner | `make clock-tree-report`, runs 020 |
 
 Power figures are standard-cell power from gate-level simulation of the
@@ -89,7 +118,7 @@ required, and only its SIGNOFF PASS counts as signed off.
 | `make ci` | the landing checks (this is the test command) |
 | `make place` | synthesis, floorplan, power grid, placement and scan |
 | `make gds handoff` | clock trees, routing, GDS with seal ring and fill, hand-off views |
-| `make signoff` | everything from an empty build folder, then the whole sign-off and, on the final layout, the layout measures, the clock tree report, the read-back of the hand-off views, the worst endpoints, the IR map, the pictures, `make checks` and BIST (`SIGNOFF_RECORD=--record` records the figures, `SIGNOFF_RELEASE=--release` applies the release bars) |
+| `make signoff` | everything from an empty build folder, then the whole sign-off and, on the final layout, the layout measures, the clock tree report, the read-back of the hand-off views, the worst endpoints, the IR map, the pictures, `make checks`, BIST and the equivalence of the hand-off netlist (`SIGNOFF_RECORD=--record` records the figures, `SIGNOFF_RELEASE=--release` applies the release bars) |
 | `make final-checks` | `make checks` on the final layout of a finished build |
 | `make bench-overlap` | the windows run, which ends with the late windows at normal and bunched word spacing, in the four-state simulator |
 | `make formal-window-enable` | the proof that the registered level-1 request covers the window region |
@@ -101,6 +130,8 @@ required, and only its SIGNOFF PASS counts as signed off.
 | `make picture` | the layout pictures of the final layout, into `doc/images/` |
 | `make ir-map` | the static IR drop map at 1.25 x full load of the final layout, into `doc/images/` (`IR_POWER` names the per-instance power of full load, by default that of the whole sign-off) |
 | `make handoff-check` | reads every hand-off view back and holds its worst slack at the slow corner to sign-off's (`HANDOFF_SIGNOFF` names the sign-off output folder) |
+| `make equiv-final` | the hand-off netlist against the RTL, every register, output and macro pin compared (`EQUIV_SIGNOFF_POINTS` names sign-off's list of points left to simulation, each of which must then be among them) |
+| `make test-equiv-final` | the same run on a copy of the hand-off netlist with one gate of a filter multiplier changed, which must fail |
 | `make check-bist` | the bench's BIST run on the hand-off netlist, with each macro's cycles and result |
 
 Build results go to `build/`. The hand-off views (the final GDS, LEF,
