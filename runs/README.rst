@@ -17,9 +17,9 @@ Pad.fR at the bond pads aside. A dash means that the figure was not taken.
 
 The runs are listed below, newest last.
 
-====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  ======================
+====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================
 No.   Run                             Stage        WNS ns   TNS ns   Hold ns   Overflow   DRC    Area um2    Record
-====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  ======================
+====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================
 1     first synthesis, 16 taps        synthesis    -        -        -         -          -      -           ``001_filter_taps``
 2     filter length sweep             synthesis    -        -        -         -          -      -           ``001_filter_taps``
 3     clock gating in synthesis       synthesis    -        -        -         -          -      -           ``002_clock_gating``
@@ -44,4 +44,5 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 22    clean build, 276 rows           sign-off     +0.936   0.000    +0.131    -          1      -           ``020_clean_signoff``
 23    clean build, SIGNOFF PASS       sign-off     +0.791   0.000    +0.123    -          0      1,228,190   ``020_clean_signoff``
 24    release sign-off of that build  sign-off     +0.791   0.000    +0.123    -          0      1,228,190   ``021_release``
-====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  ======================
+25    final netlist equivalence       equivalence  -        -        -         -          -      -           ``023_final_equivalence``
+====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================
