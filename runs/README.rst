@@ -17,9 +17,9 @@ Pad.fR at the bond pads aside. A dash means that the figure was not taken.
 
 The runs are listed below, newest last.
 
-====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  ======================
+====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================
 No.   Run                             Stage        WNS ns   TNS ns   Hold ns   Overflow   DRC    Area um2    Record
-====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  ======================
+====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================
 1     first synthesis, 16 taps        synthesis    -        -        -         -          -      -           ``001_filter_taps``
 2     filter length sweep             synthesis    -        -        -         -          -      -           ``001_filter_taps``
 3     clock gating in synthesis       synthesis    -        -        -         -          -      -           ``002_clock_gating``
@@ -45,5 +45,6 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 23    clean build, SIGNOFF PASS       sign-off     +0.791   0.000    +0.123    -          0      1,228,190   ``020_clean_signoff``
 24    release sign-off of that build  sign-off     +0.791   0.000    +0.123    -          0      1,228,190   ``021_release``
 25    power by register group, 1.0    power        -        -        -         -          -      -           ``022_power_record``
-26    sample path fences (off)        clock tree   +0.713   0.000    +0.123    -          -      1,212,408   ``024_sample_path_floorplan``
-====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  ======================
+26    final netlist equivalence       equivalence  -        -        -         -          -      -           ``023_final_equivalence``
+27    sample path fences (off)        clock tree   +0.713   0.000    +0.123    -          -      1,212,408   ``024_sample_path_floorplan``
+====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  ===============
