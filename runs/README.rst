@@ -47,4 +47,4 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 25    power by register group, 1.0    power        -        -        -         -          -      -           ``022_power_record``
 26    final netlist equivalence       equivalence  -        -        -         -          -      -           ``023_final_equivalence``
 27    sample path fences (off)        clock tree   +0.713   0.000    +0.123    -          -      1,212,408   ``024_sample_path_floorplan``
-====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  ===============
+====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================
