@@ -4,6 +4,7 @@
 
 module capture_writer (
   input  logic           clk,
+  input  logic           gate_clk,
   input  logic           rst_n,
   input  logic           scan_en,
   input  logic           f0_valid,
@@ -85,7 +86,7 @@ module capture_writer (
                                | (capture_armed & (f0_valid | capture_trigger | flushing | capture_write_req));
 
   clock_gate u_writer_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (capture_clock_request),
     .test_enable (scan_en),
     .gated_clk   (writer_clk)

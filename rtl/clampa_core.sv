@@ -33,22 +33,39 @@ module clampa_core #(
   logic spi_sclk_core;
   logic code_clk_divided;
   logic code_clk_selected;
+  logic clk_test;
+  logic clk_core;
+  logic core_enable;
+  logic scheduler_clock_request;
+  logic stage_clock_request;
+  logic register_clock_request;
+  logic control_clock_request;
+  logic spi_clock_request;
   logic clk_window;
   logic window_enable;
   logic core_rst_n;
   logic smp_rst_n;
 
+  // clk reaches the test inputs of the clock muxes only in test mode, so
+  // that its branch to them is still in the functional mode
+  clock_gate u_test_clock_gate (
+    .clk         (clk),
+    .enable      (test_mode),
+    .test_enable (scan_en),
+    .gated_clk   (clk_test)
+  );
+
   // Test clock muxes put every domain on clk for shift
   clock_mux u_smp_clock_mux (
     .clk0    (smp_clk),
-    .clk1    (clk),
+    .clk1    (clk_test),
     .select  (test_mode),
     .clk_out (smp_clk_core)
   );
 
   clock_mux u_spi_clock_mux (
     .clk0    (spi_sclk),
-    .clk1    (clk),
+    .clk1    (clk_test),
     .select  (test_mode),
     .clk_out (spi_sclk_core)
   );
@@ -56,7 +73,7 @@ module clampa_core #(
   // Forwarded code clock
   clock_mux u_code_clock_mux (
     .clk0    (code_clk_divided),
-    .clk1    (clk),
+    .clk1    (clk_test),
     .select  (test_mode),
     .clk_out (code_clk_selected)
   );
@@ -81,9 +98,18 @@ module clampa_core #(
     .rst_n_sync (smp_rst_n)
   );
 
-  // Level-1 gate over the window region
-  clock_gate u_window_gate (
+  // Level-1 gate over every unit that is still at idle. It opens whenever
+  // one of the gates below it opens, so each of them sees the same edges.
+  clock_gate u_core_gate (
     .clk         (clk),
+    .enable      (core_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_core)
+  );
+
+  // Gate over the window region, below the core gate
+  clock_gate u_window_gate (
+    .clk         (clk_core),
     .enable      (window_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_window)
@@ -213,6 +239,7 @@ module clampa_core #(
 
   slot_scheduler u_slot_scheduler (
     .clk                  (clk),
+    .gate_clk             (clk_core),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .f0_valid             (f0_valid),
@@ -237,7 +264,8 @@ module clampa_core #(
     .bus_window           (bus_window),
     .bus_preroll          (bus_preroll),
     .last_sync            (last_sync),
-    .capture_window_open  (capture_window_open)
+    .capture_window_open  (capture_window_open),
+    .scheduler_clock_request (scheduler_clock_request)
   );
 
   // ==========================================================================
@@ -261,14 +289,25 @@ module clampa_core #(
   logic           capture_done_event;
   logic [8*7-1:0] capture_ptr;
 
+  // The sample word reaches the writer only while capture is armed, so that
+  // its data inputs are still at other times
+  logic [2:0] capture_channel;
+  logic       capture_sync;
+  logic [9:0] capture_sample;
+
+  assign capture_channel = f0_channel & {3{capture_armed}};
+  assign capture_sync    = f0_sync & capture_armed;
+  assign capture_sample  = f0_sample & {10{capture_armed}};
+
   capture_writer u_capture_writer (
-    .clk                   (clk_window),
+    .clk                   (clk),
+    .gate_clk              (clk_core),
     .rst_n                 (core_rst_n),
     .scan_en               (scan_en),
     .f0_valid              (f0_valid),
-    .f0_channel            (f0_channel),
-    .f0_sync               (f0_sync),
-    .f0_sample             (f0_sample),
+    .f0_channel            (capture_channel),
+    .f0_sync               (capture_sync),
+    .f0_sample             (capture_sample),
     .window_open_pulse     (capture_window_open),
     .capture_arm           (capture_arm),
     .capture_trigger       (capture_trigger),
@@ -345,6 +384,7 @@ module clampa_core #(
 
   window_stage u_window_stage (
     .clk                  (clk),
+    .gate_clk             (clk_core),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .f0_valid             (f0_valid),
@@ -368,7 +408,8 @@ module clampa_core #(
     .f1_window_end        (f1_window_end),
     .f1_slot              (f1_slot),
     .f1_symbols           (f1_symbols),
-    .window_request       (window_request)
+    .window_request       (window_request),
+    .stage_clock_request  (stage_clock_request)
   );
 
   // ==========================================================================
@@ -545,6 +586,7 @@ module clampa_core #(
     .spi_miso        (spi_miso),
     .spi_miso_oe     (spi_miso_oe),
     .clk             (clk),
+    .gate_clk        (clk_core),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .host_request    (host_request),
@@ -552,13 +594,15 @@ module clampa_core #(
     .host_address    (host_address),
     .host_write_data (host_write_data),
     .host_response   (host_response),
-    .host_read_data  (host_read_data)
+    .host_read_data  (host_read_data),
+    .spi_clock_request (spi_clock_request)
   );
 
   register_bank #(
     .FILTER_TAPS (FILTER_TAPS)
   ) u_register_bank (
     .clk                   (clk),
+    .gate_clk              (clk_core),
     .rst_n                 (core_rst_n),
     .scan_en               (scan_en),
     .host_request          (host_request),
@@ -618,7 +662,8 @@ module clampa_core #(
     .bist_refused_event    (bist_refused_event),
     .slot_table_invalidate (slot_table_invalidate),
     .clear_pointers        (clear_pointers),
-    .irq                   (irq)
+    .irq                   (irq),
+    .register_clock_request (register_clock_request)
   );
 
   // ==========================================================================
@@ -627,6 +672,7 @@ module clampa_core #(
 
   memory_access u_memory_access (
     .clk                 (clk),
+    .gate_clk            (clk_core),
     .clk_window          (clk_window),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
@@ -665,7 +711,8 @@ module clampa_core #(
     .clear_pointers      (clear_pointers),
     .bist_read_zero      (bist_read_zero),
     .bist_read_ones      (bist_read_ones),
-    .macro_clock_request (macro_clock_request)
+    .macro_clock_request (macro_clock_request),
+    .control_clock_request (control_clock_request)
   );
 
   mbist u_mbist (
@@ -702,7 +749,6 @@ module clampa_core #(
   // Every term is a flop or a few gates from flops, so that the enable
   // arrives early at the gate near the clock root
   assign window_enable = window_request
-                       | capture_clock_request
                        | slot_read_request
                        | macro_clock_request
                        | bist_clock_request;
@@ -711,7 +757,6 @@ module clampa_core #(
   logic window_enable_needed;
 
   assign window_enable_needed = window_clock_request
-                              | capture_clock_request
                               | slot_read_request
                               | macro_clock_request
                               | bist_clock_request;
@@ -722,6 +767,18 @@ module clampa_core #(
 
   assert property (@(posedge clk) disable iff (core_in_reset) !window_enable_needed || window_enable)
     else $error("clampa_core: level-1 window gate closed in a cycle that needs it");
+
+  // ==========================================================================
+  // Core gate enable
+  // ==========================================================================
+
+  assign core_enable = window_enable
+                     | capture_clock_request
+                     | stage_clock_request
+                     | scheduler_clock_request
+                     | register_clock_request
+                     | control_clock_request
+                     | spi_clock_request;
 
   // Chains are stitched after placement
   assign scan_out = scan_in;

@@ -4,6 +4,7 @@
 
 module memory_access (
   input  logic           clk,
+  input  logic           gate_clk,
   input  logic           clk_window,
   input  logic           rst_n,
   input  logic           scan_en,
@@ -53,7 +54,8 @@ module memory_access (
   output logic [6:0]     bist_read_zero,
   output logic [6:0]     bist_read_ones,
 
-  output logic           macro_clock_request
+  output logic           macro_clock_request,
+  output logic           control_clock_request
 );
 
   // Macro index: 0 slot table, 1 to 4 capture rings, 5 and 6 response buffers
@@ -87,11 +89,13 @@ module memory_access (
                               | (|read_capture) | bist_read;
 
   clock_gate u_control_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (control_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
+
+  assign control_clock_request = control_clock_enable;
 
   // ==========================================================================
   // Host request decode

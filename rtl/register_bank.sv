@@ -6,6 +6,7 @@ module register_bank #(
   parameter int FILTER_TAPS = 18
 ) (
   input  logic                     clk,
+  input  logic                     gate_clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
 
@@ -80,7 +81,8 @@ module register_bank #(
   input  logic                     slot_table_invalidate,
   input  logic                     clear_pointers,
 
-  output logic                     irq
+  output logic                     irq,
+  output logic                     register_clock_request
 );
 
   localparam logic [31:0] ID_VALUE = 32'h434C_4D41;
@@ -145,11 +147,13 @@ module register_bank #(
                                | (|irq_set) | (irq_next != irq);
 
   clock_gate u_register_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (register_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (register_clk)
   );
+
+  assign register_clock_request = register_clock_enable;
 
   // ==========================================================================
   // Control registers

@@ -4,6 +4,7 @@
 
 module slot_scheduler (
   input  logic            clk,
+  input  logic            gate_clk,
   input  logic            rst_n,
   input  logic            scan_en,
   input  logic            f0_valid,
@@ -31,7 +32,8 @@ module slot_scheduler (
   output logic [7:0]      bus_window,
   output logic [7:0]      bus_preroll,
   output logic [8*24-1:0] last_sync,
-  output logic [7:0]      capture_window_open
+  output logic [7:0]      capture_window_open,
+  output logic            scheduler_clock_request
 );
 
   localparam int          BUSES       = 8;
@@ -110,7 +112,7 @@ module slot_scheduler (
                                  | (read_stage2_valid & (read_stage2_bus == 3'(bus)));
 
     clock_gate u_bus_gate (
-      .clk         (clk),
+      .clk         (gate_clk),
       .enable      (bus_clock_enable[bus]),
       .test_enable (scan_en),
       .gated_clk   (bus_clk[bus])
@@ -124,11 +126,13 @@ module slot_scheduler (
                             | read_stage2_valid;
 
   clock_gate u_queue_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (queue_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
   );
+
+  assign scheduler_clock_request = (|bus_clock_enable) | queue_clock_enable;
 
   // --------------------------------------------------------------------------
   // Classification of the F0 word

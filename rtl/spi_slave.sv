@@ -11,6 +11,7 @@ module spi_slave (
   output logic        spi_miso_oe,
 
   input  logic        clk,
+  input  logic        gate_clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -20,7 +21,8 @@ module spi_slave (
   output logic [15:0] host_address,
   output logic [31:0] host_write_data,
   input  logic        host_response,
-  input  logic [31:0] host_read_data
+  input  logic [31:0] host_read_data,
+  output logic        spi_clock_request
 );
 
   localparam logic [7:0] COMMAND_WRITE = 8'h02;
@@ -233,11 +235,13 @@ module spi_slave (
   assign core_clock_enable = arm_update | new_request | host_request | host_response;
 
   clock_gate u_core_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (core_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (core_clk)
   );
+
+  assign spi_clock_request = core_clock_enable;
 
   // Arming
   synchronizer u_cs_sync (
