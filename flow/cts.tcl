@@ -49,7 +49,7 @@ foreach entry [lsort -integer -decreasing -index 1 $gates] {
       lappend loads $iterm
     }
   }
-  if {$loads == {} || [llength $loads] > $::env(CTS_CLUSTER_SIZE)} {
+  if {$loads == {} || [llength $loads] > $::env(CTS_CLUSTER_SIZE) || [$inst getPlacementStatus] == "FIRM"} {
     continue
   }
   set x 0.0
