@@ -87,6 +87,7 @@ module capture_writer_formal (
 
   capture_writer u_gated (
     .clk                   (clk),
+    .gate_clk              (clk),
     .rst_n                 (rst_n),
     .scan_en               (1'b0),
     .f0_valid              (f0_valid),
@@ -114,6 +115,7 @@ module capture_writer_formal (
 
   capture_writer u_open (
     .clk                   (clk),
+    .gate_clk              (clk),
     .rst_n                 (rst_n),
     .scan_en               (1'b1),
     .f0_valid              (f0_valid),
