@@ -187,7 +187,8 @@ formal-window-enable:
 
 test-formal-window-enable:
 	$(call expect_fail,window_enable,python3 scripts/formal_prove.py --name window_enable --sby $(FORMAL_SBY) \
-	  --task bad --work $(CHECKS_DIR)/formal_window_enable_bad)
+	  --task bad --patch tests/cases/window_enable_bad/window_stage.patch \
+	  --work $(CHECKS_DIR)/formal_window_enable_bad)
 
 # The capture writer's gate, against the same writer clocked on every edge
 CAPTURE_SBY = tests/formal/capture_writer/capture_writer.sby
@@ -198,7 +199,8 @@ formal-capture-writer:
 
 test-formal-capture-writer:
 	$(call expect_fail,capture_writer,python3 scripts/formal_prove.py --name capture_writer --sby $(CAPTURE_SBY) \
-	  --task bad --work $(CHECKS_DIR)/formal_capture_writer_bad)
+	  --task bad --patch tests/cases/capture_writer_bad/capture_writer.patch \
+	  --work $(CHECKS_DIR)/formal_capture_writer_bad)
 
 # ----------------------------------------------------------------------------
 # Clock gating
