@@ -202,6 +202,17 @@ test-formal-capture-writer:
 	  --task bad --patch tests/cases/capture_writer_bad/capture_writer.patch \
 	  --work $(CHECKS_DIR)/formal_capture_writer_bad)
 
+# The core gate, open whenever a gate on clk_core is enabled
+CORE_GATE_SBY = tests/formal/core_gate/core_gate.sby
+
+formal-core-gate:
+	python3 scripts/formal_prove.py --name core_gate --sby $(CORE_GATE_SBY) --task prove \
+	  --work $(CHECKS_DIR)/formal_core_gate
+
+test-formal-core-gate:
+	$(call expect_fail,core_gate,python3 scripts/formal_prove.py --name core_gate --sby $(CORE_GATE_SBY) \
+	  --task bad --patch tests/cases/core_gate_bad/clampa_core.patch --work $(CHECKS_DIR)/formal_core_gate_bad)
+
 # ----------------------------------------------------------------------------
 # Clock gating
 # ----------------------------------------------------------------------------
@@ -240,4 +251,5 @@ test-checks:
 	  if [ -n "$$failed" ]; then echo "test-checks: failed:$$failed"; exit 1; fi; echo "test-checks: all passed"
 
 .PHONY: checks test-checks check-loop-latency-rtl bench-overlap formal-window-enable test-formal-window-enable \
-        formal-capture-writer test-formal-capture-writer power-table $(CHECKS) $(TEST_CHECKS)
+        formal-capture-writer test-formal-capture-writer formal-core-gate test-formal-core-gate power-table \
+        $(CHECKS) $(TEST_CHECKS)
