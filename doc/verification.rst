@@ -237,26 +237,54 @@ the capture edge and includes the crossing. The bound checked is two
 ``smp_clk`` periods, two ``clk`` cycles of synchronizer and 8 ``clk`` cycles,
 115 ns in all.
 
-5 Formal proof
-==============
+5 Formal proofs
+===============
 
-The level-1 window gate takes a registered request, and every register
-behind it must still see each edge that its own gate asks for. A proof with
-sby (``make formal-window-enable``, harness in ``tests/formal/window_enable``)
-shows this for every input sequence. The harness drives the window stage,
-the level-1 gate and the five units of the window region from free F0 words,
-levels and configuration, which change only at rising clock edges, and
-asserts after reset that the registered request is high in every cycle in
-which any gate enable of the region is. The filter's output value is left
-free, and the frame assembler's own assertion, which relies on the
-scheduler's word order, is left out. ``make test-formal-window-enable`` runs
-the same proof on a window stage whose request misses the F1 word
-(``tests/cases/window_enable_bad``), which must fail.
+The clock gates near the root are checked by the three sby proofs listed
+below, each with a bad case that must fail.
 
-The proof models the kit's latch clock gate as taking its enable at the
+============================  ==============================================  ==============================
+Target                        Property                                        Bad case
+============================  ==============================================  ==============================
+``formal-window-enable``      the registered level-1 request is high in       window stage whose request
+                              every cycle in which a gate of the window       misses the F1 word
+                              region is enabled
+``formal-capture-writer``     the gated capture writer gives the same         writer enable without the
+                              outputs as the same writer held open by its     sample term
+                              test enable
+``formal-core-gate``          the core gate is enabled in every cycle in      core enable without the SPI
+                              which one of the gates on ``clk_core`` is       term
+                              enabled
+============================  ==============================================  ==============================
+
+The window enable harness drives the window stage, the level-1 gate and the
+five units of the window region from free F0 words, levels and
+configuration, which change only at rising clock edges. The filter's output
+value is left free, and the frame assembler's own assertion, which relies on
+the scheduler's word order, is left out. The same check runs in simulation
+as an assertion in ``clampa_core`` over the whole enable. The capture writer
+harness gives the scheduler's window pulse only with a sample of its bus.
+
+The core gate harness reads the whole core in functional mode, with the
+sample and SPI pins free in every solver step. The fifteen gates on
+``clk_core`` are the window gate, the window stage's gate, the capture
+writer's gate, the scheduler's eight bus gates and its queue gate, and the
+gates of the register bank, the memory control and the SPI core side. The
+proof script counts the gates whose clock is the core gate's output and
+stops when the count differs from the harness list, so a new gate below the
+core gate must be added to the list. The memories' read data and the filter
+products are left free, which only widens what the proof covers, and the
+units' own assertions are not read.
+
+Each bad case is a patch on the current RTL (``tests/cases/*_bad/*.patch``),
+which the test target applies to a copy in its own work folder before the
+proof. A patch that no longer applies exactly, or that changes nothing, ends
+the run as "cannot run", and the test target fails. A patch must then be
+made again on the RTL as it stands.
+
+The proofs model the kit's latch clock gate as taking its enable at the
 falling edge, which gives the same gated clock while the enable changes only
-after rising edges. The same check runs in simulation as an assertion in
-``clampa_core`` over the whole enable.
+after rising edges.
 
 6 Not covered
 =============
