@@ -184,10 +184,16 @@ The findings are listed below.
      - low
      - A formal proof compares the gated writer with the same writer held
        open by its test enable, over every input sequence in which the
-       window pulse comes with a sample of its bus. The RTL assertion stays
-       as it is until the next RTL change.
+       window pulse comes with a sample of its bus. The RTL change "Put the
+       idle units behind a core gate, the capture writer on a gate of its
+       own, and keep idle data still" closes the finding. The writer's
+       ``clk`` port is now the ungated core clock, and only its own gate
+       takes ``gate_clk``. Its assertions on ``clk`` are therefore sampled
+       in every cycle, also in those in which the writer gate is closed,
+       and their text is unchanged.
      - ``make formal-capture-writer``, which fails on a writer without the
-       sample term (``make test-formal-capture-writer``)
+       sample term (``make test-formal-capture-writer``), and bench
+       ``test=capture``, which raises no writer assertion after reset
    * - W2
      - After the writer change the gating table still gave "capture armed"
        as a term of the level-1 gate and "armed" as the writer's enable, and
