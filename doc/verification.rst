@@ -266,10 +266,10 @@ as an assertion in ``clampa_core`` over the whole enable. The capture writer
 harness gives the scheduler's window pulse only with a sample of its bus.
 
 The core gate harness reads the whole core in functional mode, with the
-sample and SPI pins free in every solver step. The fifteen gates on
-``clk_core`` are the window gate, the window stage's gate, the capture
-writer's gate, the scheduler's eight bus gates and its queue gate, and the
-gates of the register bank, the memory control and the SPI core side. The
+sample and SPI pins free in every solver step. The fourteen gates on
+``clk_core`` are the window gate, the capture writer's gate, the
+scheduler's eight bus gates and its queue gate, and the gates of the
+register bank, the memory control and the SPI core side. The
 proof script counts the gates whose clock is the core gate's output and
 stops when the count differs from the harness list, so a new gate below the
 core gate must be added to the list. The memories' read data and the filter

@@ -75,10 +75,10 @@ module capture_writer (
   // While armed the writer is clocked only for a sample, a trigger, the
   // flush and the edge after a write request or a window trigger, which
   // are the only cycles in which one of its registers changes. The window
-  // trigger's own term stands outside the armed term, so that it never
-  // stays set into the next arming. The gate stays open one cycle past the
-  // stop for the done pulse. The last write request always comes while
-  // capture is still armed.
+  // trigger is set only while armed, so its own term adds no edge to the
+  // armed term. The gate stays open one cycle past the stop for the done
+  // pulse. The last write request always comes while capture is still
+  // armed.
   assign capture_clock_request = capture_arm
                                | capture_done_event
                                | clear_pointers

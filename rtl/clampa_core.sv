@@ -37,7 +37,6 @@ module clampa_core #(
   logic clk_core;
   logic core_enable;
   logic scheduler_clock_request;
-  logic stage_clock_request;
   logic register_clock_request;
   logic control_clock_request;
   logic spi_clock_request;
@@ -384,7 +383,6 @@ module clampa_core #(
 
   window_stage u_window_stage (
     .clk                  (clk),
-    .gate_clk             (clk_core),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .f0_valid             (f0_valid),
@@ -408,8 +406,7 @@ module clampa_core #(
     .f1_window_end        (f1_window_end),
     .f1_slot              (f1_slot),
     .f1_symbols           (f1_symbols),
-    .window_request       (window_request),
-    .stage_clock_request  (stage_clock_request)
+    .window_request       (window_request)
   );
 
   // ==========================================================================
@@ -774,7 +771,6 @@ module clampa_core #(
 
   assign core_enable = window_enable
                      | capture_clock_request
-                     | stage_clock_request
                      | scheduler_clock_request
                      | register_clock_request
                      | control_clock_request

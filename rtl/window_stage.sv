@@ -4,7 +4,6 @@
 
 module window_stage (
   input  logic        clk,
-  input  logic        gate_clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        f0_valid,
@@ -28,8 +27,7 @@ module window_stage (
   output logic        f1_window_end,
   output logic [4:0]  f1_slot,
   output logic [3:0]  f1_symbols,
-  output logic        window_request,
-  output logic        stage_clock_request
+  output logic        window_request
 );
 
   // --------------------------------------------------------------------------
@@ -44,13 +42,11 @@ module window_stage (
   assign take = f0_valid & (f0_shift | f0_window_end);
 
   clock_gate u_stage_gate (
-    .clk         (gate_clk),
+    .clk         (clk),
     .enable      (take | f1_valid),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
-
-  assign stage_clock_request = take | f1_valid;
 
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,17 +55,6 @@ module window_stage (
       f1_valid <= take;
     end
   end
-
-  // Words that are not taken leave the F1 inputs still, since every data
-  // edge at a flop costs power whether its clock runs or not
-  localparam int WORD_WIDTH = 50;
-
-  logic [WORD_WIDTH-1:0] word;
-  logic [WORD_WIDTH-1:0] word_taken;
-
-  assign word       = {f0_channel, f0_sample, f0_timestamp, f0_shift, f0_window,
-                       f0_window_first, f0_window_end, f0_slot, f0_symbols};
-  assign word_taken = word & {WORD_WIDTH{take}};
 
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,8 +68,15 @@ module window_stage (
       f1_slot         <= '0;
       f1_symbols      <= '0;
     end else if (take) begin
-      {f1_channel, f1_sample, f1_timestamp, f1_shift, f1_window,
-       f1_window_first, f1_window_end, f1_slot, f1_symbols} <= word_taken;
+      f1_channel      <= f0_channel;
+      f1_sample       <= f0_sample;
+      f1_timestamp    <= f0_timestamp;
+      f1_shift        <= f0_shift;
+      f1_window       <= f0_window;
+      f1_window_first <= f0_window_first;
+      f1_window_end   <= f0_window_end;
+      f1_slot         <= f0_slot;
+      f1_symbols      <= f0_symbols;
     end
   end
 

@@ -69,13 +69,12 @@ module core_gate_formal (
 
   // The proof script checks that exactly these gates take clk_core, so a
   // gate added below the core gate must be listed here as well
-  localparam int GATES = 15;
+  localparam int GATES = 14;
 
   logic [GATES-1:0] gate_enable;
 
   assign gate_enable = {
     u_core.u_window_gate.enable,
-    u_core.u_window_stage.u_stage_gate.enable,
     u_core.u_capture_writer.u_writer_gate.enable,
     u_core.u_slot_scheduler.g_bus_gate[0].u_bus_gate.enable,
     u_core.u_slot_scheduler.g_bus_gate[1].u_bus_gate.enable,

@@ -96,13 +96,11 @@ module window_enable_formal (
   logic [3:0]  f1_symbols;
   logic        window_clock_request;
   logic        window_request;
-  logic        stage_clock_request;
   logic        clk_window;
   logic [4:0]  unit_requests;
 
   window_stage u_window_stage (
     .clk                  (clk),
-    .gate_clk             (clk),
     .rst_n                (rst_n),
     .scan_en              (1'b0),
     .f0_valid             (f0_valid),
@@ -126,8 +124,7 @@ module window_enable_formal (
     .f1_window_end        (f1_window_end),
     .f1_slot              (f1_slot),
     .f1_symbols           (f1_symbols),
-    .window_request       (window_request),
-    .stage_clock_request  (stage_clock_request)
+    .window_request       (window_request)
   );
 
   clock_gate u_window_gate (
