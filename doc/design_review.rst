@@ -10,8 +10,11 @@ The implementation plan was reviewed before design work by working concrete
 cases through it. Each finding below shows a failing case of the plan as it
 stood, and the plan was changed as stated. Findings R1 to R8 come from the
 first review of the plan, C1 to C5 from a second reading of the plan and
-the requirements, and P1 to P3 from the review of the sample path power
-change (runs 016). Each row names the bench run, sign-off item or project
+the requirements, P1 to P3 from the review of the sample path power
+change (runs 016), W1 and W2 from the review of the capture writer's gate
+(runs 019 and 020), and G1 to G11 from the review of the core gate change
+(runs 025), which worked mode changes, reset, the last sample of a window,
+capture and SPI traffic at idle through the RTL and the bench. Each row names the bench run, sign-off item or project
 check that covers it.
 
 1 Findings
@@ -201,7 +204,121 @@ The findings are listed below.
        comment gives a reason for the window trigger's term that no reachable
        state needs, since the trigger flag implies capture armed.
      - low
-     - The table and the text follow the RTL. The comment stays until the
-       next RTL change, and the term it explains gives the same logic in
-       every reachable state.
+     - The table and the text follow the RTL. With the core gate change
+       the comment now says that the trigger is set only while armed, so its
+       own term adds no edge to the armed term.
      - none; documentation
+
+   * - G1
+     - Both gating proofs failed on the first core gate RTL. Neither harness
+       connected the units' new ``gate_clk`` input, so the prover took the
+       gate clock as a free input, and the writer's bad case, a full copy of
+       the old writer, no longer elaborated.
+     - high
+     - The harnesses clock the gates from the harness clock, and each bad
+       case is a patch applied to a copy of the current RTL at test time. A
+       patch that does not apply makes the test fail as "cannot run".
+     - ``make formal-window-enable``, ``make formal-capture-writer`` and
+       their ``test-`` targets, in CI
+   * - G2
+     - The core gate is clocked beside the clock pad, about 0.1 ns down the
+       tree against 2.4 to 3.0 ns at the registers of its enable, and the
+       enable is a combinational OR of every unit's request. The window
+       stage's request runs through the scheduler's classification, 3.5 ns
+       of logic at the slow corner, and made the core gate's enable the worst
+       setup path (-0.217 ns after the tree, +0.513 ns routed, -0.20 ns in a
+       placement estimate).
+     - high
+     - The window stage's gate and its request flop stay on ``clk``, as in
+       release 1.0, so the stage's request is no term of the core gate. The
+       remaining terms come from flops through at most the scheduler's bus
+       enable, the MBIST read and the host decode.
+     - sign-off ``slack`` at the three corners on the routed layout
+       (runs 025 and 026)
+   * - G3
+     - The AND of the F1 word with its take term, meant to keep the F1 data
+       pins still at idle, was removed by synthesis, since the F1 registers
+       keep an enable that implies it (section 5.1 of the implementation
+       specification). The comment claimed a saving that the netlist did not
+       have.
+     - low
+     - The AND is taken out. The capture writer's inputs, ANDed with
+       ``capture_armed`` in ``clampa_core``, keep their AND, because the
+       writer's registers load on conditions of their own.
+     - ``make synth``; runs 025
+   * - G4
+     - The implementation specification still put the capture writer below
+       the window gate, gave three gating levels and stated that every
+       level-1 enable is made of flops and a few gates. Review finding W2's
+       comment was unchanged.
+     - low
+     - Section 5.1 gives the core gate, the test clock gate, four levels and
+       the core gate's combinational enable with its slack. The comment is
+       corrected.
+     - none; documentation
+   * - G5
+     - ``test_mode`` rising or falling with clocks running, shift, and
+       capture for ATPG through the core gate, the test clock gate and the
+       three muxes.
+     - low
+     - No change. In shift every gate is held open by its test enable. The
+       test clock gate's latch waits for a low phase of ``clk``, so it adds
+       no short pulse at a ``test_mode`` change, and the pulses of the
+       asynchronous mux select remain as before. The core gate drives only
+       gates, so a stuck-at-1 fault in its enable cone cannot be seen in
+       capture, which was not measured.
+     - ``make check-scan-shift`` on the final netlist (four chains, every
+       flop)
+   * - G6
+     - The core gate and the unit gates while ``core_rst_n`` is low, and the
+       first cycles after its release, such as the SPI slave's arming.
+     - low
+     - No change. Every term of the core gate's enable resets to 0, and the
+       ``spi_cs_n`` synchronizer stays on ``clk``, so the arming opens the
+       core gate and the SPI core gate two edges after release.
+     - bench ``test=reset`` and ``test=reset_traffic``, ``make
+       check-reset-x``
+   * - G7
+     - The last sample of a window and the capture writer's last ring write,
+       now that the writer is no longer below the window gate.
+     - low
+     - No change. The window enable is a term of the core enable, and the
+       ring write still opens the window gate through the memory access
+       request. The last request always comes while capture is armed, so the
+       writer's own edge that clears it is given.
+     - ``make formal-window-enable``, bench ``test=capture`` and
+       ``test=windows``
+   * - G8
+     - Arming, trigger, stop, done pulse and pointer clear with the writer's
+       channel, sync and sample inputs ANDed with ``capture_armed``, and the
+       BIST start refused while armed.
+     - low
+     - No change. Every use of those inputs is qualified by capturing or
+       flushing. A proof that a writer with the ANDed inputs equals one with
+       the raw inputs passed in the review and is not part of the project.
+     - bench ``test=capture`` and ``test=bist``, ``make
+       formal-capture-writer``
+   * - G9
+     - A register below the core gate that changes under an enable that is
+       not a term of the core gate's enable.
+     - medium
+     - None found. The core gate drives only the fourteen gates whose
+       enables make up its own.
+     - ``make formal-core-gate``, which counts the gates on ``clk_core`` and
+       fails on an enable without the SPI term (``make
+       test-formal-core-gate``)
+   * - G10
+     - A register read over SPI at idle, with every gate below the core gate
+       closed.
+     - low
+     - No change. The request toggle crosses on ``clk``, and the new request
+       opens the core gate and the SPI core gate, then the register gate.
+     - bench ``test=spi`` and ``test=idle``
+   * - G11
+     - The two gates placed beside the clock pad are set on the core's edge
+       plus whole sites, which is on the site grid only while the core's
+       edge is.
+     - low
+     - No change. The placement check passes at every stage, and the stage
+       log prints each gate's location.
+     - placement stage log, sign-off ``placement``

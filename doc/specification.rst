@@ -197,61 +197,80 @@ Instance                   Macro                              Contents
 5.1 Clock gating
 ----------------
 
-Gating has three levels below the ``clk`` root, the level of a register being
+Gating has four levels below the ``clk`` root, the level of a register being
 the number of gates between the root and its clock pin. The gates at levels 1
-and 2 are explicit gates of the wrapper ``clock_gate`` (cell sg13g2_slgcp_1).
+to 3 are explicit gates of the wrapper ``clock_gate`` (cell sg13g2_slgcp_1).
 Synthesis infers a gate from each register enable, one level below the
 explicit gate over that register. The explicit gates are listed below.
 
 =====  =============================================  ==============================================
 Level  Gates                                          Enable
 =====  =============================================  ==============================================
-1      one over the window region                     any pre-roll, window or drain, the capture
-                                                      writer's request, any macro access (scheduler
-                                                      slot reads, SPI, frame and capture writes),
-                                                      BIST
+1      core gate, beside the clock pad, over every    any enable of the gates below it
+       unit that is still at idle
+1      test clock gate, beside the clock pad, to the  ``test_mode``
+       test inputs of the three clock muxes
 1      one over the trackers                          a tracked sample
-1      per bus: scheduler walk state; one over the    a word of that bus while it is enabled or
-       scheduler's slot read queue                    walking, its grant or its slot entry; a grant
-                                                      or a slot read in flight
-1      per unit: register bank, SPI core side,        a host request or response, a BIST end, a W1S
-       memory access control                          pulse, an interrupt event; a host access, a
-                                                      frame write, a slot read or a macro read
 1      FIFO read side: F0 word, read pointer and      a FIFO read; a read that carries out of the
        low four bits of the sample count; upper 28    low four bits; an error event and the edge
        bits; error counts, toggle copies and event    after it
        flags
 1      code port: arbiter, sent codes                 the arbiter edge while a code is pending or
                                                       the valid flag is set; a grant
-2      per bus: window gate (delay line, chip         that bus's pre-roll, window, or pipeline busy
-       timing, decoder, frame state)                  until the frame word is written
-2      per unit: filter array, each macro, BIST       an in-window sample in flight; an access;
-                                                      running
+1      window region's F1 word                        a pre-roll, window or closing word at F0, and
+                                                      the edge after it
+2      one over the window region                     any pre-roll, window or drain, any macro
+                                                      access (scheduler slot reads, SPI, frame and
+                                                      capture writes), BIST
+2      per bus: scheduler walk state; one over the    a word of that bus while it is enabled or
+       scheduler's slot read queue                    walking, its grant or its slot entry; a grant
+                                                      or a slot read in flight
+2      per unit: register bank, SPI core side,        a host request or response, a BIST end, a W1S
+       memory access control                          pulse, an interrupt event; a host access, a
+                                                      frame write, a slot read or a macro read
 2      capture writer                                 arming, a pointer clear, the done pulse, the
                                                       edge after a window trigger, and while armed
                                                       a sample, a trigger, the flush or the edge
                                                       after a ring write
 2      per channel: tracker gate                      a sample of that channel outside its window
-2      window region's F1 word                        a pre-roll, window or closing word at F0, and
-                                                      the edge after it
+3      per bus: window gate (delay line, chip         that bus's pre-roll, window, or pipeline busy
+       timing, decoder, frame state)                  until the frame word is written
+3      per unit: filter array, each macro, BIST       an in-window sample in flight; an access;
+                                                      running
 =====  =============================================  ==============================================
 
-The level-1 gate is clocked near the root of the tree, about 1.4 ns down it
-at the slow corner against about 4.8 ns for the registers that the window
-region's requests come from (runs 014), so its enable is an OR of flops
-and of a few gates from flops. The window region's own term is a
+The core gate and the test clock gate are placed in the row nearest the
+``clk`` pad, so that the long wires behind them are still while they are
+closed. In the functional mode the test clock gate is closed, so ``clk``
+does not reach the unselected inputs of the clock muxes. The core gate opens
+in every cycle in which one of the gates below it opens, so that each of
+them passes the same edges as it would on ``clk``. Its enable is the
+combinational OR of their enables, which a formal proof shows to cover every
+gate on ``clk_core`` (``make formal-core-gate``). Because the core gate is
+clocked about 0.1 ns down the tree against 2.4 to 3.0 ns at the registers
+of its enable, the window region's F1 gate, whose request runs through the
+scheduler's classification, stays on ``clk`` with the window region's
+request flop. The core gate's enable is still among the chip's worst setup
+paths, with the slack given in the release's sign-off record.
+
+The window region's gate is clocked near the top of the tree below the core
+gate, so its enable is an OR of flops and of a few gates from flops. The
+window region's own term is a
 flop on ``clk`` that is set for the next cycle by a word taken into F1 or by
 any gate enable of the region in the current cycle. A register of the region
 changes only on an edge of its own gate, so every cycle in which the
 combinational OR of those enables is high finds the flop set. An assertion
 in ``clampa_core`` checks this in simulation, and a formal proof over the
 window region shows it for every input sequence. The cost is one spare
-level-1 edge at the end of each burst of activity.
+window gate edge at the end of each burst of activity.
 
 The capture writer is clocked only in the cycles in which one of its
-registers changes, so that armed capture does not hold the level-1 gate open
-in every cycle (runs 019 and 020). A formal proof compares the gated writer
-with the same writer clocked on every edge (``make formal-capture-writer``).
+registers changes, from a gate of its own below the core gate, so that armed
+capture opens neither the window gate nor the core gate beyond those cycles
+(runs 019, 020 and 025). A formal proof compares the gated writer with the
+same writer clocked on every edge (``make formal-capture-writer``). Its
+sample, sync and channel inputs pass through an AND with ``capture_armed``,
+so that they are still while capture is off.
 
 The clock gating target of section 1 is read as the share of all flops behind
 at least one gate, with gates at two or more levels. The flops of the final
@@ -298,7 +317,9 @@ these registers loads on every edge of its own gate.
 At idle only the sample capture, the FIFO, the tracker datapath and the
 trackers of the quiet channels and the code port receive a clock. The
 scheduler, the register bank, the SPI core side and the memory access control
-stay still until an enabled bus's word or a host access arrives. The
+stay still until an enabled bus's word or a host access arrives, and the core
+gate over them is closed, so the clock stops at the clock pad's side of the
+core. The
 scheduler's timers are the samples' own timestamps, so they switch at the
 sample rate, not at the core clock. The filter's channel
 select is a register of its own, loaded only for in-window samples, so the
