@@ -39,9 +39,10 @@ report_worst_slack -min -digits 3
 # ----------------------------------------------------------------------------
 
 # Small misses that the routes show are mended here, and the touched nets
-# are routed again
+# are routed again. Sign-off reads wire capacitance about 12% above this
+# estimate, so loads keep the tree's margins below their limits.
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
