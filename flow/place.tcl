@@ -14,10 +14,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Level-1 clock gates beside the clock input
 # ----------------------------------------------------------------------------
 
-# The core gate and the test clock gate stand where clk enters the core, so
-# that the long wires behind them are still while they are closed. They are
-# placed in the row nearest the clock pad before global placement and kept
-# there as firm, which the placer, the legaliser and the tree's own gate
+# Gates listed as root gates stand where clk enters the core, so that the
+# long wires behind them are still while they are closed. They are placed
+# in the row nearest the clock pad before global placement and kept there
+# as firm, which the placer, the legaliser and the tree's own gate
 # placement leave alone.
 set block    [ord::get_db_block]
 set core     [$block getCoreArea]

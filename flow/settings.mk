@@ -163,8 +163,11 @@ export SCAN_OUT_PADS      = u_pad_scan_out0 u_pad_scan_out1 u_pad_scan_out2 u_pa
 export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
 
-# Gates that stand where clk enters the core, from the core's edge inwards
-export ROOT_CLOCK_GATES   = u_core.u_core_gate.u_cell u_core.u_test_clock_gate.u_cell
+# Gates that stand where clk enters the core, from the core's edge inwards.
+# The core gate is left to the placer: beside the pad it lengthened every
+# gated branch by the way to the core's centre, and the tree builder then
+# drove the deeper branches with three times as many buf_16 cells (runs 025).
+export ROOT_CLOCK_GATES   = u_core.u_test_clock_gate.u_cell
 export ROOT_GATE_INSET_SITES = 10
 
 # ----------------------------------------------------------------------------
