@@ -232,7 +232,9 @@ The findings are listed below.
      - The window stage's gate and its request flop stay on ``clk``, as in
        release 1.0, so the stage's request is no term of the core gate. The
        remaining terms come from flops through at most the scheduler's bus
-       enable, the MBIST read and the host decode.
+       enable, the MBIST read and the host decode. The core gate is left to
+       the placer, near the gates below it, which also kept the tree from
+       growing (runs 025).
      - sign-off ``slack`` at the three corners on the routed layout
        (runs 025 and 026)
    * - G3
@@ -315,10 +317,10 @@ The findings are listed below.
        opens the core gate and the SPI core gate, then the register gate.
      - bench ``test=spi`` and ``test=idle``
    * - G11
-     - The two gates placed beside the clock pad are set on the core's edge
-       plus whole sites, which is on the site grid only while the core's
-       edge is.
+     - The gates placed beside the clock pad are set on the core's edge plus
+       whole sites, which is on the site grid only while the core's edge is.
      - low
-     - No change. The placement check passes at every stage, and the stage
-       log prints each gate's location.
+     - No change. Only the test clock gate stands there now. The placement
+       check passes at every stage, and the stage log prints the gate's
+       location.
      - placement stage log, sign-off ``placement``

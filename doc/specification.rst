@@ -206,8 +206,8 @@ explicit gate over that register. The explicit gates are listed below.
 =====  =============================================  ==============================================
 Level  Gates                                          Enable
 =====  =============================================  ==============================================
-1      core gate, beside the clock pad, over every    any enable of the gates below it
-       unit that is still at idle
+1      core gate, over every unit that is still at    any enable of the gates below it
+       idle
 1      test clock gate, beside the clock pad, to the  ``test_mode``
        test inputs of the three clock muxes
 1      one over the trackers                          a tracked sample
@@ -239,19 +239,19 @@ Level  Gates                                          Enable
                                                       running
 =====  =============================================  ==============================================
 
-The core gate and the test clock gate are placed in the row nearest the
-``clk`` pad, so that the long wires behind them are still while they are
-closed. In the functional mode the test clock gate is closed, so ``clk``
-does not reach the unselected inputs of the clock muxes. The core gate opens
-in every cycle in which one of the gates below it opens, so that each of
-them passes the same edges as it would on ``clk``. Its enable is the
+The test clock gate is placed in the row nearest the ``clk`` pad, so that
+its wires to the three muxes are still in the functional mode, in which it
+is closed and ``clk`` does not reach the muxes' unselected inputs. The core
+gate opens in every cycle in which one of the gates below it opens, so that
+each of them passes the same edges as it would on ``clk``. Its enable is the
 combinational OR of their enables, which a formal proof shows to cover every
-gate on ``clk_core`` (``make formal-core-gate``). Because the core gate is
-clocked about 0.1 ns down the tree against 2.4 to 3.0 ns at the registers
-of its enable, the window region's F1 gate, whose request runs through the
-scheduler's classification, stays on ``clk`` with the window region's
-request flop. The core gate's enable is still among the chip's worst setup
-paths, with the slack given in the release's sign-off record.
+gate on ``clk_core`` (``make formal-core-gate``). The core gate is placed by
+the placer near the gates below it. Placed beside the clock pad, it
+lengthened every gated branch by the way to the core's centre, and the tree
+drew 0.67 mW more at full load (runs 025). The window region's F1 gate,
+whose request runs through the scheduler's classification, stays on ``clk``
+with the window region's request flop, so that this long path does not
+reach the core gate's enable, which is clocked near the top of the tree.
 
 The window region's gate is clocked near the top of the tree below the core
 gate, so its enable is an OR of flops and of a few gates from flops. The
@@ -318,8 +318,7 @@ At idle only the sample capture, the FIFO, the tracker datapath and the
 trackers of the quiet channels and the code port receive a clock. The
 scheduler, the register bank, the SPI core side and the memory access control
 stay still until an enabled bus's word or a host access arrives, and the core
-gate over them is closed, so the clock stops at the clock pad's side of the
-core. The
+gate over them is closed. The
 scheduler's timers are the samples' own timestamps, so they switch at the
 sample rate, not at the core clock. The filter's channel
 select is a register of its own, loaded only for in-window samples, so the
