@@ -175,6 +175,13 @@ export CODE_FENCE         = 1320.00 2001.60 3
 export FENCE_STRIPE_ROWS  = 4
 export FENCE_CHANNEL_ROWS = 2
 
+# Gates that stand where clk enters the core, from the core's edge inwards.
+# The core gate is left to the placer: beside the pad it lengthened every
+# gated branch by the way to the core's centre, and the tree builder then
+# drove the deeper branches with three times as many buf_16 cells (runs 025).
+export ROOT_CLOCK_GATES   = u_core.u_test_clock_gate.u_cell
+export ROOT_GATE_INSET_SITES = 10
+
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------

@@ -213,7 +213,8 @@ formal-window-enable:
 
 test-formal-window-enable:
 	$(call expect_fail,window_enable,python3 scripts/formal_prove.py --name window_enable --sby $(FORMAL_SBY) \
-	  --task bad --work $(CHECKS_DIR)/formal_window_enable_bad)
+	  --task bad --patch tests/cases/window_enable_bad/window_stage.patch \
+	  --work $(CHECKS_DIR)/formal_window_enable_bad)
 
 # The capture writer's gate, against the same writer clocked on every edge
 CAPTURE_SBY = tests/formal/capture_writer/capture_writer.sby
@@ -224,7 +225,19 @@ formal-capture-writer:
 
 test-formal-capture-writer:
 	$(call expect_fail,capture_writer,python3 scripts/formal_prove.py --name capture_writer --sby $(CAPTURE_SBY) \
-	  --task bad --work $(CHECKS_DIR)/formal_capture_writer_bad)
+	  --task bad --patch tests/cases/capture_writer_bad/capture_writer.patch \
+	  --work $(CHECKS_DIR)/formal_capture_writer_bad)
+
+# The core gate, open whenever a gate on clk_core is enabled
+CORE_GATE_SBY = tests/formal/core_gate/core_gate.sby
+
+formal-core-gate:
+	python3 scripts/formal_prove.py --name core_gate --sby $(CORE_GATE_SBY) --task prove \
+	  --work $(CHECKS_DIR)/formal_core_gate
+
+test-formal-core-gate:
+	$(call expect_fail,core_gate,python3 scripts/formal_prove.py --name core_gate --sby $(CORE_GATE_SBY) \
+	  --task bad --patch tests/cases/core_gate_bad/clampa_core.patch --work $(CHECKS_DIR)/formal_core_gate_bad)
 
 # ----------------------------------------------------------------------------
 # Clock gating
@@ -264,4 +277,5 @@ test-checks:
 	  if [ -n "$$failed" ]; then echo "test-checks: failed:$$failed"; exit 1; fi; echo "test-checks: all passed"
 
 .PHONY: checks test-checks check-loop-latency-rtl bench-overlap formal-window-enable test-formal-window-enable \
-        formal-capture-writer test-formal-capture-writer power-table power-record $(CHECKS) $(TEST_CHECKS)
+        formal-capture-writer test-formal-capture-writer formal-core-gate test-formal-core-gate power-table \
+        power-record $(CHECKS) $(TEST_CHECKS)
