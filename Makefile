@@ -319,6 +319,4 @@ FORCE:
 
 .PHONY: ci-function ci-early FORCE synth floorplan place cts route gds handoff picture ci equiv check-reports \
         check-floorplan test-check-floorplan clean-layout signoff signoff-quick final-checks measure-layout \
-        test-measure-layout power-tree sample-path-wires
-
-        test-measure-layout equiv-final test-equiv-final
+        test-measure-layout power-tree sample-path-wires equiv-final test-equiv-final
