@@ -102,6 +102,8 @@ estimate_parasitics -placement
 # below a leaf of the tree, so they come late by the whole depth of that
 # branch. Each such inverter is moved up its branch to the tree net whose
 # arrival brings its registers nearest the clock's mean at the registers.
+# The branch ends at the output of the test clock mux, which a shallow tree
+# may leave as the only net above the leaf.
 proc tree_branch {pin} {
   set branch {}
   set net [get_nets -quiet -of_objects $pin]
@@ -111,6 +113,10 @@ proc tree_branch {pin} {
       break
     }
     set cell [get_cells -of_objects $driver]
+    if {[string match sg13g2_mux2_* [get_property $cell ref_name]]} {
+      lappend branch [list $net [get_property $driver arrival_max_rise]]
+      break
+    }
     if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
       break
     }
