@@ -304,6 +304,23 @@ def check(args):
             if view == "kit" and status != "ok":
                 raise CheckError(f"the kit's Liberty does not read: {message}")
         ports = timing["ports"]
+
+        # With both modes loaded the timer lost the shift mode's max-delay
+        # exceptions on the output paths (code_value[0] read 4.52 ns of slack
+        # against 2.97 ns alone), so each mode's slack comes from a session
+        # of its own, as in sign-off
+        for mode in modes:
+            if not timing_read(timing, f"sdc_{mode}"):
+                continue
+            alone = dict(environment, HANDOFF_MODES=mode, HANDOFF_LIBERTY="",
+                         TIMING_REPORT=str(work / f"timing_{mode}.rpt"))
+            lines = run_session(args.timer, "scripts/handoff_timing.tcl", alone, work / f"timing_{mode}.rpt",
+                                work / f"timing_{mode}.log")
+            mode_timing = read_timing_report(lines, work / f"timing_{mode}.rpt")
+            if not timing_read(mode_timing, f"sdc_{mode}"):
+                raise CheckError(f"{work / f'timing_{mode}.rpt'}: the {mode} constraints do not read alone")
+            for delay in SIGN_OFF_CHECKS:
+                timing["slacks"][(mode, delay)] = mode_timing["slacks"].get((mode, delay))
         check_timing(args, timing, signoff, modes, summary, faults)
         for corner in libraries:
             if f"liberty {corner}" in present and timing_read(timing, f"liberty_{corner}"):

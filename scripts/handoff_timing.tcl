@@ -56,14 +56,21 @@ foreach port [get_ports *] {
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
 
+# One mode alone is read without modes and scenes, which lose its max-delay
+# exceptions on the output paths
+set single_mode [expr {[llength $::env(HANDOFF_MODES)] == 1}]
+set spef_name   [expr {$single_mode ? {} : {-name handoff}}]
+
 set spef_read 0
 if {$::env(HANDOFF_SPEF) != ""} {
-  set spef_read [read_view spef [list read_spef -name handoff $::env(HANDOFF_SPEF)]]
+  set spef_read [read_view spef [list read_spef {*}$spef_name $::env(HANDOFF_SPEF)]]
 }
 
 set modes {}
 foreach mode $::env(HANDOFF_MODES) {
-  set_mode $mode
+  if {!$single_mode} {
+    set_mode $mode
+  }
   if {[read_view sdc_$mode [list read_sdc $::env(HANDOFF_SDC_$mode)]]} {
     lappend modes $mode
   }
@@ -99,6 +106,9 @@ foreach item $::env(HANDOFF_LIBERTY) {
 # ----------------------------------------------------------------------------
 
 foreach mode $modes {
+  if {$single_mode} {
+    continue
+  }
   if {$spef_read} {
     define_scene $mode -mode $mode -liberty $kit_libs -spef handoff
   } else {
@@ -109,7 +119,11 @@ foreach mode $modes {
 # A driver without parasitics is listed with its load count, since a
 # driver without loads has no wire to extract
 if {$spef_read} {
-  with_output_to_variable text { report_parasitic_annotation -name handoff -report_unannotated }
+  if {$single_mode} {
+    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  } else {
+    with_output_to_variable text { report_parasitic_annotation -name handoff -report_unannotated }
+  }
   foreach line [split $text "\n"] {
     set pin [get_pins -quiet [string trim $line]]
     if {$pin == ""} {
@@ -122,8 +136,8 @@ if {$spef_read} {
 
 foreach mode $modes {
   foreach delay {max min} {
-    set paths [find_timing_paths -scenes [get_scenes $mode] -path_delay $delay \
-                 -group_path_count 1 -sort_by_slack]
+    set scenes [expr {$single_mode ? {} : [list -scenes [get_scenes $mode]]}]
+    set paths [find_timing_paths {*}$scenes -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {$paths == ""} {
       puts $report "slack $mode $delay none"
       continue
