@@ -416,9 +416,11 @@ class Record:
     def side_fraction(self, test, key):
         """Clock edges that reach the unselected mux inputs, over those of the port."""
         cells = sorted(name for name in self.standard if tuple(self.origin.get(name, ())) == key)
-        clock = self.activity[test]["ports"].get(key[1])
+        # The inputs hang on the port itself, or on the test clock gate below clk
+        port = key[1] if key[1] in self.activity[test]["ports"] else "clk"
+        clock = self.activity[test]["ports"].get(port)
         if not cells or clock is None or not clock[3]:
-            raise CheckError(f"{test}: port {key[1]} has no activity")
+            raise CheckError(f"{test}: port {port} has no activity")
         return min(self.toggles(test, name, self.output_pin(name)) for name in cells) / clock[3]
 
     def always_open(self, gate):
@@ -1239,53 +1241,74 @@ def tree_answer(data):
     window_terms = data.input_cone(data.netlist.instances[window].pins["GATE"])
     writer_terms = data.input_cone(data.netlist.instances[writer].pins["GATE"])
     others = sorted(window_terms - writer_terms, key=lambda term: natural(term[0]))
-    if not others or not writer_terms <= window_terms:
-        raise CheckError(f"the enable of {window} does not hold the capture writer's request and other terms")
+    if not others:
+        raise CheckError(f"the enable of {window} has no term outside the capture writer's request")
+    writer_inside = writer_terms <= window_terms
 
     def high(term):
         return [data.high(test, term[0], term[1]) for test in data.workloads]
 
-    rows = [["Term", "Unit", "Part of"] + [f"High, {TITLES.get(test, test)}" for test in data.workloads]]
-    rows.append([f"enable of ``{writer}``", data.unit[writer], "window enable"]
-                + [percent(data.high(test, writer, "GATE")) for test in data.workloads])
-    writer_rows = []
-    for term in sorted(writer_terms, key=lambda term: natural(term[0])):
-        if max(high(term)) > 0:
-            writer_rows.append(term)
-            rows.append([f"``{flop_name(term[0])}``", data.unit[term[0]], "writer request"]
-                        + [percent(value) for value in high(term)])
-    for term in others:
-        if max(high(term)) > 0:
-            rows.append([f"``{flop_name(term[0])}``", data.unit[term[0]], "window enable"]
-                        + [percent(value) for value in high(term)])
-    rows.append([f"enable of ``{window}``", data.unit[window], ""]
-                + [percent(data.high(test, window, "GATE")) for test in data.workloads])
-    silent = sum(1 for term in window_terms if max(high(term)) == 0)
+    if writer_inside:
+        rows = [["Term", "Unit", "Part of"] + [f"High, {TITLES.get(test, test)}" for test in data.workloads]]
+        rows.append([f"enable of ``{writer}``", data.unit[writer], "window enable"]
+                    + [percent(data.high(test, writer, "GATE")) for test in data.workloads])
+        writer_rows = []
+        for term in sorted(writer_terms, key=lambda term: natural(term[0])):
+            if max(high(term)) > 0:
+                writer_rows.append(term)
+                rows.append([f"``{flop_name(term[0])}``", data.unit[term[0]], "writer request"]
+                            + [percent(value) for value in high(term)])
+        for term in others:
+            if max(high(term)) > 0:
+                rows.append([f"``{flop_name(term[0])}``", data.unit[term[0]], "window enable"]
+                            + [percent(value) for value in high(term)])
+        rows.append([f"enable of ``{window}``", data.unit[window], ""]
+                    + [percent(data.high(test, window, "GATE")) for test in data.workloads])
+        silent = sum(1 for term in window_terms if max(high(term)) == 0)
 
-    opened = {test: data.open_fraction(test, window) for test in data.workloads}
-    capture = data.high(partial, writer, "GATE")
-    rest = sum(data.high(partial, *term) for term in others)
-    largest = max(others, key=lambda term: data.high(partial, *term))
-    subtree = below[window]
-    lines += paragraph(
-        f"The level-1 gate ``{window}`` was open in {percent(opened[partial])} of the cycles at partial load "
-        f"against {percent(opened[full])} at full load. Its enable is an OR of registered terms and of the "
-        f"capture writer's request, which is also the enable of the writer's own gate. The share of the window "
-        f"in which each term was high is listed below, from the T1 of its pin in the SAIF; {silent} terms that "
-        f"never rose are left out.")
-    lines += table(rows, "<<<>>>", totals=1)
-    lines += paragraph(
-        f"The gate's tree ({counts[window]:,} cells, every level below it) draws {mw(subtree[full])} mW at full "
-        f"load and {mw(subtree[partial])} mW at partial load. At partial load the terms outside the capture "
-        f"writer were high in {percent(rest)} of the cycles at most, the largest being "
-        f"``{flop_name(largest[0])}`` ({percent(data.high(partial, *largest))}), so the writer's request "
-        f"alone held the gate open in at least {percent(opened[partial] - rest)} of the cycles. That request was "
-        f"high in {percent(capture)} of the cycles, as in full load, because capture stays armed through the "
-        f"whole window and the writer asks for an edge for every word of all eight channels and after each ring "
-        f"write ("
-        + listed(f"``{short_group(register_group(term[0]))}`` {percent(data.high(partial, *term))}"
-                    for term in writer_rows)
-        + f"). Without it the gate would open in about {percent(rest)} of the cycles.")
+        opened = {test: data.open_fraction(test, window) for test in data.workloads}
+        capture = data.high(partial, writer, "GATE")
+        rest = sum(data.high(partial, *term) for term in others)
+        largest = max(others, key=lambda term: data.high(partial, *term))
+        subtree = below[window]
+        lines += paragraph(
+            f"The level-1 gate ``{window}`` was open in {percent(opened[partial])} of the cycles at partial load "
+            f"against {percent(opened[full])} at full load. Its enable is an OR of registered terms and of the "
+            f"capture writer's request, which is also the enable of the writer's own gate. The share of the window "
+            f"in which each term was high is listed below, from the T1 of its pin in the SAIF; {silent} terms that "
+            f"never rose are left out.")
+        lines += table(rows, "<<<>>>", totals=1)
+        lines += paragraph(
+            f"The gate's tree ({counts[window]:,} cells, every level below it) draws {mw(subtree[full])} mW at full "
+            f"load and {mw(subtree[partial])} mW at partial load. At partial load the terms outside the capture "
+            f"writer were high in {percent(rest)} of the cycles at most, the largest being "
+            f"``{flop_name(largest[0])}`` ({percent(data.high(partial, *largest))}), so the writer's request "
+            f"alone held the gate open in at least {percent(opened[partial] - rest)} of the cycles. That request was "
+            f"high in {percent(capture)} of the cycles, as in full load, because capture stays armed through the "
+            f"whole window and the writer asks for an edge for every word of all eight channels and after each ring "
+            f"write ("
+            + listed(f"``{short_group(register_group(term[0]))}`` {percent(data.high(partial, *term))}"
+                        for term in writer_rows)
+            + f"). Without it the gate would open in about {percent(rest)} of the cycles.")
+    else:
+        rows = [["Term", "Unit"] + [f"High, {TITLES.get(test, test)}" for test in data.workloads]]
+        for term in others:
+            if max(high(term)) > 0:
+                rows.append([f"``{flop_name(term[0])}``", data.unit[term[0]]] + [percent(value) for value in high(term)])
+        rows.append([f"enable of ``{window}``", data.unit[window]]
+                    + [percent(data.high(test, window, "GATE")) for test in data.workloads])
+        silent = sum(1 for term in window_terms if max(high(term)) == 0)
+        opened = {test: data.open_fraction(test, window) for test in data.workloads}
+        subtree = below[window]
+        lines += paragraph(
+            f"The gate ``{window}`` was open in {percent(opened[partial])} of the cycles at partial load "
+            f"against {percent(opened[full])} at full load. The capture writer's request is no term of its "
+            f"enable. The share of the window in which each term was high is listed below, from the T1 of its "
+            f"pin in the SAIF; {silent} terms that never rose are left out.")
+        lines += table(rows, "<<>>>", totals=1)
+        lines += paragraph(
+            f"The gate's tree ({counts[window]:,} cells, every level below it) draws {mw(subtree[full])} mW at "
+            f"full load and {mw(subtree[partial])} mW at partial load.")
     own_power = {test: sum(data.total(test, name) for name in own) for test in (full, partial)}
     second = collections.defaultdict(lambda: collections.defaultdict(float))
     second_gates = collections.defaultdict(set)
@@ -1297,22 +1320,24 @@ def tree_answer(data):
                 for test in (full, partial):
                     second[data.unit[chain[-2]]][test] += data.total(test, name)
     second = sorted(second.items(), key=lambda item: (-(item[1][full] - item[1][partial]), item[0]))
-    lines += paragraph(
-        f"The gate's own branch, the {count(len(own), 'cell')} above the gates of the second level, draws "
-        f"{mw(own_power[full])} mW at full load and {mw(own_power[partial])} mW at partial load, "
-        f"{percent(own_power[partial] / own_power[full], 0)} of it, as its open fraction went from "
-        f"{percent(opened[full])} to {percent(opened[partial])}. Below it the branches of the second-level "
-        f"gates fell most for "
-        + listed(f"{unit} ({count(len(second_gates[unit]), 'gate')}, {mw(power[full])} to "
-                    f"{mw(power[partial])} mW)" for unit, power in second[:3])
-        + ", whose gates open for the windows and samples of the enabled buses.")
+    if second:
+        lines += paragraph(
+            f"The gate's own branch, the {count(len(own), 'cell')} above the gates of the second level, draws "
+            f"{mw(own_power[full])} mW at full load and {mw(own_power[partial])} mW at partial load, "
+            f"{percent(own_power[partial] / own_power[full], 0)} of it, as its open fraction went from "
+            f"{percent(opened[full])} to {percent(opened[partial])}. Below it the branches of the second-level "
+            f"gates fell most for "
+            + listed(f"{unit} ({count(len(second_gates[unit]), 'gate')}, {mw(power[full])} to "
+                        f"{mw(power[partial])} mW)" for unit, power in second[:3])
+            + ", whose gates open for the windows and samples of the enabled buses.")
     labels = [data.item_label(("tree",) + key)[0] if isinstance(key, tuple) else f"below ``{key}``" for key in named]
     lines += paragraph(
         f"The power of {count(len(steady), 'branch', 'branches')} is the same at both loads, {mw(fixed)} mW in all "
         f"({100.0 * fixed / totals[partial]:.0f}% of the partial-load tree): "
         + listed(labels + ([f"{len(steady) - len(named)} smaller ones"] if len(steady) > len(named) else []))
-        + f". With the window gate's branch held at {percent(opened[partial])} by the capture writer, the tree "
-        f"falls only to {100.0 * totals[partial] / totals[full]:.0f}% of full load.")
+        + (f". With the window gate's branch held at {percent(opened[partial])} by the capture writer, the tree "
+           f"falls only to {100.0 * totals[partial] / totals[full]:.0f}% of full load." if writer_inside else
+           f". The tree falls to {100.0 * totals[partial] / totals[full]:.0f}% of full load."))
     return lines
 
 
