@@ -1300,11 +1300,14 @@ def tree_answer(data):
         silent = sum(1 for term in window_terms if max(high(term)) == 0)
         opened = {test: data.open_fraction(test, window) for test in data.workloads}
         subtree = below[window]
+        passed = {test: data.toggles(test, window, "GCLK") / data.activity[test]["ports"]["clk"][3]
+                  for test in (full, partial)}
         lines += paragraph(
-            f"The gate ``{window}`` was open in {percent(opened[partial])} of the cycles at partial load "
-            f"against {percent(opened[full])} at full load. The capture writer's request is no term of its "
-            f"enable. The share of the window in which each term was high is listed below, from the T1 of its "
-            f"pin in the SAIF; {silent} terms that never rose are left out.")
+            f"The gate ``{window}`` passed {percent(passed[partial])} of the ``clk`` edges at partial load "
+            f"against {percent(passed[full])} at full load, or {percent(opened[partial])} and "
+            f"{percent(opened[full])} of the edges at its own clock pin, below the core gate. The capture "
+            f"writer's request is no term of its enable. The share of the window in which each term was high "
+            f"is listed below, from the T1 of its pin in the SAIF; {silent} terms that never rose are left out.")
         lines += table(rows, "<<>>>", totals=1)
         lines += paragraph(
             f"The gate's tree ({counts[window]:,} cells, every level below it) draws {mw(subtree[full])} mW at "
