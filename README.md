@@ -6,30 +6,38 @@ at 48 MS/s, tracks each bus's quiescent current and returns a compensation
 code, filters and decodes every sensor response in the windows of a
 periodic-mode slot schedule, and holds the frames with status and timestamp
 for the ECU's MCU, which reads them over SPI. The chip runs at 133 MHz, holds
-30,528 synthesized cells and seven SRAM macros, and has a 57-pad ring on
+30,747 synthesized cells and seven SRAM macros, and has a 57-pad ring on
 a 2,725 x 1,749 um die.
 
 ![Clampa routed layout](doc/images/clampa_layout.png)
 
-The picture shows the final layout of runs 020, drawn from its DEF by
+The picture shows the final layout of runs 026, drawn from its DEF by
 `scripts/layout_picture.py` (`make picture`): the pad ring, the three macros
 of the first row along the north edge, the four capture rings below the
 channel, and the standard cells coloured by unit. The specification's
 floorplan section holds a larger picture with the pad names and a close-up
 of the channel.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the clean build of commit 1e4d8df (runs 020). Its whole
+Release 1.1 is the clean build of commit bcf4cdf (runs 026). Its whole
 sign-off ends **SIGNOFF PASS** with 29 checks passed, and the release
 sign-off of the same build with the release bars ends **SIGNOFF PASS** with
-30 (runs 021). Timing closes in both
-modes at all three corners, the DRC decks count no marker, LVS matches, and
-the hand-off views read back. Two targets of the specification stay missed
-after three attempts, the idle and partial-load power ratios, so the chip is
-handed off with them listed in `tb/pending` and in the release notes.
-`make signoff` rebuilds it from a clean checkout in about 63 minutes on 8
-threads, and ends with the workload power check failing on those two ratios.
+30 (runs 027). Timing closes in both modes at all three corners, the DRC
+decks count no marker, LVS matches, and the hand-off views read back.
+
+Since release 1.0 (commit 1e4d8df, runs 020 and 021) a core gate stops the
+clock of every unit that has no work at idle, the capture writer has a gate
+of its own instead of opening the window gate for every sample, and `clk`
+reaches the test clock muxes only in test mode (runs 025). Idle power fell
+from 2.065 to 1.862 mW and partial-load power from 5.173 to 5.043 mW, at the
+same full load. The pins, registers and timing budgets are unchanged. Two
+targets of the specification stay missed after four attempts, the idle and
+partial-load power ratios, so the chip is handed off with them listed in
+`tb/pending` and in the release notes. `make signoff` rebuilds it from a
+clean checkout in about 75 minutes on 8 threads, and ends with the workload
+power check failing on those two ratios. Release 1.0 is rebuilt the same way
+from its own commit.
 
 ## Equivalence with the RTL
 
@@ -51,11 +59,14 @@ adder tree's sum), 48 in the symbol decoder (the DC gain and the per-bus
 level references) and 2 in the chip timing. The Clampa Verification Plan,
 section 6, lists them by register and says why each is hard to prove.
 
+The sign-off of release 1.1 left 191 of 22,031 points (runs 026).
+
 `make equiv-final` proves the hand-off netlist equal to the RTL with the
 equivalence checker, with all 6,897 registers compared in every cycle as
 well as the outputs and macro pins. It passes on the hand-off netlist of
 release 1.0 in about 22 s on 4 threads, and all 187 points are among the
-registers proved (runs 023). `make test-equiv-final` shows it failing on a
+registers proved (runs 023). On the hand-off netlist of release 1.1 it
+passes in 14 s on 8 threads (runs 026). `make test-equiv-final` shows it failing on a
 copy of that netlist with one gate of a filter multiplier changed, in five
 to six minutes. Both run after sign-off in `make signoff`.
 
@@ -66,24 +77,24 @@ the measured figure and the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.5 ns at slow_1p08V_125C | setup +0.791 ns, hold +0.123 ns (worst of both modes and three corners) | sign-off, runs 020 |
-| Size | about 32,000 instances | 30,528 synthesized cells, 6,897 registers, 18 taps | sign-off, runs 020 |
-| Outline | die at most 4,765,000 um2 | 2,725.00 x 1,748.60 um, 4,764,935 um2 | sign-off goals, runs 020 |
-| Core utilization | 53% | 52.7% at the floorplan, 57.9% after the ECO stage | `make signoff`, runs 020 |
-| Sample throughput | 48 MS/s, none lost | 50.0 MS/s, 0 lost | sign-off bench, `test=full_load`, runs 020 |
-| Loop latency | 8 clk cycles | 3 to 4 cycles on the final netlist | `make checks`, runs 020 |
-| Static IR drop | 2% at 1.25 x full load | 0.094% (1.13 mV) at 1.25 x full load, worst of both rails | `make ir-map`, runs 020 |
-| Idle power | 15% of full load | **20.3%** (2.065 of 10.180 mW), missed after three attempts | `make checks`, runs 020 |
-| Partial-load power | 40% of full load | **50.8%** (5.173 mW), missed after three attempts | `make checks`, runs 020 |
-| Clock gating | 90% of flops, two levels | 97.0% of flops, three levels | `make checks`, runs 020 |
-| SRAM enables | only in access cycles, none at idle | pass on all three workloads, final netlist | `make checks`, runs 020 |
-| Memory BIST | passes on every macro, final netlist | all seven pass in 2,570 cycles; a stuck-at cell in one macro's model is found | `make check-bist`, runs 020 |
-| Scan | every flop, four balanced chains | 4 chains of 1,724 to 1,725 flops, shift passes on the final netlist | `make checks`, runs 020 |
-| Coverage | 90% of lines and branches, with mutants | 98.9% of lines, 98.3% of branches; 90% and 95% of mutants caught | sign-off coverage and mutants, runs 020 |
-| DRC, LVS | clean | no marker counted (738 Pad.fR markers inside the pad cells are noted, not counted); LVS 26 of 26 | sign-off, runs 020 |
-| Signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 | `make measure-layout`, runs 020 |
-| Equivalence | hand-off netlist equal to the RTL | proved at all 6,897 registers, 15 outputs and 1,336 macro pins | `make equiv-final`, runs 023 |
-| Clock tree | - | clk 2,227 cells, 12 levels, 1.56 to 2.77 ns at the slow corner | `make clock-tree-report`, runs 020 |
+| Core clock | 7.5 ns at slow_1p08V_125C | setup +0.593 ns, hold +0.130 ns (worst of both modes and three corners) | sign-off, runs 026 |
+| Size | about 32,000 instances | 30,747 synthesized cells, 6,897 registers, 18 taps | sign-off, runs 026 |
+| Outline | die at most 4,765,000 um2 | 2,725.00 x 1,748.60 um, 4,764,935 um2 | sign-off goals, runs 026 |
+| Core utilization | 53% | 52.8% at the floorplan, 58.2% after the ECO stage | `make signoff`, runs 026 |
+| Sample throughput | 48 MS/s, none lost | 50.0 MS/s, 0 lost | sign-off bench, `test=full_load`, runs 026 |
+| Loop latency | 8 clk cycles | 3 to 4 cycles on the final netlist | `make checks`, runs 026 |
+| Static IR drop | 2% at 1.25 x full load | 0.098% (1.17 mV) at 1.25 x full load, worst of both rails | `make ir-map`, runs 026 |
+| Idle power | 15% of full load | **18.3%** (1.862 of 10.192 mW), missed after four attempts (20.3% in release 1.0) | `make checks`, runs 026 |
+| Partial-load power | 40% of full load | **49.5%** (5.043 mW), missed after four attempts (50.8% in release 1.0) | `make checks`, runs 026 |
+| Clock gating | 90% of flops, two levels | 97.0% of flops behind a gate, 90.3% behind two or more, four levels | `make checks`, runs 026 |
+| SRAM enables | only in access cycles, none at idle | pass on all three workloads, final netlist | `make checks`, runs 026 |
+| Memory BIST | passes on every macro, final netlist | all seven pass in 2,570 cycles; a stuck-at cell in one macro's model is found | `make check-bist`, runs 026 |
+| Scan | every flop, four balanced chains | 4 chains of 1,724 to 1,725 flops, shift passes on the final netlist | `make checks`, runs 026 |
+| Coverage | 90% of lines and branches, with mutants | 98.9% of lines, 98.3% of branches; 90% and 95% of mutants caught | sign-off coverage and mutants, runs 026 |
+| DRC, LVS | clean | no marker counted (738 Pad.fR markers inside the pad cells are noted, not counted); LVS 26 of 26 | sign-off, runs 026 |
+| Signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 | `make measure-layout`, runs 026 |
+| Equivalence | hand-off netlist equal to the RTL | proved at all 6,897 registers, 15 outputs and 1,336 macro pins | `make equiv-final`, runs 023 and 026 |
+| Clock tree | - | clk 2,177 cells, 956 gates, 14 levels, 1.70 to 2.73 ns at the slow corner | `make clock-tree-report`, runs 026 |
 
 Power figures are standard-cell power from gate-level simulation of the
 bench workloads on the routed netlist with its SPEF at the typical corner
@@ -95,7 +106,7 @@ bench workloads on the routed netlist with its SPEF at the typical corner
 |---|---|
 | `doc/` | specification, interface, signal processing, integration notes, design review, verification plan |
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking chip testbench |
+| `tb/` | self-checking chip testbench and the list of open items (`tb/pending`) |
 | `model/` | reference model and the case generator |
 | `tests/cases/` | generated test vectors and checker inputs |
 | `tests/unit/`, `tests/chip/` | unit benches of the RTL and benches of the netlist checks |
@@ -104,7 +115,7 @@ bench workloads on the routed netlist with its SPEF at the typical corner
 | `flow/` | layout scripts, one per stage, and their settings |
 | `tools/` | tool commands, synthesis and equivalence scripts, tool versions |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | run table and run records |
 
 ## Use
@@ -123,6 +134,8 @@ required, and only its SIGNOFF PASS counts as signed off.
 | `make bench-overlap` | the windows run, which ends with the late windows at normal and bunched word spacing, in the four-state simulator |
 | `make formal-window-enable` | the proof that the registered level-1 request covers the window region |
 | `make formal-capture-writer` | the proof that the capture writer's gate drops no register change |
+| `make formal-core-gate` | the proof that the core gate is open whenever a gate below it is enabled |
+| `make power-tree` | the workload power and power table after the clock tree, with parasitics estimated from the placement |
 | `make clock-tree-report` | cells, gates, levels and insertion of each clock tree of the final layout |
 | `make worst-endpoints` | the ten worst func setup endpoints at the slow corner with their path classes |
 | `make power-table` | the workload power of the last power check by unit and cell class |
@@ -130,7 +143,7 @@ required, and only its SIGNOFF PASS counts as signed off.
 | `make checks` | scan shift, reset, clock gating, SRAM enables, power and loop latency on a netlist |
 | `make picture` | the layout pictures of the final layout, into `doc/images/` |
 | `make ir-map` | the static IR drop map at 1.25 x full load of the final layout, into `doc/images/` (`IR_POWER` names the per-instance power of full load, by default that of the whole sign-off) |
-| `make handoff-check` | reads every hand-off view back and holds its worst slack at the slow corner to sign-off's (`HANDOFF_SIGNOFF` names the sign-off output folder) |
+| `make handoff-check` | reads every hand-off view back and holds each mode's worst slack at the slow corner, timed alone, to sign-off's (`HANDOFF_SIGNOFF` names the sign-off output folder) |
 | `make equiv-final` | the hand-off netlist against the RTL, every register, output and macro pin compared (`EQUIV_SIGNOFF_POINTS` names sign-off's list of points left to simulation, each of which must then be among them) |
 | `make test-equiv-final` | the same run on a copy of the hand-off netlist with one gate of a filter multiplier changed, which must fail |
 | `make check-bist` | the bench's BIST run on the hand-off netlist, with each macro's cycles and result |
