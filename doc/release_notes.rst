@@ -2,21 +2,22 @@
 .. release_notes.rst : contents and figures of release 1.0
 .. ============================================================================
 
-==============================
-Clampa Release Notes, 1.0
-==============================
+=====================
+Clampa Release Notes
+=====================
 
-Release 1.0 hands over Clampa, the eight-channel DSI3 bus master receiver in
+Release 1.1 hands over Clampa, the eight-channel DSI3 bus master receiver in
 IHP SG13G2 at 133 MHz, as a routed, filled and seal-ringed chip of
 2,725.00 x 1,748.60 um with its views for chip integration. It is the clean
-build of commit 1e4d8df, whose whole sign-off ended with SIGNOFF PASS and
-29 checks passed (runs 020). The release sign-off of the same build, with
-the release bars, ended with SIGNOFF PASS and 30 checks passed (runs 021).
-Two power ratios of the Clampa Implementation
-Specification stay missed and are listed in section 3. The pins, registers
-and timing are defined in the Clampa Interface Specification, and the
-Clampa Integration Notes give the pad list, the driver sequences and the
-limitations.
+build of commit bcf4cdf, whose whole sign-off ended with SIGNOFF PASS and 29
+checks passed (runs 026). The release sign-off of the same build, with the
+release bars, ended with SIGNOFF PASS and 30 checks passed (runs 027). It
+replaces release 1.0 (commit 1e4d8df, runs 020 and 021), whose pins,
+registers and timing budgets it keeps. Two power ratios of the Clampa
+Implementation Specification stay missed and are listed in section 2.3. The
+pins, registers and timing are defined in the Clampa Interface
+Specification, and the Clampa Integration Notes give the pad list, the
+driver sequences and the limitations.
 
 1 Contents
 ==========
@@ -54,10 +55,108 @@ scan simulation       ``make check-scan-shift``                     shift throug
 ``make final-checks`` runs the scan simulation and the power check on the
 final netlist with the other checks of the project.
 
-2 Figures
-=========
+2 Release 1.1
+=============
 
-The figures of the release are listed below, each with the run that made
+2.1 Changes since 1.0
+---------------------
+
+The RTL, the clock gating and the layout scripts changed to lower the power
+at idle and at partial load (runs 025). The changes are listed below.
+
+- A core gate stops the clock of the scheduler, the register bank, the
+  memory access control, the SPI core side, the capture writer and the
+  window region whenever none of them has work, so that the ``clk`` branch
+  to them is still at idle. It opens in every cycle in which a gate below it
+  opens (``make formal-core-gate``).
+- The capture writer has a gate of its own below the core gate, and no
+  longer opens the window gate for every sample while capture is armed. Its
+  sample inputs are held at zero while capture is off.
+- ``clk`` reaches the test inputs of the three clock muxes through a gate
+  that opens only in test mode, placed beside the ``clk`` pad.
+- The repair at global route keeps the tree's capacitance and slew margins,
+  and a falling-edge port register's inverter may move up to its clock
+  mux's output.
+- The hand-off read-back times each mode in a session of its own, and the
+  project proves the hand-off netlist equal to the RTL at every register
+  (``make equiv-final``, runs 023).
+
+The pins, the registers, the reset and test sequences and the timing budgets
+at the pins are unchanged, and so is the testbench with its vectors.
+
+2.2 Figures
+-----------
+
+The figures of release 1.1 are listed below with those of release 1.0.
+
+==============================  ==============================================  ===============  ========
+Figure                          Release 1.1                                     Release 1.0      Run
+==============================  ==============================================  ===============  ========
+sign-off                        SIGNOFF PASS, 29 checks passed                  the same         runs 026
+setup slack, worst              +0.593 ns (func, slow_1p08V_125C)               +0.791 ns        runs 026
+hold slack, worst               +0.130 ns (both modes, fast_1p32V_m40C)         +0.123 ns        runs 026
+synthesized cells               30,747, of them 6,897 registers                 30,528           runs 026
+utilization                     52.8% of the core at the floorplan, 58.2%       52.7%, 57.9%     runs 026
+                                after the ECO stage
+full-load power                 10.192 mW (standard cells, typical corner)      10.180 mW        runs 026
+partial-load power              5.043 mW, 49.5% of full load (target 40%)       5.173 mW, 50.8%  runs 026
+idle power                      1.862 mW, 18.3% of full load (target 15%)       2.065 mW, 20.3%  runs 026
+energy per sample at idle       38.8 pJ                                         43.0 pJ          runs 026
+static IR drop                  0.078% (0.93 mV) at full load, limit 1.6%,      0.075%, 0.094%   runs 026
+                                and 0.098% (1.17 mV) at 1.25 x full load,
+                                limit 2%
+sample throughput               50.0 MS/s, no sample lost                       the same         runs 026
+compensation loop latency       3 to 4 ``clk`` cycles, budget 8                 the same         runs 026
+clock gating                    97.0% of flops, 90.3% behind two or more        97.0%, three     runs 026
+                                gates, four levels                              levels
+memory BIST                     every macro passes in 2,570 ``clk`` cycles,     the same         runs 026
+                                ``BIST_STATUS`` 0x0002007F
+scan                            4 chains of 1,724 to 1,725 flops, 6,897         the same         runs 026
+                                flops, no mismatch
+coverage                        98.9% of lines, 98.3% of branches, 90% and      the same         runs 026
+                                95% of mutants caught
+DRC and LVS                     no marker counted (738 inside the pad cells     the same         runs 026
+                                noted), LVS 26 of 26
+signal layers                   no signal or clock wire above Metal5            the same         runs 026
+clock tree, ``clk``             2,177 cells, 14 levels, 1.70 to 2.73 ns         2,227 cells, 12  runs 026
+                                                                                levels
+==============================  ==============================================  ===============  ========
+
+Power is that of the standard cells from gate-level simulation of the
+workloads of the Clampa Implementation Specification, section 5.2, on the
+routed netlist with its SPEF. The pads and macros are given in the Clampa
+Integration Notes, section 6.
+
+2.3 Open items
+--------------
+
+The open items are listed below. Each stands in ``tb/pending`` with its
+figure and cause, and the limitations of the chip are given in the Clampa
+Integration Notes, section 7.
+
+==============================  ==========================================================
+Item                            Figure and cause
+==============================  ==========================================================
+idle power ratio                18.3% against 15% (runs 026), after four attempts: the
+                                designed clock tree (runs 015), the sample path changes
+                                (runs 016), the capture writer's clock (runs 020) and the
+                                core gate (runs 025). What is left runs with the samples
+                                that arrive in every workload, 34.9 of the 38.8 pJ per
+                                sample: the trackers, the FIFO, the sample capture and the
+                                ``clk`` trunk that reaches them across the core.
+partial-load power ratio        49.5% against 40% (runs 026), after the same four
+                                attempts. Partial load keeps the idle share and the
+                                capture of all eight channels, which opens the core gate
+                                for every sample and the window gate for every ring write.
+==============================  ==========================================================
+
+3 Release 1.0
+=============
+
+3.1 Figures
+-----------
+
+The figures of release 1.0 are listed below, each with the run that made
 it. They are those of the clean build of runs 020.
 
 ==============================  ==================================================  ==========
@@ -93,12 +192,10 @@ workloads of the Clampa Implementation Specification, section 5.2, on the
 routed netlist with its SPEF. The pads and macros are given in the Clampa
 Integration Notes, section 6.
 
-3 Open items
-============
+3.2 Open items
+--------------
 
-The open items are listed below. Each stands in ``tb/pending`` with its
-figure and cause, and the limitations of the chip are given in the Clampa
-Integration Notes, section 7.
+The open items of release 1.0 are listed below.
 
 ==============================  ==========================================================
 Item                            Figure and cause
@@ -137,8 +234,10 @@ files.
 The command empties the build folder, builds the chip on 8 threads
 (``THREADS``) to the GDS and the hand-off views, and then runs the whole
 sign-off, the layout measures and the project's own checks on the final
-layout. In runs 020 it took 8 minutes to the hand-off views, 49 minutes of
-sign-off and 63 minutes in all. ``SIGNOFF_RECORD=--record`` adds the
+layout. In runs 026 it took about 14 minutes to the hand-off views, 52
+minutes of sign-off and 75 minutes in all, with the landing checks running
+beside it. Release 1.0 is rebuilt by the same command from a checkout of its
+commit 1e4d8df. ``SIGNOFF_RECORD=--record`` adds the
 sign-off figures to ``runs/signoff.csv``. While the power ratios are missed,
 the workload power check fails on both of them, and the command ends with a
 failure line that names the checks.
