@@ -274,17 +274,17 @@ so that they are still while capture is off.
 
 The clock gating target of section 1 is read as the share of all flops behind
 at least one gate, with gates at two or more levels. The flops of the final
-netlist (runs 020) are listed below by level.
+netlist (runs 026) are listed below by level.
 
-============  ========  ========  ========  ========  ========
-Root          Level 0   Level 1   Level 2   Level 3   Flops
-============  ========  ========  ========  ========  ========
-``clk``       33        190       3,327     2,842     6,392
-``smp_clk``   51        328       0         0         379
-``spi_sclk``  126       0         0         0         126
-============  ========  ========  ========  ========  ========
+============  ========  ========  ========  ========  ========  ========
+Root          Level 0   Level 1   Level 2   Level 3   Level 4   Flops
+============  ========  ========  ========  ========  ========  ========
+``clk``       33        130       373       3,199     2,657     6,392
+``smp_clk``   51        328       0         0         0         379
+``spi_sclk``  126       0         0         0         0         126
+============  ========  ========  ========  ========  ========  ========
 
-Of the 6,897 flops, 97.0% sit behind at least one gate and 89.4% behind two
+Of the 6,897 flops, 97.0% sit behind at least one gate and 90.3% behind two
 or more.
 
 In the ``smp_clk`` domain each of the eight FIFO entries has a gate that
@@ -391,15 +391,15 @@ and IR drop checks of sign-off (on full load) and the project's own power
 check take the window from them.
 
 The standard-cell power of the three workloads on the final layout is
-listed below (runs 020). The targets of section 1 are 40% for partial load
+listed below (runs 026). The targets of section 1 are 40% for partial load
 and 15% for idle, and both are missed.
 
 ================  ==========  ==============
 Workload          Power (mW)  Of full load
 ================  ==========  ==============
-``full_load``     10.180      100%
-``partial_load``  5.173       50.8%
-``idle``          2.065       20.3%
+``full_load``     10.192      100%
+``partial_load``  5.043       49.5%
+``idle``          1.862       18.3%
 ================  ==========  ==============
 
 6 Floorplan
@@ -448,26 +448,27 @@ capture rings 0 to 3                                              1,846.6
 The channel between the rows is about 200 um high.
 
 The standard cells are placed without regions, so each unit lies where
-timing and wire length put it. Figure 1 shows the final layout of runs 020.
+timing and wire length put it. Figure 1 shows the final layout of runs 026.
 The channel holds the macro wrappers of ``memory_access`` along the pin
-edges of both rows, the SPI slave, the BIST, ``sample_fifo`` and the east
+edges of both rows, the SPI slave, the capture writer, the BIST and the east
 half of ``frame_assembler``, and the SPI pads enter it from the west edge.
 ``delay_lines`` fills the west edge from the south pad row up to row 2, with
-``filter_array`` east of it in the south-west quarter. ``sample_capture``
-and ``sample_fifo`` sit around capture rings 0 and 1, their registers at a
-median y of 1,117 and 1,011 um, some 770 and 660 um north of the core's
-south edge. ``slot_scheduler`` lies in the centre below capture ring 1, with
-``capture_writer`` and ``quiescent_tracker`` south of it and ``code_port`` at
-the west end of the code pads. ``chip_timing`` lies below capture ring 3, and
-``symbol_decoder`` takes the south-east quarter. The register bank lies in
-the centre, with groups of its configuration registers beside the units that
-they drive.
+``filter_array`` east of it below capture rings 0 and 1. ``sample_capture``
+and ``sample_fifo`` sit just below capture rings 0 and 1, their registers at
+a median y of 856 and 888 um, some 500 um north of the core's south edge.
+``slot_scheduler`` lies in the centre below capture ring 2, with
+``quiescent_tracker`` and ``code_port`` south of it, about 200 um from the
+south edge. ``chip_timing`` lies south of capture ring 3, and
+``symbol_decoder`` takes the south-east quarter. The register bank lies west
+of the centre, with groups of its configuration registers beside the units
+that they drive. The positions are the medians of each unit's registers in
+the final DEF of runs 026.
 
 .. figure:: images/clampa_layout_large.png
    :width: 100%
    :alt: Clampa final layout, standard cells coloured by unit
 
-   Figure 1. The final layout of runs 020, drawn from its DEF by
+   Figure 1. The final layout of runs 026, drawn from its DEF by
    ``scripts/layout_picture.py`` (``make picture``). Standard cells are
    coloured by unit, clock tree buffers are grey and fill is left out. Logic
    cells and repair buffers, which synthesis names without their hierarchy,
@@ -480,7 +481,7 @@ scale.
    :width: 100%
    :alt: Macro rows and channel of the Clampa final layout
 
-   Figure 2. Macro rows and channel of the final layout of runs 020, drawn by
+   Figure 2. Macro rows and channel of the final layout of runs 026, drawn by
    ``scripts/layout_picture.py``.
 
 The sample path runs in every workload, so a placement with it fenced at the
@@ -502,9 +503,9 @@ macros take 53% of the core. With the synthesized netlist of the frozen RTL
 (30,469 instances at 18 taps) this gives a core of 2,024.16 x 1,047.06 um, or
 2,119,400 um2, and a die of 2,725.00 x 1,748.60 um, or 4,764,900 um2. Since
 the freeze the floorplan holds these 277 rows (``CORE_ROWS``) whatever the
-cells' area, and the cells and macros of the final RTL take 52.7% of the
+cells' area, and the cells and macros of the final RTL take 52.8% of the
 core at the floorplan. The clock trees, timing repair and hold buffers then
-raise the utilization to 57.9% after the ECO stage (runs 020).
+raise the utilization to 58.2% after the ECO stage (runs 026).
 
 6.4 RTL freeze
 --------------
@@ -512,8 +513,8 @@ raise the utilization to 57.9% after the ECO stage (runs 020).
 The RTL is frozen with ``FILTER_TAPS`` = 18, 30,469 synthesized instances and
 the outline of 6.3. Later RTL changes need a reason from a report, a review
 finding or a failing test. The sample path change for power (runs 016), the
-scheduler fixes (runs 017) and the capture writer's clock (runs 020) bring
-the count to 30,528 cells with a slightly smaller cell area, inside the same
+scheduler fixes (runs 017), the capture writer's clock (runs 020) and the
+core gate (runs 025) bring the count to 30,747 cells, inside the same
 outline.
 
 6.5 Power grid
@@ -541,8 +542,8 @@ The static drop at 1.25 times full-load power is solved for each rail by
 OpenROAD's ``analyze_power_grid`` on the final layout (``make ir-map``, with
 ``scripts/ir_map.py`` and ``scripts/ir_map.tcl``). Each standard cell and
 macro takes 1.25 times its power in the sign-off's power check of the
-``full_load`` workload, which gives 9.91 mW of its 17.01 mW total to them in
-runs 020. The pad cells' 7.09 mW are left out, because that power is mostly
+``full_load`` workload, which gives 9.92 mW of its 17.02 mW total to them in
+runs 026. The pad cells' 7.10 mW are left out, because that power is mostly
 the output drivers' on the I/O supply, and what the pad cells draw from the
 core supply runs in the pad ring's buses. Each rail is fed at the ten feed
 points of the sign-off configuration, the middle of each supply pad's first
@@ -550,16 +551,16 @@ strap finger over its bus, through a 10 um square at each point. Squares of
 10 and 25 um give drops within 1.5% of each other. Drops are given in % of
 the typical supply, 1.20 V, against the limit of 2% (24 mV).
 
-The figures of the final layout of runs 020 are listed below.
+The figures of the final layout of runs 026 are listed below.
 
 ======================  ===========================  ===========================
 Item                    VDD                          VSS
 ======================  ===========================  ===========================
-Power                   12.39 mW (1.25 x 9.91 mW)    12.39 mW (1.25 x 9.91 mW)
-Worst drop              1.093 mV (0.091%)            1.133 mV (0.094%)
-Average drop            0.529 mV (0.044%)            0.558 mV (0.047%)
-Place of the worst      833.28, 657.72 um            852.44, 600.72 um
-Instance at the worst   ``FILLER_80_1004``           ``clkbuf_2_0__f__00435_``
+Power                   12.40 mW (1.25 x 9.92 mW)    12.40 mW (1.25 x 9.92 mW)
+Worst drop              1.152 mV (0.096%)            1.173 mV (0.098%)
+Average drop            0.541 mV (0.045%)            0.575 mV (0.048%)
+Place of the worst      875.52, 544.32 um            864.96, 548.10 um
+Instance at the worst   ``FILLER_50_1092``           ``FILLER_51_1070``
 Limit                   24 mV (2%), met              24 mV (2%), met
 ======================  ===========================  ===========================
 
@@ -572,7 +573,7 @@ drop of both rails over the die.
    :alt: Static IR drop of VDD and VSS at 1.25 times full load
 
    Figure 3. Static drop of VDD and rise of VSS at 1.25 times full load on
-   the final layout of runs 020, drawn by ``scripts/ir_map.py``
+   the final layout of runs 026, drawn by ``scripts/ir_map.py``
    (``make ir-map``). Each 10 um square takes the worst cell pin in it.
    Black squares are the feed points and the red ring is the worst pin.
 
