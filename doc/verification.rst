@@ -320,6 +320,7 @@ runs 020, first attempt        release 1.0      187           22,030
 runs 020                       release 1.0      187           22,030
 runs 021, release              release 1.0      187           22,030
 runs 021, second clean build   release 1.0      187           22,030
+runs 026                       release 1.1      191           22,031
 =============================  ===============  ============  ==============
 
 The 187 points of the release sign-off are grouped by unit and register in
@@ -389,7 +390,8 @@ The proof holds under the conditions below.
 
 The hand-off netlist of release 1.0 passes in 21 to 23 s on 4 threads
 (runs 023), with all 6,897 registers, the 15 outputs and 1,336 macro pins
-compared and none left open. Every one of the 187 points of sign-off's note
+compared and none left open, and that of release 1.1 in 14 s on 8 threads
+(runs 026). Every one of the 187 points of sign-off's note
 is one of those registers. Given sign-off's list (``EQUIV_SIGNOFF_POINTS``),
 the run fails unless each point is among the registers compared.
 
