@@ -49,4 +49,5 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 27    sample path fences (off)        clock tree   +0.713   0.000    +0.123    -          -      1,212,408   ``024_sample_path_floorplan``
 28    core gate, layouts A to C       sign-off     +0.868   0.000    +0.129    -          -      -           ``025_core_gate``
 29    clean build 1.1, SIGNOFF PASS   sign-off     +0.593   0.000    +0.130    -          0      1,234,045   ``026_clean_signoff``
+30    release sign-off of that build  sign-off     +0.593   0.000    +0.130    -          0      1,234,045   ``027_release``
 ====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================
