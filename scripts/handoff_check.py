@@ -305,10 +305,11 @@ def check(args):
                 raise CheckError(f"the kit's Liberty does not read: {message}")
         ports = timing["ports"]
 
-        # With both modes loaded the timer lost the shift mode's max-delay
-        # exceptions on the output paths (code_value[0] read 4.52 ns of slack
-        # against 2.97 ns alone), so each mode's slack comes from a session
-        # of its own, as in sign-off
+        # The session above reads every view and times nothing, since with
+        # both modes loaded as scenes the timer lost the shift mode's
+        # max-delay exceptions on the output paths (code_value[0] read 4.52 ns
+        # of slack against 2.97 ns alone). Each mode is timed in a session of
+        # its own, as in sign-off.
         for mode in modes:
             if not timing_read(timing, f"sdc_{mode}"):
                 continue

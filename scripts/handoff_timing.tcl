@@ -56,8 +56,9 @@ foreach port [get_ports *] {
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
 
-# One mode alone is read without modes and scenes, which lose its max-delay
-# exceptions on the output paths
+# A session of several modes reads their constraints, each in a mode of its
+# own, and times nothing, because scenes lose the max-delay exceptions on the
+# output paths. A session of one mode reads it plainly and times it.
 set single_mode [expr {[llength $::env(HANDOFF_MODES)] == 1}]
 set spef_name   [expr {$single_mode ? {} : {-name handoff}}]
 
@@ -80,8 +81,8 @@ foreach mode $::env(HANDOFF_MODES) {
 # Chip Liberty at each corner
 # ----------------------------------------------------------------------------
 
-# The timer takes a Liberty file only before the scenes are defined. The
-# chip's own cell stays out of every scene.
+# The chip's own Liberty views are read only in the session of all modes,
+# which times nothing, so the chip's cell never enters a timed design.
 foreach item $::env(HANDOFF_LIBERTY) {
   lassign [split $item =] corner path
   set known [lmap lib [get_libs *] {get_name $lib}]
@@ -98,21 +99,6 @@ foreach item $::env(HANDOFF_LIBERTY) {
         puts $report "lib_pin $corner [get_name $pin] [get_property $pin direction]"
       }
     }
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Worst slack of each mode
-# ----------------------------------------------------------------------------
-
-foreach mode $modes {
-  if {$single_mode} {
-    continue
-  }
-  if {$spef_read} {
-    define_scene $mode -mode $mode -liberty $kit_libs -spef handoff
-  } else {
-    define_scene $mode -mode $mode -liberty $kit_libs
   }
 }
 
@@ -134,10 +120,13 @@ if {$spef_read} {
   }
 }
 
-foreach mode $modes {
+# ----------------------------------------------------------------------------
+# Worst slack of the mode
+# ----------------------------------------------------------------------------
+
+foreach mode [expr {$single_mode ? $modes : {}}] {
   foreach delay {max min} {
-    set scenes [expr {$single_mode ? {} : [list -scenes [get_scenes $mode]]}]
-    set paths [find_timing_paths {*}$scenes -path_delay $delay -group_path_count 1 -sort_by_slack]
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {$paths == ""} {
       puts $report "slack $mode $delay none"
       continue
