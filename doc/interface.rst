@@ -327,6 +327,8 @@ Address      Name                Type  Reset      Fields
 0x07         CRC_CONTROL         RW    0000_FF2F  [7:0] polynomial, [15:8] seed
 0x08         CAPTURE_CONTROL     RW    0000_0000  [0] arm (W1S), [1] trigger (W1S),
                                                   [2] trigger on window,
+                                                  [3] trigger on error
+                                                  (from release 1.2),
                                                   [6:4] trigger bus
 0x09         CAPTURE_POST        RW    0000_0080  [8:0] samples of the trigger
                                                   bus after the trigger, 1 to 256
@@ -460,6 +462,55 @@ trigger sample itself is not counted, and a write of arm and trigger together
 arms without a trigger. A word holding one sample at the stop is
 written with the second half zero. The oldest sample of bus ``b`` is then in
 word ``CAPTURE_PTR b`` of its region.
+
+From release 1.2, with ``trigger on error`` = 1 a frame of the trigger bus
+that completes with a status other than 0 (1 to 4, section 5.3) also
+triggers the capture, whether its word is written, dropped for a full buffer
+or discarded during BIST. Let F be the ``clk`` cycle in which the sample that
+completed the frame (the response's last sample, or the sample that closed
+the window for status 3 and 4) is read from the sample FIFO. The frame
+completes in cycle F + 15, and ``CAPTURE_STATUS.triggered`` reads 1 from cycle
+F + 17. Samples of the trigger bus read in cycles F + 1 to F + 16 are
+written to the ring but not counted, and the ``CAPTURE_POST`` count starts
+with the first sample of the trigger bus read in cycle F + 17 or later.
+
+The outcome where the error event meets another event is listed below. A
+write is counted in the cycle in which it reaches the register bank.
+
+=============================================  ===================================================
+Other event                                    Outcome
+=============================================  ===================================================
+Window opening or trigger write, cycle F + 15  one trigger, as from either alone
+Window opening or trigger write, earlier       the error event is ignored
+Frame of another bus, or bit 3 = 0             no trigger
+Write of ``CAPTURE_CONTROL``, cycle F + 15     the event is judged against the fields before the
+                                               write, and an arm in that cycle ignores it
+Capture not armed, already triggered, or       the event is ignored
+stopping after the last counted sample
+``rst_n`` low at any time                      the event is lost and bit 3 reads 0
+=============================================  ===================================================
+
+Every write of ``CAPTURE_CONTROL`` sets bits 2, 3 and 6:4, so a write of arm
+or trigger must repeat them. A trigger bus changed during capture takes
+effect for frames that complete after the write, and the post count follows
+the new bus. With bits 2 and 3 both set the first event triggers. Because a
+window opens long before its frame completes, that is the window trigger
+unless the window was already open when capture was armed. A slot without
+a response completes with status 4 at its window end, and clearing the
+trigger bus's ``BUS_ENABLE`` in an open window completes a frame with status
+3 or 4, so both trigger.
+
+The error is known only when the frame completes, so the ring holds the
+response only as far as it fits before the post count. With ``CAPTURE_POST``
+= P the trigger bus's 256 samples at the stop end with the P counted samples,
+at most two uncounted ones and at most one zero half word, and at least
+253 - P samples before them end with the sample that completed the frame. A
+response of N symbols spans 54 N samples up to that sample, so a response
+of up to four symbols (216 samples) is held whole for P of 37 or less, and
+only the last 253 - P samples of a longer one are held. A ``CAPTURE_POST``
+of 16 is recommended for the error trigger, which also keeps at least 21
+samples from before the response. At the reset value of 128 about half of a
+four-symbol response is lost.
 
 SPI reads of the capture rings return 0 while capture is armed. A trigger
 while capture is not armed is ignored. Arming while armed has no effect.
