@@ -132,6 +132,7 @@ $(FINAL_GDS): $(SEALED_GDS) flow/gds_fill.py
 # ----------------------------------------------------------------------------
 
 include flow/handoff.mk
+include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Checks, picture and equivalence

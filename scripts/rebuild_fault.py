@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+# ============================================================================
+# rebuild_fault.py : changed copies of a layout for the digest test
+# ============================================================================
+
+import argparse
+import re
+import struct
+import sys
+from pathlib import Path
+
+
+def moved_def(source, target):
+    """The DEF with its first placed standard cell one site to the right."""
+    lines = Path(source).read_text().splitlines(keepends=True)
+    placed = re.compile(r"^(\s*- \S+ sg13g2_\S+ .*\+ PLACED \( )(\d+) (\d+ \) \w+ ;.*)$", re.S)
+    for number, line in enumerate(lines):
+        match = placed.match(line)
+        if match:
+            lines[number] = f"{match.group(1)}{int(match.group(2)) + 480} {match.group(3)}"
+            Path(target).write_text("".join(lines))
+            return line.split()[1]
+    sys.exit(f"rebuild_fault: no placed standard cell in {source}")
+
+
+def redated_gds(source, target):
+    """The GDS with every library and structure date set to 2000-01-01."""
+    data = bytearray(Path(source).read_bytes())
+    date = struct.pack(">6h", 2000, 1, 1, 0, 0, 0) * 2
+    position = 0
+    changed = 0
+    while position < len(data):
+        length, record = struct.unpack(">HB", data[position:position + 3])
+        if length < 4:
+            sys.exit(f"rebuild_fault: record of length {length} at byte {position}")
+        if record in (0x01, 0x05):
+            data[position + 4:position + 28] = date
+            changed += 1
+        position += length
+        if record == 0x04:
+            break
+    Path(target).write_bytes(bytes(data))
+    return changed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    cell = moved_def(args.def_file, out / "moved.def")
+    headers = redated_gds(args.gds, out / "redated.gds")
+    print(f"rebuild_fault: moved {cell} by one site, redated {headers} GDS headers")
+
+
+if __name__ == "__main__":
+    main()
