@@ -108,7 +108,9 @@ KIT_KLAYOUT  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS  = $(KIT_KLAYOUT)/tech/scripts
 
 # The ECO stage writes the final DEF beside its database
-$(FINAL_DEF): $(RESULTS_DIR)/6_1_eco.odb
+FINAL_ODB  ?= $(RESULTS_DIR)/6_1_eco.odb
+
+$(FINAL_DEF): $(FINAL_ODB)
 	@test -s $@
 
 $(MERGED_GDS): $(FINAL_DEF) flow/gds_merge.py

@@ -32,3 +32,67 @@ rebuild-digest: $(FINAL_GDS) $(HANDOFF_NETLIST)
 	  --source "clean build of commit bcf4cdf, runs 026"
 
 .PHONY: rebuild-check test-rebuild-check rebuild-digest
+
+# ----------------------------------------------------------------------------
+# Release 1.2 ECO
+# ----------------------------------------------------------------------------
+
+# The ECO starts from the final database of the frozen build and keeps its
+# own build folder. The recursive calls that synthesize the patched RTL and
+# write its GDS use the frozen design's rules alone.
+ifndef ECO_SUBMAKE
+
+FROZEN_DIR      = build/$(DESIGN_NAME)
+ECO_DIR         = build/$(DESIGN_NAME)_eco
+ECO_SRC         = $(ECO_DIR)/src
+ECO_PATCHES     = $(sort $(wildcard eco/*.patch))
+ECO_DESIGN      = $(ECO_SRC)/design.json
+ECO_RTL_FILES   = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH       = $(ECO_DIR)/results/1_synth.v
+ECO_PLAN        = $(ECO_DIR)/results/7_0_eco_plan.txt
+ECO_ODB         = $(ECO_DIR)/results/7_1_eco_function.odb
+ECO_LIBS        = $(SC_LIB_SLOW) $(IO_LIB_SLOW) $(MACRO_LIBS_SLOW)
+ECO_MAX_CELLS   = 200
+
+# Patched copy of the RTL, bench and model
+$(ECO_DESIGN): $(ECO_PATCHES) design.json $(RTL_FILES) scripts/eco_sources.py
+	python3 scripts/eco_sources.py --patches $(ECO_PATCHES) --out $(ECO_SRC)
+
+eco-sources: $(ECO_DESIGN)
+
+# Synthesis of the patched RTL, with the frozen design's script and settings
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory synth ECO_SUBMAKE=1 BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# Cells and connections that the patched synthesis adds to the frozen one
+$(ECO_PLAN): eco-synth $(FROZEN_DIR)/results/1_synth.v $(FROZEN_DIR)/results/6_eco.v scripts/eco_plan.py
+	python3 scripts/eco_plan.py --old $(FROZEN_DIR)/results/1_synth.v --new $(ECO_SYNTH) --top $(DESIGN_NAME) \
+	  --final $(FROZEN_DIR)/results/6_eco.v \
+	  --liberty $(ECO_LIBS) --max-cells $(ECO_MAX_CELLS) --plan $@ --report $(ECO_DIR)/reports/7_0_eco_plan.rpt
+
+eco-plan: $(ECO_PLAN)
+
+# The patch on the routed database of the frozen build
+ECO_STAMP = $(ECO_DIR)/stamps/7_1_eco_function.hash
+
+$(ECO_STAMP): FORCE flow/eco_function.tcl flow/common.tcl $(ECO_PLAN) $(FROZEN_DIR)/results/6_final.odb \
+              $(FROZEN_DIR)/results/scan_chains.txt $(SDC_FILES) $(SHIFT_SDC_FILES)
+	$(call stamp,flow/eco_function.tcl flow/common.tcl $(ECO_PLAN) $(FROZEN_DIR)/results/6_final.odb \
+	  $(FROZEN_DIR)/results/scan_chains.txt $(SDC_FILES) $(SHIFT_SDC_FILES),$(LAYOUT_SETTINGS))
+
+$(ECO_ODB): $(ECO_STAMP)
+	@mkdir -p $(ECO_DIR)/results $(ECO_DIR)/reports $(ECO_DIR)/logs
+	RESULTS_DIR=$(ECO_DIR)/results REPORTS_DIR=$(ECO_DIR)/reports ECO_PLAN=$(ECO_PLAN) \
+	  FROZEN_RESULTS=$(FROZEN_DIR)/results $(PNR_CMD) flow/eco_function.tcl 2>&1 | tee $(ECO_DIR)/logs/7_1_eco_function.log
+	@test -s $@
+
+eco-function: $(ECO_ODB)
+
+# GDS and hand-off views of the ECO layout, by the frozen design's rules
+eco-gds: $(ECO_ODB)
+	$(MAKE) --no-print-directory gds handoff ECO_SUBMAKE=1 BUILD_DIR=$(ECO_DIR) FINAL_ODB=$(ECO_ODB) \
+	  RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: eco-sources eco-synth eco-plan eco-function eco-gds
+
+endif
