@@ -93,6 +93,34 @@ eco-gds: $(ECO_ODB)
 	$(MAKE) --no-print-directory gds handoff ECO_SUBMAKE=1 BUILD_DIR=$(ECO_DIR) FINAL_ODB=$(ECO_ODB) \
 	  RTL_FILES="$(ECO_RTL_FILES)"
 
-.PHONY: eco-sources eco-synth eco-plan eco-function eco-gds
+# Close-up of the added cells on the ECO layout
+eco-picture:
+	$(PYTHON_EXE) scripts/eco_picture.py --start $(FROZEN_DIR)/results/6_final.def --def $(ECO_DIR)/results/6_final.def \
+	  --lef $(ALL_LEFS) --fill $(FILL_CELLS) --picture $(PICTURE_DIR)/$(DESIGN_NAME)_eco_cells.png
+
+# The plan must refuse a patch that drops a frozen register, and the copy
+# must stop on a patch that does not apply
+ECO_BAD = tests/cases/eco_bad
+
+test-eco-plan:
+	$(call expect_fail,eco_plan,python3 scripts/eco_plan.py --old $(ECO_BAD)/frozen.v --new $(ECO_BAD)/patched.v \
+	  --final $(ECO_BAD)/layout.v --top $(DESIGN_NAME) --liberty $(ECO_LIBS) --plan $(CHECKS_DIR)/eco_bad.plan \
+	  --report $(CHECKS_DIR)/eco_bad.rpt)
+	@grep -q '^eco_plan: FAIL: registers of the frozen netlist removed' $(CHECKS_DIR)/test-eco_plan.log || \
+	  { echo "eco_plan: the removed register was not named"; exit 1; }
+
+test-eco-sources:
+	@mkdir -p $(CHECKS_DIR); log=$(CHECKS_DIR)/test-eco_sources.log; \
+	  if python3 scripts/eco_sources.py --patches $(ECO_BAD)/stale.patch --out $(CHECKS_DIR)/eco_stale > $$log 2>&1; \
+	    then cat $$log; echo "eco_sources: a stale patch applied"; exit 1; fi; \
+	  cat $$log; grep -q '^eco_sources: cannot run: .*stale.patch does not apply' $$log
+
+# The function checks of the patched sources, beside the frozen ones in CI
+ECO_SIGNOFF_CONFIG = signoff/clampa_eco.toml
+
+ci-eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/eco_function
+
+.PHONY: eco-sources eco-synth eco-plan eco-function eco-gds eco-picture test-eco-plan test-eco-sources ci-eco-function
 
 endif

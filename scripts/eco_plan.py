@@ -243,7 +243,8 @@ def main():
         final = {instance.name: instance.cell for instance in Netlist(args.final, args.top).instances.values()}
         plan, report = build_plan(old, new, args.max_cells, final)
     except CheckError as error:
-        sys.exit(f"eco plan: FAIL: {error}")
+        print(f"eco_plan: FAIL: {error}")
+        sys.exit(1)
 
     Path(args.plan).write_text("".join(line + "\n" for line in plan))
     Path(args.report).write_text("".join(line + "\n" for line in report))
