@@ -105,12 +105,25 @@ def read_power(path):
     return power
 
 
-def read_feeds(path):
-    """Feed points of each rail from the configuration's [power] table."""
+def read_sources(path):
+    """The [power] sources of a configuration or of the files it includes."""
     if not path or not Path(path).is_file():
         raise CheckError(f"no configuration {path}")
     with open(path, "rb") as handle:
-        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+        config = tomllib.load(handle)
+    sources = config.get("power", {}).get("sources", {})
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        found = read_sources(name)
+        if found and sources:
+            raise CheckError(f"{path}: power sources given twice")
+        sources = sources or found
+    return sources
+
+
+def read_feeds(path):
+    """Feed points of each rail from the configuration's [power] table."""
+    sources = read_sources(path)
     feeds = {}
     for rail in RAILS:
         points = sources.get(rail)
