@@ -259,14 +259,32 @@ SIGNOFF_RELEASE ?=
 SIGNOFF_AFTER = measure-layout clock-tree-report handoff-check worst-endpoints ir-map picture final-checks check-bist test-check-bist \
                 equiv-final test-equiv-final
 
-# The whole run starts from an empty build folder, as from a clean checkout
-signoff:
+# Release 1.1 alone, from an empty build folder as from a clean checkout
+signoff-frozen:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) --no-print-directory gds handoff
 	@failed=""; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || \
 	    failed="$$failed signoff"; \
 	  for step in $(SIGNOFF_AFTER); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# Release 1.2: the release 1.1 database and its rebuild check, the ECO on
+# it, the ECO's whole sign-off and the own checks on the ECO layout
+ECO_SIGNOFF_OUT ?= build/signoff-eco
+ECO_MAKE         = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(ECO_DIR) FINAL_ODB=$(ECO_ODB) \
+                   RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+ECO_CHECKS       = rebuild-check test-rebuild-check eco-picture
+
+signoff:
+	rm -rf $(BUILD_DIR) $(ECO_DIR)
+	$(MAKE) --no-print-directory gds handoff
+	$(MAKE) --no-print-directory eco-gds
+	@failed=""; \
+	  for step in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || \
+	    failed="$$failed signoff"; \
+	  for step in $(SIGNOFF_AFTER); do $(ECO_MAKE) $$step || failed="$$failed $$step"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # The own checks alone, on the final layout
@@ -321,5 +339,5 @@ clean-layout:
 FORCE:
 
 .PHONY: ci-function ci-early FORCE synth floorplan place cts route gds handoff picture ci equiv check-reports \
-        check-floorplan test-check-floorplan clean-layout signoff signoff-quick final-checks measure-layout \
+        check-floorplan test-check-floorplan clean-layout signoff signoff-frozen signoff-quick final-checks measure-layout \
         test-measure-layout power-tree sample-path-wires equiv-final test-equiv-final
