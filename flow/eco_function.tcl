@@ -425,12 +425,23 @@ proc tree_nets {net} {
   return $nets
 }
 
+proc is_leaf {net} {
+  foreach iterm [loads_of $net] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Leaves only, so that no frozen register sees its clock or reset later
+# and the new register is timed as its neighbours on the same branch
 proc nearest_tree_net {net inst} {
   lassign [center $inst] x y
   set best ""
   set best_distance 0
   foreach candidate [tree_nets $net] {
-    if {[llength [loads_of $candidate]] >= $::fanout_limit} {
+    if {[llength [loads_of $candidate]] >= $::fanout_limit || ![is_leaf $candidate]} {
       continue
     }
     set driver [driver_iterm $candidate]
@@ -445,7 +456,7 @@ proc nearest_tree_net {net inst} {
     }
   }
   if {$best == ""} {
-    error "eco: no net of the tree of [$net getName] has room for [$inst getName]"
+    error "eco: no leaf of the tree of [$net getName] has room for [$inst getName]"
   }
   return $best
 }
@@ -572,6 +583,13 @@ proc report_eco_paths {stage} {
   puts $report "# eco paths $stage"
   foreach corner {slow fast} {
     foreach {kind delay} {setup max hold min} {
+      set worst [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+      puts $report [format "%-5s %-6s design  %8.3f at %s" $corner $kind [get_property $worst slack] \
+                      [get_full_name [get_property $worst endpoint]]]
+    }
+  }
+  foreach corner {slow fast} {
+    foreach {kind delay} {setup max hold min} {
       set worst ""
       foreach end $::eco_ends {
         set paths [find_timing_paths -to $end -path_delay $delay -corner $corner]
@@ -648,6 +666,7 @@ proc hold_frozen {state} {
 global_route -start_incremental
 hold_frozen 1
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 hold_frozen 0
@@ -728,7 +747,7 @@ report_placement 7_1_eco_function
 report_power_grid 7_1_eco_function
 report_stage 7_1_eco_function
 save_stage 7_1_eco_function
-write_def $::results_dir/6_final.def
+save_stage 6_final
 
 write_verilog -remove_cells [list $::env(IO_CORNER_CELL) {*}$::env(IO_FILLER_CELLS) \
                                $::env(IO_BONDPAD_NAME) {*}$::env(FILL_CELLS)] \
