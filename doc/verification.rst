@@ -153,7 +153,8 @@ Run                Checks                                                       
                    while armed 0; software trigger and window trigger stop after
                    ``CAPTURE_POST`` samples; ring read in order from
                    ``CAPTURE_PTR``; every bus stopped and still; sync flags in
-                   both halves of the ring words of seven buses
+                   both halves of the ring words of seven buses; with the
+                   release 1.2 patch, the trigger on error (2.2)
 ``buffer``         64 unread frames set buffer full; the next frame is dropped     C4
                    and counted with ``irq`` bit 12; no stored frame overwritten;
                    a frame written between the two halves of a read does not
@@ -181,6 +182,119 @@ run fails in the same way on the scheduler before that fix. There the
 first frame of the bunched period reads slot 1 at T0 + 15, and three frames
 are written for four. ``make bench-overlap`` runs the windows
 run in the four-state simulator, whose log also holds the RTL's assertions.
+
+2.2 Trigger on error
+--------------------
+
+Release 1.2 adds ``CAPTURE_CONTROL`` bit 3, trigger on error. Its cases are
+added to the bench by ``eco/capture_error_bench.patch`` and run in
+``test=capture`` after the release 1.1 sequence, which is unchanged, so the
+bench keeps its twelve runs. The run first plays a stream with frames on
+bus 2, the trigger bus, and on bus 3. The level-0 samples of bus 2 carry an
+offset of 0 to 7 codes that does not repeat, so that every ring word read
+back can be placed in the stream. Each stop is checked at the sample that the
+Clampa Interface Specification, section 7.3, gives: the completing sample
+plus ``CAPTURE_POST``. At six samples per microsecond and bus, no sample of
+the trigger bus is read in the 16 cycles after the completing one, so none
+is left uncounted.
+
+The cases of the frame stream are listed below.
+
+========================================  ==============================================================
+Case                                      Checks
+========================================  ==============================================================
+good frame on bus 2, status 4 on bus 3    no trigger, frame statuses 0 and 4 in the buffers
+status 3 with bit 3 clear                 no trigger
+status 2, ``CAPTURE_POST`` 1              done, ``IRQ_STATUS`` bit 10, stop one sample after the
+                                          response's last sample
+status 3, ``CAPTURE_POST`` 256            armed with bits 2 and 3 in the open window, so the error is
+                                          the first event; triggered while counting, stop 256 samples
+                                          after the sample that closed the window
+status 4 into a full buffer               read pointer written 64 ahead of the write pointer: frame
+                                          dropped (write pointer, dropped count, ``IRQ_STATUS`` bit 12)
+                                          and capture triggered, stop at ``CAPTURE_POST`` 16
+status 1, four symbols,                   all 128 ring words: 255 or 256 samples ending 16 after the
+``CAPTURE_POST`` 16                       completing one, which hold the whole response of 216 samples
+                                          and at least 21 samples before it
+========================================  ==============================================================
+
+The run then plays a stream in which bus 2 has a sync every 20 us and a
+window of 1 us, whose frame completes with status 4 at the window end, with
+``CAPTURE_POST`` 1. The completion cycle F + 15 and the cycle in which a
+write reaches the register bank cannot be seen at the pins, so the run
+places both by ``irq``. A frame of bus 2 sets its ``IRQ_STATUS`` bit in its
+completion cycle, a write of ``IRQ_ENABLE`` takes effect in the cycle in
+which it reaches the register bank, and ``irq`` follows both after the same
+delay. The run measures the delay from a write's last SPI bit and from a
+frame's completing sample to ``irq`` once. It then times each
+``CAPTURE_CONTROL`` write to reach the register bank a given number of
+cycles from the completion cycle, with its last bit half a cycle before a
+``clk`` rise, and reads the offset reached from the frame's own ``irq``
+edge. The outcome is judged for the offset reached, and the run fails unless
+every offset below was reached. The frame's delay is counted from the first
+``smp_clk`` rise after the capture edge of its completing sample, because
+counted from the capture edge itself it changes by one cycle with the phase
+of the two clocks.
+
+The timed writes are listed below, with the offset from the completion
+cycle.
+
+===================================  ===========  ==============================================
+Write (state before)                 Offset       Outcome
+===================================  ===========  ==============================================
+trigger (armed, bit 3, bus 2)        -1, 0, +1    one trigger, stop one sample after the
+                                                  completing one
+bit 3 set (armed, bus 2)             -1           trigger
+                                     0            no trigger, the next frame triggers
+bit 3 cleared (armed, bit 3, bus 2)  -1           no trigger, none from the next frame
+                                     0            trigger
+trigger bus 5 to 2 (armed, bit 3)    -1           trigger
+                                     0            no trigger, the next frame triggers
+arm (not armed, bit 3, bus 2)        -2           trigger
+                                     0            no trigger, the next frame triggers
+===================================  ===========  ==============================================
+
+Three cases close the run. Armed with bits 2 and 3 before a window and
+``CAPTURE_POST`` 10, the window triggers and the error of its frame, which
+completes during the count, is ignored. A reset while the count runs after
+an error trigger leaves ``CAPTURE_CONTROL``, ``CAPTURE_STATUS`` and
+``IRQ_STATUS`` at 0, and a new arm waits for a trigger write. Last, five
+values written to ``CAPTURE_CONTROL`` read back with bit 3.
+
+The cases add about 2,000 us of simulated time to the run. The times below
+were measured on the project's build machine by sign-off's bench check,
+which builds the bench with Verilator and runs the twelve runs, before and
+after the patch. The check's own time includes the build.
+
+=======================  ================  ===============  ===============  ============
+Bench                    ``capture`` run   Simulated        Twelve runs      Bench check
+=======================  ================  ===============  ===============  ============
+release 1.1              1.13 s            508 us           14.4 s           29.6 s
+release 1.2 patch        5.18 s            2,506 us         20.0 s           36.8 s
+=======================  ================  ===============  ===============  ============
+
+On the release 1.1 RTL with the patched bench, the capture run fails with 23
+failed checks and the other eleven runs pass. Each fault listed below was
+made by hand in a copy of the release 1.2 RTL and makes the capture run fail
+with the failed checks given.
+
+=====================  ==========================================================  ======
+Fault                  Change                                                      Failed
+=====================  ==========================================================  ======
+status 4 ignored       the error event also needs a status other than 4            15
+any bus                the event without the compare with the trigger bus          5
+writer gate            the capture writer's gate without the error event term      19
+odd statuses only      status bit 0 in place of a status other than 0              18
+bit 3 reset to 1       the register bank resets bit 3 to 1                         1
+=====================  ==========================================================  ======
+
+The writer gate fault also fires the capture writer's own assertion, which
+the count leaves out. In the four-state simulator the twelve runs pass on the
+release 1.2 RTL as well, with every assertion message of the RTL before the
+first reset. That simulator must run the bench at 1 ps precision, since the
+time scale of the kit's cell models otherwise carries over to the sample
+driver and rounds the ``smp_clk`` period to 20.00 ns, which the timed writes
+cannot follow.
 
 3 Generated cases
 =================
@@ -413,6 +527,16 @@ pins under legal traffic or is checked elsewhere.
   4 to 8
 - test mode and scan shift, which have a simulation of their own, and
   timing, which sign-off checks
+- a window of the trigger bus that opens in the completion cycle of an
+  error frame of the same bus, because a late window opens only once that
+  frame is complete, in a cycle that the pins do not show; the capture run
+  covers a window that triggers before the error instead
+- an arm that reaches the register bank in cycle F + 14, one cycle before
+  the completion cycle, where the release 1.2 RTL ignores the error event
+  as it does for an arm in cycle F + 15, while the specification names
+  only F + 15; the capture run arms in cycles F + 13 and F + 15
+- an error frame discarded during BIST, a trigger bus changed during the
+  count, and an error event in the cycle after the last counted sample
 
 7.1 Mutants that the pins cannot show
 -------------------------------------
