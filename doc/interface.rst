@@ -484,7 +484,9 @@ Window opening or trigger write, cycle F + 15  one trigger, as from either alone
 Window opening or trigger write, earlier       the error event is ignored
 Frame of another bus, or bit 3 = 0             no trigger
 Write of ``CAPTURE_CONTROL``, cycle F + 15     the event is judged against the fields before the
-                                               write, and an arm in that cycle ignores it
+                                               write
+Write of arm, cycle F + 14 or F + 15           the event is ignored, since an arm takes effect one
+                                               cycle after the other fields of its write
 Capture not armed, already triggered, or       the event is ignored
 stopping after the last counted sample
 ``rst_n`` low at any time                      the event is lost and bit 3 reads 0
