@@ -14,8 +14,11 @@ the requirements, P1 to P3 from the review of the sample path power
 change (runs 016), W1 and W2 from the review of the capture writer's gate
 (runs 019 and 020), and G1 to G11 from the review of the core gate change
 (runs 025), which worked mode changes, reset, the last sample of a window,
-capture and SPI traffic at idle through the RTL and the bench. Each row names the bench run, sign-off item or project
-check that covers it.
+capture and SPI traffic at idle through the RTL and the bench. E1 to E4 come
+from a reading of the release 1.2 ECO plan, N1 to N11 from a review of the
+frame error trigger that worked cases through the RTL before the patch was
+written, and T1 from the release 1.2 capture tests. Each row names the bench
+run, sign-off item or project check that covers it.
 
 1 Findings
 ==========
@@ -324,3 +327,139 @@ The findings are listed below.
        check passes at every stage, and the stage log prints the gate's
        location.
      - placement stage log, sign-off ``placement``
+   * - E1
+     - A rebuild of the release 1.1 GDS can never match the SHA-256 of runs
+       026, because the GDS writer stamps the build time into the library and
+       every structure header, so a check on that hash fails on every
+       rebuild.
+     - high
+     - Rebuilds are compared with digests that hold no time stamp: the final
+       DEF, the GDS with its header dates cleared and the hand-off netlist,
+       written from the runs 026 build.
+     - ``make rebuild-check`` and ``make test-rebuild-check`` (runs 028), run
+       by ``make signoff``
+   * - E2
+     - Fillers that give way to ECO cells listed under the frozen check's
+       ``except`` make it fail, since its placement item compares only cells
+       with signal pins and an unmatched name fails.
+     - medium
+     - No filler is listed. ``except`` holds only the eight frozen gates that
+       the patch leaves without a load, which the stage removes.
+     - sign-off ``frozen`` of ``clampa_eco``
+   * - E3
+     - A start cell resized for hold or slew overlaps its neighbour, and
+       legalization then moves a start cell.
+     - medium
+     - Start cells are locked through every legalization of the stage and
+       held from repair, so no start cell is resized. A moved or resized start
+       cell stops the stage.
+     - sign-off ``frozen`` placement, goal ``cells_moved`` of 0, the stage's
+       own count
+   * - E4
+     - A response of five to eight symbols (270 to 432 samples) is never
+       whole in the ring, since the error is known only when the frame
+       completes.
+     - medium
+     - The Clampa Interface Specification, section 7.3, gives the record
+       depth (253 - P samples before the post count) and recommends a
+       ``CAPTURE_POST`` of 16.
+     - bench ``test=capture``: a four-symbol error frame at a post count of
+       16, all 128 ring words compared
+   * - N1
+     - The writer's gate is shut in the cycle of the frame word when no
+       sample word, write request or trigger comes with it, so the error flag
+       is never set and about half of the error frames are lost at the full
+       word rate.
+     - high
+     - The writer's enable takes the frame word while armed with bit 3 set,
+       and the flag itself for the next cycle.
+     - bench ``test=capture``, whose error frames fail 19 checks on a copy of
+       the RTL without the frame term; ``make formal-capture-writer`` on the
+       patched RTL
+   * - N2
+     - The writer's assertion that no register changes while its gate is
+       shut does not name the new flag, so it stays silent on N1.
+     - medium
+     - The assertion names the flag and its whole next-state term.
+     - bench ``test=capture``: the assertion fires on the copy without the
+       frame term
+   * - N3
+     - The capture writer's proof leaves the new inputs free in each of its
+       two writers, and a bad case patch whose context the change touches no
+       longer applies.
+     - medium
+     - The new terms stand above the bad case's context, which still applies
+       to the patched RTL.
+     - ``make formal-capture-writer`` and ``make test-formal-capture-writer``
+       on the patched RTL
+   * - N4
+     - ``frame_write_req`` in the core gate's enable adds a path from a
+       level-3 gated register to the gate beside the clock root.
+     - medium
+     - Neither new term reaches the core gate. It is open in both cycles for
+       the frame assembler's own request.
+     - ``make formal-core-gate`` on the patched RTL; the ECO stage's path
+       report at the writer gate's enable
+   * - N5
+     - Where the post count starts after an error trigger is undefined:
+       trigger-bus samples read between the frame's last sample and the
+       trigger are written but not counted.
+     - medium
+     - Section 7.3 of the interface specification: the count starts with the
+       first trigger-bus sample read 17 or more cycles after the completing
+       sample.
+     - bench ``test=capture``: every stop point checked against the
+       completing sample and the post count
+   * - N6
+     - At the reset post count of 128 only about half of a four-symbol
+       response is kept, and status 3 and 4 frames keep the end of the
+       window, not its start.
+     - medium
+     - Section 7.3 gives the depth, the bound P of 37 or less for a whole
+       four-symbol response and the recommended 16.
+     - bench ``test=capture``, four-symbol case
+   * - N7
+     - With bits 2 and 3 both set, the window trigger always comes first,
+       because a window opens long before its frame completes.
+     - low
+     - Section 7.3 says so.
+     - bench ``test=capture``: both bits set, armed inside an open window,
+       and a window trigger with the error ignored
+   * - N8
+     - A write of ``CAPTURE_CONTROL`` in the cycle of the frame word, and the
+       rewrite of bit 3 by every write of arm or trigger.
+     - low
+     - Section 7.3: the event is judged against the fields before the write,
+       and a write of arm or trigger must repeat the fields.
+     - bench ``test=capture``: writes placed one cycle before, in and after
+       the completion cycle by the ``irq`` pin
+   * - N9
+     - The read path of ``CAPTURE_CONTROL`` gives bit 3 as a constant 0, and
+       the SPI run writes bit 3 as 0.
+     - low
+     - The read path returns the bit. The SPI run stays as in release 1.1.
+     - bench ``test=capture``, read-back of bit 3
+   * - N10
+     - Frames that trigger without a sensor error: an empty slot (status 4),
+       a trigger bus disabled in an open window, a frame discarded during
+       BIST.
+     - low
+     - Section 7.3 lists them as triggers.
+     - bench ``test=capture``: a status 4 frame dropped into a full buffer;
+       the BIST case is not tested
+   * - N11
+     - The new registers need an asynchronous reset, the new compare points
+       must be proved, and the path from the frame word to the writer is new.
+     - low
+     - Both new registers reset with the core reset.
+     - ``make check-reset-x`` on the ECO netlist, sign-off ``equiv`` and
+       ``rtl``, ``make equiv-final``, the ECO stage's path report
+   * - T1
+     - An arm that reaches the register bank one cycle before the frame
+       completes is ignored by the error event, while a write of bit 3 in
+       that cycle counts, because the arm passes the register bank's pulse
+       register.
+     - low
+     - Section 7.3 says that an arm in either cycle misses the event.
+     - bench ``test=capture``: arms two cycles before and in the completion
+       cycle

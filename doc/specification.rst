@@ -598,3 +598,68 @@ chains of equal length after the first global placement. No chain ends on a
 synchronizer's first stage. Falling-edge capture flops go at the head of
 their chain. BIST is started by a register write and runs March C- on all
 seven macros in parallel.
+
+8 Release 1.2 ECO
+=================
+
+Release 1.2 adds the capture trigger on a frame error (``CAPTURE_CONTROL[3]``,
+the Clampa Interface Specification, sections 6.2 and 7.3) as a functional ECO
+on the routed layout of release 1.1. The RTL, testbench, vectors, model and
+layout scripts of release 1.1 stay as they are, and make still rebuilds its
+database from them.
+
+8.1 Change
+----------
+
+The frame word's completion, bus and status are registered once in the
+capture writer (``error_trigger``), as the window trigger is, so the frame
+assembler's status logic stays out of the writer's paths. The error flag
+joins the trigger term. The writer's gate opens in the cycle of the frame
+word and in the cycle of the flag. The core gate reads neither term, because
+it is open in both cycles for the frame assembler's own request
+(``window_request``), which ``make formal-core-gate`` proves on the patched
+RTL. The register bank gains the bit (``trigger_error``) on the gated branch
+of the other ``CAPTURE_CONTROL`` fields, and its read path returns it.
+
+8.2 Method
+----------
+
+The patch stands in ``eco/`` and is applied to a copy of the sources, which
+is synthesized with the script and settings of release 1.1. The ECO itself is
+two steps, both run by make:
+
+- ``scripts/eco_plan.py`` compares the two synthesized netlists. Registers,
+  ports and macro pins take the same random values in both, and 4,096
+  patterns per net find the frozen nets that the patched logic can read. Where
+  the patched logic differs from the frozen logic only through the new
+  registers, frozen pins are rewired to the new nets instead of copying the
+  whole cone. Every register, gate and output that a rewire reaches is checked
+  to equal the patched synthesis. The equivalence runs of sign-off and
+  ``make equiv-final`` then prove the result.
+- ``flow/eco_function.tcl`` applies the plan to the rebuilt final database of
+  release 1.1. New cells take free sites beside their logic with every start
+  cell locked, and a start cell that moves stops the stage. The gates that the
+  patch leaves without a load are removed. Each new register joins the
+  nearest leaf of its gated clock branch, of its reset tree and of the scan
+  enable tree that has room under the fanout limit of 8, and goes into one of
+  the shortest scan chains between its nearest rising-edge neighbours. Repair
+  of slew, setup and hold reaches only the patch's nets and never resizes a
+  start cell. Only the patch's nets lose their wires before routing.
+
+8.3 Targets
+-----------
+
+The targets of the ECO are listed below. They stand in the ECO's sign-off
+configuration (``signoff/clampa_eco.toml``) beside the specification's limits.
+
+======================  ============================================================
+Item                    Target
+======================  ============================================================
+Cells added             at most 60, twice the estimate of 30: 2 registers, about 20
+                        gates and a few repair buffers
+Cells moved             0
+Start cells removed     only gates that the patch leaves without a load
+Every other figure      as release 1.1: timing in both modes at all corners, IR,
+                        DRC, LVS, antennas, slew, capacitance, clocks, port skew,
+                        BIST, scan, loop latency and SRAM enables
+======================  ============================================================
