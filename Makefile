@@ -306,7 +306,7 @@ ci-early: $(RESULTS_DIR)/3_3_detail_place.odb
 CI_CHECKS = ci-function check-reports check-floorplan test-check-floorplan equiv ci-early \
             test-checks test-measure-layout test-ir-map test-handoff-check bench-overlap \
             formal-window-enable test-formal-window-enable formal-capture-writer test-formal-capture-writer \
-            formal-core-gate test-formal-core-gate
+            formal-capture-mask test-formal-capture-mask formal-core-gate test-formal-core-gate
 
 ci: place
 	@failed=""; for check in $(CI_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \

@@ -200,19 +200,26 @@ bench-overlap:
 	python3 scripts/bench_run.py $(BENCH_RUN_ARGS) --test windows
 
 # ----------------------------------------------------------------------------
-# Level-1 window enable
+# Formal proofs
 # ----------------------------------------------------------------------------
+
+# Every proof reads the RTL from FORMAL_RTL_DIR, and each bad case is a patch
+# on the files of that folder, applied to a copy at test time, so that the
+# same targets prove another copy of the RTL, such as
+# FORMAL_RTL_DIR=build/clampa_eco/src/rtl
+FORMAL_RTL_DIR ?= rtl
+FORMAL_PROVE    = python3 scripts/formal_prove.py --rtl-dir $(FORMAL_RTL_DIR)
 
 # The registered request covers every gate enable of the window region, on
 # the RTL for every input sequence
 FORMAL_SBY      = tests/formal/window_enable/window_enable.sby
 
 formal-window-enable:
-	python3 scripts/formal_prove.py --name window_enable --sby $(FORMAL_SBY) --task prove \
+	$(FORMAL_PROVE) --name window_enable --sby $(FORMAL_SBY) --task prove \
 	  --work $(CHECKS_DIR)/formal_window_enable
 
 test-formal-window-enable:
-	$(call expect_fail,window_enable,python3 scripts/formal_prove.py --name window_enable --sby $(FORMAL_SBY) \
+	$(call expect_fail,window_enable,$(FORMAL_PROVE) --name window_enable --sby $(FORMAL_SBY) \
 	  --task bad --patch tests/cases/window_enable_bad/window_stage.patch \
 	  --work $(CHECKS_DIR)/formal_window_enable_bad)
 
@@ -220,24 +227,41 @@ test-formal-window-enable:
 CAPTURE_SBY = tests/formal/capture_writer/capture_writer.sby
 
 formal-capture-writer:
-	python3 scripts/formal_prove.py --name capture_writer --sby $(CAPTURE_SBY) --task prove \
+	$(FORMAL_PROVE) --name capture_writer --sby $(CAPTURE_SBY) --task prove \
 	  --work $(CHECKS_DIR)/formal_capture_writer
 
 test-formal-capture-writer:
-	$(call expect_fail,capture_writer,python3 scripts/formal_prove.py --name capture_writer --sby $(CAPTURE_SBY) \
+	$(call expect_fail,capture_writer,$(FORMAL_PROVE) --name capture_writer --sby $(CAPTURE_SBY) \
 	  --task bad --patch tests/cases/capture_writer_bad/capture_writer.patch \
 	  --work $(CHECKS_DIR)/formal_capture_writer_bad)
 
-# The core gate, open whenever a gate on clk_core is enabled
-CORE_GATE_SBY = tests/formal/core_gate/core_gate.sby
+# The capture writer's sample inputs, zero while capture is not armed and the
+# core's sample word while it is, in the whole core
+CAPTURE_MASK_SBY = tests/formal/capture_mask/capture_mask.sby
+
+formal-capture-mask:
+	$(FORMAL_PROVE) --name capture_mask --sby $(CAPTURE_MASK_SBY) --task prove \
+	  --work $(CHECKS_DIR)/formal_capture_mask
+
+test-formal-capture-mask:
+	$(call expect_fail,capture_mask,$(FORMAL_PROVE) --name capture_mask --sby $(CAPTURE_MASK_SBY) \
+	  --task bad --patch tests/cases/capture_mask_bad/clampa_core.patch \
+	  --work $(CHECKS_DIR)/formal_capture_mask_bad)
+
+# The core gate, open whenever a gate on clk_core is enabled; the gates are
+# found in the design under proof, those whose clock comes from the core
+# gate's output, and none found fails the run
+CORE_GATE_SBY  = tests/formal/core_gate/core_gate.sby
+CORE_GATE_CELL = u_core.u_core_gate.u_cell
 
 formal-core-gate:
-	python3 scripts/formal_prove.py --name core_gate --sby $(CORE_GATE_SBY) --task prove \
+	$(FORMAL_PROVE) --name core_gate --sby $(CORE_GATE_SBY) --task prove --gates-below $(CORE_GATE_CELL) \
 	  --work $(CHECKS_DIR)/formal_core_gate
 
 test-formal-core-gate:
-	$(call expect_fail,core_gate,python3 scripts/formal_prove.py --name core_gate --sby $(CORE_GATE_SBY) \
-	  --task bad --patch tests/cases/core_gate_bad/clampa_core.patch --work $(CHECKS_DIR)/formal_core_gate_bad)
+	$(call expect_fail,core_gate,$(FORMAL_PROVE) --name core_gate --sby $(CORE_GATE_SBY) \
+	  --task bad --gates-below $(CORE_GATE_CELL) --patch tests/cases/core_gate_bad/clampa_core.patch \
+	  --work $(CHECKS_DIR)/formal_core_gate_bad)
 
 # ----------------------------------------------------------------------------
 # Clock gating
@@ -277,5 +301,6 @@ test-checks:
 	  if [ -n "$$failed" ]; then echo "test-checks: failed:$$failed"; exit 1; fi; echo "test-checks: all passed"
 
 .PHONY: checks test-checks check-loop-latency-rtl bench-overlap formal-window-enable test-formal-window-enable \
-        formal-capture-writer test-formal-capture-writer formal-core-gate test-formal-core-gate power-table \
+        formal-capture-writer test-formal-capture-writer formal-capture-mask test-formal-capture-mask \
+        formal-core-gate test-formal-core-gate power-table \
         power-record $(CHECKS) $(TEST_CHECKS)

@@ -67,28 +67,19 @@ module core_gate_formal (
   // Gates below the core gate
   // --------------------------------------------------------------------------
 
-  // The proof script checks that exactly these gates take clk_core, so a
-  // gate added below the core gate must be listed here as well
-  localparam int GATES = 14;
+  // The list is written for each run by scripts/formal_prove.py, which
+  // elaborates this design first without it and takes every clock gate
+  // whose clock comes from the core gate's output, so a gate added below the
+  // core gate is covered without an edit here. A run that finds none fails.
+`ifdef FORMAL_GATES_DISCOVER
+  localparam int GATES = 1;
 
   logic [GATES-1:0] gate_enable;
 
-  assign gate_enable = {
-    u_core.u_window_gate.enable,
-    u_core.u_capture_writer.u_writer_gate.enable,
-    u_core.u_slot_scheduler.g_bus_gate[0].u_bus_gate.enable,
-    u_core.u_slot_scheduler.g_bus_gate[1].u_bus_gate.enable,
-    u_core.u_slot_scheduler.g_bus_gate[2].u_bus_gate.enable,
-    u_core.u_slot_scheduler.g_bus_gate[3].u_bus_gate.enable,
-    u_core.u_slot_scheduler.g_bus_gate[4].u_bus_gate.enable,
-    u_core.u_slot_scheduler.g_bus_gate[5].u_bus_gate.enable,
-    u_core.u_slot_scheduler.g_bus_gate[6].u_bus_gate.enable,
-    u_core.u_slot_scheduler.g_bus_gate[7].u_bus_gate.enable,
-    u_core.u_slot_scheduler.u_queue_gate.enable,
-    u_core.u_register_bank.u_register_gate.enable,
-    u_core.u_memory_access.u_control_gate.enable,
-    u_core.u_spi_slave.u_core_gate.enable
-  };
+  assign gate_enable = '0;
+`else
+  `include "gates_below.svh"
+`endif
 
   // --------------------------------------------------------------------------
   // Property

@@ -1,7 +1,10 @@
 // ============================================================================
-// clock_gate_cell.sv : clock gate cell model for the formal proof
+// clock_gate_cell.sv : clock gate cell model for the formal proofs
 // ============================================================================
 
+// One model for every proof harness under tests/formal, read from here by
+// each .sby file.
+//
 // The kit's gate holds its enable in a latch that is open while the clock is
 // low. Here the enable is taken at the falling edge instead, which gives the
 // same gated clock when the enable changes only after rising edges, because
