@@ -187,16 +187,24 @@ equiv-final: $(HANDOFF_NETLIST)
 	$(EQUIV_RUN) $(BUILD_DIR)/equiv_final $(HANDOFF_NETLIST) registers 2>&1 | tee $(LOG_DIR)/equiv_final.log
 
 # The same run must reject a copy of that netlist with one gate of a filter
-# multiplier swapped for its dual
+# multiplier swapped for its dual. The gate is chosen from the netlist alone,
+# among those whose fault netlist_fault.py shows to change the word from the
+# reset state, and the run is pinned to FAULT_THREADS threads and its own
+# budget, so that it does not follow the machine's THREADS. Each run starts
+# from an empty FAULT_DIR.
 FAULT_REGISTER  = u_core.u_filter_array.product[3][10]
 FAULT_WORD      = u_core.u_filter_array.product[3]
 FAULT_DIR       = $(BUILD_DIR)/equiv_final_bad
+FAULT_THREADS   = 4
+FAULT_BUDGET    = 1800
 
 test-equiv-final: $(HANDOFF_NETLIST)
+	rm -rf $(FAULT_DIR)
 	@mkdir -p $(FAULT_DIR)
 	python3 scripts/netlist_fault.py --netlist $(HANDOFF_NETLIST) --liberty $(SC_LIB_SLOW) \
 	  --register '$(FAULT_REGISTER)' -o $(FAULT_DIR)/$(DESIGN_NAME).v
-	$(call expect_fail,equivalence,$(EQUIV_RUN) $(FAULT_DIR)/run $(FAULT_DIR)/$(DESIGN_NAME).v registers)
+	$(call expect_fail,equivalence,THREADS=$(FAULT_THREADS) EQUIV_BUDGET=$(FAULT_BUDGET) \
+	  $(EQUIV_RUN) $(FAULT_DIR)/run $(FAULT_DIR)/$(DESIGN_NAME).v registers)
 	@grep -qF 'FAIL: register $(FAULT_WORD)[' $(CHECKS_DIR)/test-equivalence.log || \
 	  { echo "equivalence: no register of $(FAULT_WORD) named as differing"; exit 1; }
 
