@@ -306,9 +306,9 @@ The findings are listed below.
      - medium
      - None found. The core gate drives only the fourteen gates whose
        enables make up its own.
-     - ``make formal-core-gate``, which counts the gates on ``clk_core`` and
-       fails on an enable without the SPI term (``make
-       test-formal-core-gate``)
+     - ``make formal-core-gate``, which finds the gates on ``clk_core`` in
+       the design that it proves and fails on an enable without the SPI term
+       (``make test-formal-core-gate``)
    * - G10
      - A register read over SPI at idle, with every gate below the core gate
        closed.

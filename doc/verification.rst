@@ -240,8 +240,9 @@ the capture edge and includes the crossing. The bound checked is two
 5 Formal proofs
 ===============
 
-The clock gates near the root are checked by the three sby proofs listed
-below, each with a bad case that must fail.
+The clock gates near the root and the capture writer's inputs are checked
+by the four sby proofs listed below, each with a bad case that must fail
+(``make test-formal-*``). All eight targets are among ``make ci``'s checks.
 
 ============================  ==============================================  ==============================
 Target                        Property                                        Bad case
@@ -252,6 +253,11 @@ Target                        Property                                        Ba
 ``formal-capture-writer``     the gated capture writer gives the same         writer enable without the
                               outputs as the same writer held open by its     sample term
                               test enable
+``formal-capture-mask``       while capture is not armed, the writer's        core that gives the writer
+                              sample inputs (``f0_channel``, ``f0_sync``,     its sample word unmasked
+                              ``f0_sample``) are zero whatever the core's
+                              sample word does, and while it is armed they
+                              are that word
 ``formal-core-gate``          the core gate is enabled in every cycle in      core enable without the SPI
                               which one of the gates on ``clk_core`` is       term
                               enabled
@@ -266,25 +272,67 @@ as an assertion in ``clampa_core`` over the whole enable. The capture writer
 harness gives the scheduler's window pulse only with a sample of its bus.
 
 The core gate harness reads the whole core in functional mode, with the
-sample and SPI pins free in every solver step. The fourteen gates on
-``clk_core`` are the window gate, the capture writer's gate, the
-scheduler's eight bus gates and its queue gate, and the gates of the
-register bank, the memory control and the SPI core side. The
-proof script counts the gates whose clock is the core gate's output and
-stops when the count differs from the harness list, so a new gate below the
-core gate must be added to the list. The memories' read data and the filter
-products are left free, which only widens what the proof covers, and the
-units' own assertions are not read.
+sample and SPI pins free in every solver step. Its list of gates is not
+written by hand: before the proof, ``scripts/formal_prove.py
+--gates-below u_core.u_core_gate.u_cell`` elaborates the same files with
+the same read commands in Yosys, traces the core gate's output through
+logic alone (clock buffers and muxes, not registers) to the clock pins of
+the clock gate cells, and writes the enables of the gates that it reaches
+for the harness. On the RTL it finds fourteen: the window gate, the capture
+writer's gate, the scheduler's eight bus gates and its queue gate, and the
+gates of the register bank, the memory control and the SPI core side. A
+gate added below the core gate, also behind a clock buffer, is covered
+without an edit. The run fails ("cannot run") when it finds no gate, when a
+gate is not the cell of a ``clock_gate`` whose enable drives it, or when
+the design or the harness does not elaborate. The memories' read data and
+the filter products are left free, which only widens what the proof covers,
+and the units' own assertions are not read.
 
-Each bad case is a patch on the current RTL (``tests/cases/*_bad/*.patch``),
-which the test target applies to a copy in its own work folder before the
-proof. A patch that no longer applies exactly, or that changes nothing, ends
+The capture mask harness reads the whole core in the same way and takes
+the writer's sample inputs at its own ports. Zero while capture is not
+armed means that no register or logic below the writer's gate sees the
+sample word then; the writer's own logic already ignores it while not
+armed, so the proof is about the mask, which keeps those inputs still.
+The armed half shows that the mask drops no sample. An RTL that holds the
+inputs still at another value than zero would fail it and needs the
+harness changed.
+
+Every proof reads the RTL from ``FORMAL_RTL_DIR`` (``rtl`` by default),
+which ``formal_prove.py`` gives to sby as ``FORMAL_RTL``, so that the same
+targets prove another copy of the RTL, such as ``make formal-core-gate
+FORMAL_RTL_DIR=build/clampa_eco/src/rtl CHECKS_DIR=...``. Each bad case is
+a patch on the RTL (``tests/cases/*_bad/*.patch``), which the test target
+applies to a copy of the file from that same folder in its own work folder
+before the proof. A patch that no longer applies exactly (an offset in
+lines is taken, a changed context is not), or that changes nothing, ends
 the run as "cannot run", and the test target fails. A patch must then be
-made again on the RTL as it stands.
+made again on the RTL as it stands. All eight targets were run on a copy of
+the RTL in another folder, with lines added to ``clampa_core.sv``,
+``capture_writer.sv`` and ``register_bank.sv`` and one more clock gate on
+``clk_core`` behind a clock buffer: the patches applied with an offset, each
+proof passed and each bad case failed, and the core gate proof listed
+fifteen gates; with that gate's enable outside the core enable it failed.
 
-The proofs model the kit's latch clock gate as taking its enable at the
-falling edge, which gives the same gated clock while the enable changes only
+The proofs share one model of the kit's latch clock gate
+(``tests/formal/common/clock_gate_cell.sv``), which takes its enable at the
+falling edge, giving the same gated clock while the enable changes only
 after rising edges.
+
+The times below were measured on this machine on the release 1.1 RTL, one
+run each, as the time of the whole make target.
+
+==============================  ===========  ======
+Target                          Result       Time
+==============================  ===========  ======
+``formal-window-enable``        proved       14 s
+``test-formal-window-enable``   failed       12 s
+``formal-capture-writer``       proved       71 s
+``test-formal-capture-writer``  failed       4 s
+``formal-capture-mask``         proved       17 s
+``test-formal-capture-mask``    failed       40 s
+``formal-core-gate``            proved       21 s
+``test-formal-core-gate``       failed       32 s
+==============================  ===========  ======
 
 6 Equivalence with the RTL
 ==========================
@@ -395,9 +443,64 @@ compared and none left open, and that of release 1.1 in 14 s on 8 threads
 is one of those registers. Given sign-off's list (``EQUIV_SIGNOFF_POINTS``),
 the run fails unless each point is among the registers compared.
 
-``make test-equiv-final`` puts a NAND2 in place of a NOR2 inside the
-multiplier of ``product[3]``, in a copy of the netlist, and the run must
-then name a register of ``product[3]`` as differing.
+``make test-equiv-final`` swaps one NAND2 or NOR2 of the multiplier of
+``product[3]`` for its dual, in a copy of the netlist made in an emptied
+``FAULT_DIR``, and the run must then fail and name a register of
+``product[3]`` as differing. ``scripts/netlist_fault.py`` takes only gates
+of the input cone of ``product[3][10]`` whose every path ends in
+``product[3]``, and then shows for each that the fault is seen from reset:
+it evaluates the word's whole input cone on the good and on the faulted
+netlist from the cells' Liberty functions, with the coefficient registers
+of the register bank at their reset value (each flip-flop reads 0 after
+reset, since a register that resets to 1 is held inverted) and the other
+registers of the cone, the two tap operands and the phase bit, free (4,096
+fixed values). A gate whose fault changes the word with every register of
+the cone at reset is taken first, since the word then differs at its first
+load after reset whatever the samples are; then the one that changes it for
+the most values, the most bits, and the first by name. The choice depends on
+the netlist alone. On the release 1.1 netlist the cone reads 16 held and 21
+free registers, 58 gates feed ``product[3]`` alone, 55 of them change it,
+and ``_37402_`` (a NAND2 made NOR2) is taken: it reaches 14 bits, changes
+the word for 3,148 of the 4,096 values and at reset. The gate taken before,
+``_37363_``, changes the word too, for half of all the values.
+
+The checker runs on ``FAULT_THREADS`` = 4 threads with a budget of its own
+(``FAULT_BUDGET`` = 1800 s), whatever ``THREADS`` the build uses. Its verdict
+rests on finding a run from power-up in which a port shows the difference:
+its SAT sweep names the differing next states and the faulted gate within
+seconds, but a run of the chip that loads ``product[3]`` with a differing
+value takes a walk of 9,902 clock steps in its search, as long for
+``_37363_`` on 8 threads as for ``_37402_`` on 4. That walk is one of many
+that the checker's four search threads try against the clock (its verbose
+log names them chases), so when it is reached depends on how the threads
+are scheduled and on the machine's load, not on the netlist. This is the
+most likely cause of the run of release 1.1's sign-off that ended with no
+answer after about 9.5 minutes while the same netlist failed as it should
+in an earlier session: the gate chosen was the same both times, since the
+choice was already deterministic. Naming the reset (``reset: {rst_n: 0}``,
+``reset_cycles: 4``) was tried and made it worse: no run was found in
+689 s on 3 threads. The reset is therefore not named, which also keeps the
+claim of ``make equiv-final`` as it is.
+
+The two runs below were measured on this machine, on the release 1.1
+hand-off netlist, each as the whole make target from an emptied
+``FAULT_DIR`` on 4 threads.
+
+==========================  ==================================================  =========  ==========
+Run                         Result                                              Target     Checker
+==========================  ==================================================  =========  ==========
+first, 10:53 UTC            failed: differs at frame 9,902; 15 points of        524 s      520 s
+                            ``product[3]`` named, suspect ``_37402_``
+second, 11:02 UTC           failed: the same frame, points and suspect          512 s      508 s
+==========================  ==================================================  =========  ==========
+
+A third run of the same target into another folder, and a run of the
+checker alone with its verbose log, failed the same way in 512 s and 518 s.
+The machine is shared, and other sessions' simulations kept its load
+average between 5 and 8 during these runs. Two runs that fail do not prove
+that every run will: the fault and the threads are now fixed, but the
+checker's search is not, and a run that ends with no answer still fails the
+test as "did not fail on a target", never as a pass.
 
 7 Not covered
 =============

@@ -67,8 +67,10 @@ well as the outputs and macro pins. It passes on the hand-off netlist of
 release 1.0 in about 22 s on 4 threads, and all 187 points are among the
 registers proved (runs 023). On the hand-off netlist of release 1.1 it
 passes in 14 s on 8 threads (runs 026). `make test-equiv-final` shows it failing on a
-copy of that netlist with one gate of a filter multiplier changed, in five
-to six minutes. Both run after sign-off in `make signoff`.
+copy of that netlist with one gate of a filter multiplier changed, a gate
+that the fault script shows to change the word from reset, on 4 threads
+whatever `THREADS` is (524 s and 512 s in two runs on the release 1.1 netlist, measured on this machine). Both run after
+sign-off in `make signoff`.
 
 ## Targets and results
 
@@ -132,9 +134,10 @@ required, and only its SIGNOFF PASS counts as signed off.
 | `make signoff` | everything from an empty build folder, then the whole sign-off and, on the final layout, the layout measures, the clock tree report, the read-back of the hand-off views, the worst endpoints, the IR map, the pictures, `make checks`, BIST and the equivalence of the hand-off netlist (`SIGNOFF_RECORD=--record` records the figures, `SIGNOFF_RELEASE=--release` applies the release bars) |
 | `make final-checks` | `make checks` on the final layout of a finished build |
 | `make bench-overlap` | the windows run, which ends with the late windows at normal and bunched word spacing, in the four-state simulator |
-| `make formal-window-enable` | the proof that the registered level-1 request covers the window region |
+| `make formal-window-enable` | the proof that the registered level-1 request covers the window region (each `formal-` target and its `test-` target read the RTL from `FORMAL_RTL_DIR`, `rtl` by default) |
 | `make formal-capture-writer` | the proof that the capture writer's gate drops no register change |
-| `make formal-core-gate` | the proof that the core gate is open whenever a gate below it is enabled |
+| `make formal-capture-mask` | the proof that the capture writer's sample inputs are held at zero while capture is not armed |
+| `make formal-core-gate` | the proof that the core gate is open whenever a gate below it is enabled, over the gates found below it in the design |
 | `make power-tree` | the workload power and power table after the clock tree, with parasitics estimated from the placement |
 | `make clock-tree-report` | cells, gates, levels and insertion of each clock tree of the final layout |
 | `make worst-endpoints` | the ten worst func setup endpoints at the slow corner with their path classes |
@@ -145,7 +148,7 @@ required, and only its SIGNOFF PASS counts as signed off.
 | `make ir-map` | the static IR drop map at 1.25 x full load of the final layout, into `doc/images/` (`IR_POWER` names the per-instance power of full load, by default that of the whole sign-off) |
 | `make handoff-check` | reads every hand-off view back and holds each mode's worst slack at the slow corner, timed alone, to sign-off's (`HANDOFF_SIGNOFF` names the sign-off output folder) |
 | `make equiv-final` | the hand-off netlist against the RTL, every register, output and macro pin compared (`EQUIV_SIGNOFF_POINTS` names sign-off's list of points left to simulation, each of which must then be among them) |
-| `make test-equiv-final` | the same run on a copy of the hand-off netlist with one gate of a filter multiplier changed, which must fail |
+| `make test-equiv-final` | the same run on a copy of the hand-off netlist with one gate of a filter multiplier changed, chosen from the netlist alone among those shown to change the word from reset, on 4 threads, which must fail and name a register of that word |
 | `make check-bist` | the bench's BIST run on the hand-off netlist, with each macro's cycles and result |
 
 Build results go to `build/`. The hand-off views (the final GDS, LEF,
