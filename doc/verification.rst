@@ -477,7 +477,8 @@ are scheduled and on the machine's load, not on the netlist. This is the
 most likely cause of the run of release 1.1's sign-off that ended with no
 answer after about 9.5 minutes while the same netlist failed as it should
 in an earlier session: the gate chosen was the same both times, since the
-choice was already deterministic. Naming the reset (``reset: {rst_n: 0}``,
+choice was already deterministic (the old and the new script give the same
+gate under different ``PYTHONHASHSEED`` values). Naming the reset (``reset: {rst_n: 0}``,
 ``reset_cycles: 4``) was tried and made it worse: no run was found in
 689 s on 3 threads. The reset is therefore not named, which also keeps the
 claim of ``make equiv-final`` as it is.

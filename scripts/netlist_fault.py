@@ -258,13 +258,13 @@ def main():
 
     good = evaluate()
     choices = []
-    for name, bits in candidates:
+    for index, (name, bits) in enumerate(candidates):
         differs = 0
         for before, after in zip(good, evaluate(name)):
             differs |= before ^ after
         shown = bin(differs).count("1")
         if shown:
-            choices.append((differs & 1, shown, bits, [-ord(character) for character in name], name, differs))
+            choices.append((differs & 1, shown, bits, -index, name, differs))
     if not choices:
         fail(f"no NAND2 or NOR2 gate that feeds {word} alone changes it with {', '.join(sorted({register_name(driver[net]) for net in held}))} at reset")
 
