@@ -115,12 +115,31 @@ test-eco-sources:
 	    then cat $$log; echo "eco_sources: a stale patch applied"; exit 1; fi; \
 	  cat $$log; grep -q '^eco_sources: cannot run: .*stale.patch does not apply' $$log
 
+# The proofs and their bad cases on the patched RTL, with the harnesses that
+# the patches bring, and a writer without the frame term, which must fail
+ECO_FORMAL_DIR = $(ECO_SRC)/tests/formal
+ECO_PROOFS     = formal-window-enable test-formal-window-enable formal-capture-writer test-formal-capture-writer \
+                 formal-capture-mask test-formal-capture-mask formal-core-gate test-formal-core-gate
+
+eco-formal: $(ECO_DESIGN)
+	@failed=""; for proof in $(ECO_PROOFS); do \
+	  $(MAKE) --no-print-directory $$proof FORMAL_RTL_DIR=$(ECO_SRC)/rtl CHECKS_DIR=$(ECO_DIR)/checks_formal \
+	    FORMAL_SBY=$(ECO_FORMAL_DIR)/window_enable/window_enable.sby \
+	    CAPTURE_SBY=$(ECO_FORMAL_DIR)/capture_writer/capture_writer.sby \
+	    CAPTURE_MASK_SBY=$(ECO_FORMAL_DIR)/capture_mask/capture_mask.sby \
+	    CORE_GATE_SBY=$(ECO_FORMAL_DIR)/core_gate/core_gate.sby || failed="$$failed $$proof"; done; \
+	  $(MAKE) --no-print-directory test-formal-capture-writer FORMAL_RTL_DIR=$(ECO_SRC)/rtl \
+	    CHECKS_DIR=$(ECO_DIR)/checks_formal_error CAPTURE_SBY=$(ECO_FORMAL_DIR)/capture_writer/capture_writer.sby \
+	    CAPTURE_BAD_PATCH=tests/cases/capture_error_bad/capture_writer.patch || failed="$$failed error-term"; \
+	  if [ -n "$$failed" ]; then echo "eco-formal: failed:$$failed"; exit 1; fi
+
 # The function checks of the patched sources, beside the frozen ones in CI
 ECO_SIGNOFF_CONFIG = signoff/clampa_eco.toml
 
 ci-eco-function: $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/eco_function
 
-.PHONY: eco-sources eco-synth eco-plan eco-function eco-gds eco-picture test-eco-plan test-eco-sources ci-eco-function
+.PHONY: eco-sources eco-synth eco-plan eco-function eco-gds eco-picture test-eco-plan test-eco-sources ci-eco-function \
+        eco-formal
 
 endif

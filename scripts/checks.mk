@@ -224,7 +224,8 @@ test-formal-window-enable:
 	  --work $(CHECKS_DIR)/formal_window_enable_bad)
 
 # The capture writer's gate, against the same writer clocked on every edge
-CAPTURE_SBY = tests/formal/capture_writer/capture_writer.sby
+CAPTURE_SBY       = tests/formal/capture_writer/capture_writer.sby
+CAPTURE_BAD_PATCH = tests/cases/capture_writer_bad/capture_writer.patch
 
 formal-capture-writer:
 	$(FORMAL_PROVE) --name capture_writer --sby $(CAPTURE_SBY) --task prove \
@@ -232,8 +233,7 @@ formal-capture-writer:
 
 test-formal-capture-writer:
 	$(call expect_fail,capture_writer,$(FORMAL_PROVE) --name capture_writer --sby $(CAPTURE_SBY) \
-	  --task bad --patch tests/cases/capture_writer_bad/capture_writer.patch \
-	  --work $(CHECKS_DIR)/formal_capture_writer_bad)
+	  --task bad --patch $(CAPTURE_BAD_PATCH) --work $(CHECKS_DIR)/formal_capture_writer_bad)
 
 # The capture writer's sample inputs, zero while capture is not armed and the
 # core's sample word while it is, in the whole core

@@ -10,7 +10,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-COPIED = ["rtl", "tb", "model", "design.json"]
+COPIED = ["rtl", "tb", "model", "tests/formal", "design.json"]
 
 
 def fail(message):
