@@ -65,10 +65,10 @@ eco-synth: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory synth ECO_SUBMAKE=1 BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
 # Cells and connections that the patched synthesis adds to the frozen one
-$(ECO_PLAN): eco-synth $(FROZEN_DIR)/results/1_synth.v $(FROZEN_DIR)/results/6_eco.v scripts/eco_plan.py
-	python3 scripts/eco_plan.py --old $(FROZEN_DIR)/results/1_synth.v --new $(ECO_SYNTH) --top $(DESIGN_NAME) \
-	  --final $(FROZEN_DIR)/results/6_eco.v \
-	  --liberty $(ECO_LIBS) --max-cells $(ECO_MAX_CELLS) --plan $@ --report $(ECO_DIR)/reports/7_0_eco_plan.rpt
+$(ECO_PLAN): eco-synth $(FROZEN_DIR)/results/6_eco.v scripts/eco_plan.py
+	python3 scripts/eco_plan.py --old $(FROZEN_DIR)/results/6_eco.v --new $(ECO_SYNTH) --top $(DESIGN_NAME) \
+	  --unchecked $(addsuffix .u_cell/c2p,$(SCAN_OUT_PADS)) --liberty $(ECO_LIBS) --max-cells $(ECO_MAX_CELLS) \
+	  --plan $@ --report $(ECO_DIR)/reports/7_0_eco_plan.rpt --work $(ECO_DIR)/eco_plan_proof
 
 eco-plan: $(ECO_PLAN)
 
@@ -104,8 +104,8 @@ ECO_BAD = tests/cases/eco_bad
 
 test-eco-plan:
 	$(call expect_fail,eco_plan,python3 scripts/eco_plan.py --old $(ECO_BAD)/frozen.v --new $(ECO_BAD)/patched.v \
-	  --final $(ECO_BAD)/layout.v --top $(DESIGN_NAME) --liberty $(ECO_LIBS) --plan $(CHECKS_DIR)/eco_bad.plan \
-	  --report $(CHECKS_DIR)/eco_bad.rpt)
+	  --top $(DESIGN_NAME) --liberty $(ECO_LIBS) --plan $(CHECKS_DIR)/eco_bad.plan \
+	  --report $(CHECKS_DIR)/eco_bad.rpt --work $(CHECKS_DIR)/eco_bad_proof)
 	@grep -q '^eco_plan: FAIL: registers of the frozen netlist removed' $(CHECKS_DIR)/test-eco_plan.log || \
 	  { echo "eco_plan: the removed register was not named"; exit 1; }
 

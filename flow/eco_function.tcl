@@ -134,6 +134,61 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A new register joins the branch of its gate, its reset and its scan
+# enable at the nearest buffer of each tree that has room under the fanout
+# limit
+proc tree_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [loads_of [lindex $nets $index]] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $cell]} {
+        set out [[[$iterm getInst] findITerm X] getNet]
+        if {$out != "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc is_leaf {net} {
+  foreach iterm [loads_of $net] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Leaves only, so that no frozen register sees its clock or reset later
+# and the new register is timed as its neighbours on the same branch
+proc nearest_tree_net {net inst} {
+  lassign [center $inst] x y
+  set best ""
+  set best_distance 0
+  foreach candidate [tree_nets $net] {
+    if {[llength [loads_of $candidate]] >= $::fanout_limit || ![is_leaf $candidate]} {
+      continue
+    }
+    set driver [driver_iterm $candidate]
+    if {$driver == "NULL"} {
+      continue
+    }
+    lassign [center [$driver getInst]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best == "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best == ""} {
+    error "eco: no leaf of the tree of [$net getName] has room for [$inst getName]"
+  }
+  return $best
+}
+
 # ============================================================================
 # Plan
 # ============================================================================
@@ -362,6 +417,42 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 
+# A new register stands among the registers of the clock leaf that it
+# joins, so that the leaf's wire and the gate's load grow as little as
+# possible
+set clock_leaf [dict create]
+foreach inst $new_registers {
+  set name [$inst getName]
+  set clock [[$inst findITerm CLK] getNet]
+  lassign [dict get $target $name] x y
+  set best ""
+  foreach candidate [tree_nets $clock] {
+    if {[llength [loads_of $candidate]] >= $::fanout_limit || ![is_leaf $candidate]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [loads_of $candidate] {
+      lassign [center [$iterm getInst]] sx sy
+      lappend xs $sx
+      lappend ys $sy
+    }
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best == "" || $distance < [lindex $best 1]} {
+      set best [list $candidate $distance $cx $cy]
+    }
+  }
+  if {$best == ""} {
+    error "eco: no leaf of the clock of $name has room"
+  }
+  lassign $best leaf distance cx cy
+  dict set clock_leaf $name $leaf
+  dict set target $name [list $cx $cy]
+  puts "eco: $name placed among the registers of [$leaf getName]"
+}
+
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -406,71 +497,18 @@ if {$moved} {
 # Clock, reset and scan of the new registers
 # ============================================================================
 
-# A new register joins the branch of its gate, its reset and its scan
-# enable at the nearest buffer of each tree that has room under the fanout
-# limit
-proc tree_nets {net} {
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [loads_of [lindex $nets $index]] {
-      set cell [[[$iterm getInst] getMaster] getName]
-      if {[string match sg13g2_buf_* $cell]} {
-        set out [[[$iterm getInst] findITerm X] getNet]
-        if {$out != "NULL"} {
-          lappend nets $out
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-proc is_leaf {net} {
-  foreach iterm [loads_of $net] {
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Leaves only, so that no frozen register sees its clock or reset later
-# and the new register is timed as its neighbours on the same branch
-proc nearest_tree_net {net inst} {
-  lassign [center $inst] x y
-  set best ""
-  set best_distance 0
-  foreach candidate [tree_nets $net] {
-    if {[llength [loads_of $candidate]] >= $::fanout_limit || ![is_leaf $candidate]} {
-      continue
-    }
-    set driver [driver_iterm $candidate]
-    if {$driver == "NULL"} {
-      continue
-    }
-    lassign [center [$driver getInst]] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best == "" || $distance < $best_distance} {
-      set best $candidate
-      set best_distance $distance
-    }
-  }
-  if {$best == ""} {
-    error "eco: no leaf of the tree of [$net getName] has room for [$inst getName]"
-  }
-  return $best
-}
-
 set scan_enable [[[pad_instance $::env(SCAN_ENABLE_PAD)] findITerm p2c] getNet]
 foreach inst $new_registers {
-  foreach pin {CLK RESET_B} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    $iterm disconnect
-    set branch [nearest_tree_net $net $inst]
-    $iterm connect $branch
-    puts "eco: [$inst getName]/$pin on [$branch getName]"
-  }
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [dict get $clock_leaf [$inst getName]]
+  puts "eco: [$inst getName]/CLK on [[dict get $clock_leaf [$inst getName]] getName]"
+  set iterm [$inst findITerm RESET_B]
+  set net [$iterm getNet]
+  $iterm disconnect
+  set branch [nearest_tree_net $net $inst]
+  $iterm connect $branch
+  puts "eco: [$inst getName]/RESET_B on [$branch getName]"
   set branch [nearest_tree_net $scan_enable $inst]
   [$inst findITerm SCE] connect $branch
   puts "eco: [$inst getName]/SCE on [$branch getName]"
@@ -506,6 +544,7 @@ foreach line [split [read $chain_file] "\n"] {
 }
 close $chain_file
 
+set chain_pins {}
 foreach inst [lsort -command compare_names $new_registers] {
   set shortest [tcl::mathfunc::min {*}[lmap {chain names} $chains {llength $names}]]
   lassign [center $inst] x y
@@ -544,6 +583,7 @@ foreach inst [lsort -command compare_names $new_registers] {
     set next_pin [[pad_instance [lindex $::env(SCAN_OUT_PADS) $chain]] findITerm c2p]
   }
   set link [$next_pin getNet]
+  lappend chain_pins $next_pin [$inst findITerm SCD]
   $next_pin disconnect
   [$inst findITerm SCD] connect $link
   $next_pin connect [[$inst findITerm Q] getNet]
@@ -668,6 +708,38 @@ hold_frozen 1
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Repair cannot put a cell before a frozen pin, so the scan links into and
+# out of each new register get a delay cell where hold is short, in the
+# functional and then in the shift mode
+proc pad_scan_links {mode} {
+  set padded 0
+  foreach iterm $::chain_pins {
+    set inst [$iterm getInst]
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    set worst ""
+    foreach corner {slow fast} {
+      foreach path [find_timing_paths -to [get_pins $name] -path_delay min -corner $corner] {
+        set slack [get_property $path slack]
+        if {$worst == "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    if {$worst != "" && $worst < $::env(HOLD_SLACK_MARGIN)} {
+      $inst setDoNotTouch 0
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $name] \
+        -buffer_name eco_scan_hold -net_name eco_scan_hold
+      $inst setDoNotTouch [dict exists $::start_cells [$inst getName]]
+      puts "eco: $mode hold at $name was [format %.3f $worst] ns, padded"
+      incr padded
+    }
+  }
+  return $padded
+}
+
+estimate_parasitics -placement
+pad_scan_links func
 detailed_placement
 hold_frozen 0
 
@@ -699,6 +771,30 @@ for {set round 1} {$antenna_nets > 0 && $round <= $::env(ANTENNA_ROUNDS)} {incr 
 
 extract_parasitics -for_timing {*}$extract_args
 report_eco_paths 7_1_eco_routed
+
+# ============================================================================
+# Shift mode
+# ============================================================================
+
+# Its constraints replace the functional ones, so the reports above are the
+# last of the functional mode in this session
+set_mode shift
+read_constraints 7_1_eco_shift $::env(SHIFT_SDC_FILES)
+extract_parasitics -for_timing {*}$extract_args
+remove_fillers
+global_route -start_incremental
+hold_frozen 1
+set padded [pad_scan_links shift]
+detailed_placement
+hold_frozen 0
+global_route -end_incremental
+filler_placement $::env(FILL_CELLS)
+global_connect
+if {$padded} {
+  detailed_route -output_drc $::reports_dir/7_1_eco_function.drc.rpt {*}$route_args -verbose 1
+}
+extract_parasitics -for_timing {*}$extract_args
+report_eco_paths 7_1_eco_shift
 
 # ============================================================================
 # Figures and results

@@ -4,7 +4,9 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import hashlib
+import subprocess
 import re
 import sys
 from pathlib import Path
@@ -12,8 +14,12 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from chip_netlist import CheckError, Netlist, parse_function, read_liberty  # noqa: E402
 
-BUFFER_CELL = re.compile(r"sg13g2_buf_\d+")
+BUFFER_CELL = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)")
 TIE_VALUE = {"sg13g2_tiehi": "1'b1", "sg13g2_tielo": "1'b0"}
+
+# Scan pins of the layout's flops and clock gates, which scan insertion
+# connects after synthesis
+SCAN_PINS = {"SCD", "SCE"}
 
 
 def base_cell(cell):
@@ -97,6 +103,7 @@ class Structure:
         self.value = {}
         self.nets_of = {}
         self.gate_identity = {}
+        self.unchecked = []
 
     def gated_registers(self, instance):
         """Registers that an inferred clock gate drives."""
@@ -207,13 +214,17 @@ class Structure:
             inputs = sorted(p for p in instance.pins if pin_direction(cell, p) == "input")
             if kind == "register":
                 owner = ("register", register_name(instance))
-            elif kind == "box":
+            elif kind == "box" and any(pin_direction(cell, p) == "output" for p in instance.pins):
                 owner = ("box", instance.name)
             elif kind == "gate":
                 owner = ("gate", self.identity(instance))
             else:
                 continue
             for pin in inputs:
+                if kind in ("register", "gate") and pin in SCAN_PINS:
+                    continue
+                if any(fnmatch.fnmatchcase(f"{instance.name}/{pin}", pattern) for pattern in self.unchecked):
+                    continue
                 points[owner + (pin,)] = (instance, pin)
         for port, direction in self.netlist.ports.items():
             if direction == "output":
@@ -224,13 +235,15 @@ class Structure:
 
 def main():
     parser = argparse.ArgumentParser(description="Cells and connections that turn one netlist into the other")
-    parser.add_argument("--old", required=True, help="synthesis of the frozen RTL")
+    parser.add_argument("--old", required=True, help="netlist of the frozen layout")
     parser.add_argument("--new", required=True, help="synthesis of the patched RTL")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--final", required=True, help="netlist of the frozen layout")
+    parser.add_argument("--unchecked", nargs="*", default=[],
+                        help="INSTANCE/PIN patterns that scan insertion drives, left out of the comparison")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--plan", required=True, help="the patch, one edit a line")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--work", required=True, help="folder of the plan's proof")
     parser.add_argument("--max-cells", type=int, default=200,
                         help="refuse a patch larger than this, which points at a synthesis that restructured")
     args = parser.parse_args()
@@ -240,8 +253,10 @@ def main():
         functions = {}
         old = Structure(Netlist(args.old, args.top), liberty, functions)
         new = Structure(Netlist(args.new, args.top), liberty, functions)
-        final = {instance.name: instance.cell for instance in Netlist(args.final, args.top).instances.values()}
-        plan, report = build_plan(old, new, args.max_cells, final)
+        final = {instance.name: instance.cell for instance in old.netlist.instances.values()}
+        old.unchecked = new.unchecked = args.unchecked
+        cell_libraries = [path for path in args.liberty if "stdcell" in Path(path).name]
+        plan, report = build_plan(old, new, args.max_cells, final, yosys_prover(cell_libraries, args.work))
     except CheckError as error:
         print(f"eco_plan: FAIL: {error}")
         sys.exit(1)
@@ -249,6 +264,161 @@ def main():
     Path(args.plan).write_text("".join(line + "\n" for line in plan))
     Path(args.report).write_text("".join(line + "\n" for line in report))
     print("\n".join(report))
+
+
+# ============================================================================
+# Proof of the plan
+# ============================================================================
+
+class ConeModule:
+    """A module that computes some nets of one design from the nets that both
+    designs share, named alike: registers, ports, macro pins and gates."""
+
+    def __init__(self, name):
+        self.name = name
+        self.inputs = {}
+        self.body = []
+        self.wires = {}
+        self.count = 0
+
+    def leaf(self, key):
+        if key not in self.inputs:
+            self.inputs[key] = "leaf_" + hashlib.sha1(key.encode()).hexdigest()[:16]
+        return self.inputs[key]
+
+    def fresh(self):
+        self.count += 1
+        return f"n{self.count}"
+
+    def text(self, outputs):
+        ports = [f"input {wire}" for wire in self.inputs.values()] + [f"output {name}" for name in outputs]
+        lines = [f"module {self.name} ({', '.join(ports)});"]
+        lines += [f"  wire {wire};" for wire in self.wires.values()]
+        lines += self.body
+        lines += [f"  assign {name} = {wire};" for name, wire in outputs.items()]
+        lines.append("endmodule")
+        return "\n".join(lines) + "\n"
+
+
+def shared_key(structure, net):
+    """The name that a net shares with the other design, or None for logic."""
+    if net in ("1'b0", "1'b1"):
+        return net
+    if net not in structure.driver:
+        return "port " + net
+    instance, pin = structure.driver[net]
+    kind = structure.kind(instance)
+    if instance.cell in TIE_VALUE:
+        return TIE_VALUE[instance.cell]
+    if kind == "register":
+        return f"register {register_name(instance)} {pin}"
+    if kind == "box":
+        return f"box {instance.name} {pin}"
+    if kind == "gate":
+        return f"gate {structure.identity(instance)}"
+    return None
+
+
+def emit(module, structure, net, pin_source):
+    """Wire of a net of one design, with its logic cone added to the module.
+    pin_source(instance, pin) may give another (design, net) for an input."""
+    key = (id(structure), net)
+    if key in module.wires:
+        return module.wires[key]
+    shared = shared_key(structure, net)
+    if shared in ("1'b0", "1'b1"):
+        return shared
+    if shared is not None:
+        return module.leaf(shared)
+    instance, pin = structure.driver[net]
+    connections = []
+    for input_pin in logic_inputs(structure, instance):
+        other = pin_source(instance, input_pin)
+        if other is None:
+            other = (structure, instance.net(input_pin))
+        connections.append(f".{input_pin}({emit(module, other[0], other[1], other[2] if len(other) > 2 else pin_source)})")
+    wire = module.fresh()
+    module.wires[key] = wire
+    connections.append(f".{pin}({wire})")
+    module.body.append(f"  {instance.cell} u{wire} ({', '.join(connections)});")
+    return wire
+
+
+def yosys_prover(liberty_paths, work):
+    """Proves each changed end of a plan equal to the patched synthesis, by
+    SAT on the two logic cones with every shared net as a free input."""
+
+    def prove(old, new, info):
+        provide = info["provide"]
+        rewires = info["rewires"]
+
+        def patched_source(instance, pin):
+            """Inputs of the patched frozen logic: a rewired frozen pin reads
+            the new net, and a new cell reads what the plan gives it."""
+            return None
+
+        def old_pin_source(instance, pin):
+            if (instance.name, pin) in rewires:
+                return new_resolved(rewires[(instance.name, pin)])
+            return None
+
+        def new_resolved(net):
+            kind, name = provide(net)
+            if kind == "old":
+                return (old, name, old_pin_source)
+            if kind == "constant":
+                return (new, name, new_pin_source)
+            return (new, net, new_pin_source)
+
+        def new_pin_source(instance, pin):
+            return new_resolved(instance.net(pin))
+
+        def gold_source(instance, pin):
+            return None
+
+        keys = sorted(info["ends"], key=str)
+        script = [f"read_liberty -ignore_miss_func {path}" for path in liberty_paths]
+        sources = []
+        for number, key in enumerate(keys):
+            new_net, (side, root) = info["ends"][key]
+            gold = ConeModule(f"gold{number}")
+            output = emit(gold, new, new_net, gold_source)
+            gate = ConeModule(f"gate{number}")
+            start = new_resolved(root) if side == "new" else (old, root, old_pin_source)
+            patched = emit(gate, start[0], start[1], start[2])
+            for shared in sorted(set(gold.inputs) | set(gate.inputs)):
+                gold.leaf(shared)
+                gate.leaf(shared)
+            gate.inputs = dict(sorted(gate.inputs.items()))
+            gold.inputs = dict(sorted(gold.inputs.items()))
+            sources.append(gold.text({"y": output}))
+            sources.append(gate.text({"y": patched}))
+            script += [f"miter -equiv -flatten -make_outputs gold{number} gate{number} miter{number}",
+                       f"tee -o {work}/end{number}.txt sat -prove trigger 0 miter{number}"]
+        work_path = Path(work)
+        work_path.mkdir(parents=True, exist_ok=True)
+        (work_path / "cones.v").write_text("".join(sources))
+        script.insert(len(liberty_paths), f"read_verilog {work}/cones.v")
+        script.insert(len(liberty_paths) + 1, "hierarchy")
+        (work_path / "prove.ys").write_text("\n".join(script) + "\n")
+        result = subprocess.run(["yosys", "-q", "-s", str(work_path / "prove.ys")], capture_output=True, text=True,
+                                timeout=1800)
+        (work_path / "prove.log").write_text(result.stdout + result.stderr)
+        if result.returncode != 0:
+            raise CheckError(f"the proof of the plan did not run, see {work}/prove.log")
+        failing = []
+        for number, key in enumerate(keys):
+            report = work_path / f"end{number}.txt"
+            text = report.read_text() if report.is_file() else ""
+            if "SUCCESS!" in text:
+                continue
+            if "FAIL!" in text:
+                failing.append(key)
+                continue
+            raise CheckError(f"no proof result for end {key}, see {work}/prove.log")
+        return failing
+
+    return prove
 
 
 def net_signature_table(structure):
@@ -433,8 +603,32 @@ def downstream(old, pins):
     return nets
 
 
-def build_plan(old, new, max_cells, final):
-    """final maps each cell of the frozen layout to its master."""
+def build_plan(old, new, max_cells, final, prover=None):
+    """final maps each cell of the frozen layout to its master. The plan is
+    proved end by end with prover, and an end that fails is planned again
+    without rewires in its cone, then with no frozen net matched in it."""
+    no_frontier = set()
+    distrust = set()
+    for attempt in range(3):
+        result = plan_once(old, new, max_cells, final, no_frontier, distrust)
+        if prover is None:
+            return result[0], result[1]
+        failing = prover(old, new, result[2])
+        if not failing:
+            plan, report = result[0], result[1]
+            report.insert(-1, f"ends_proved         {len(result[2]['ends'])}")
+            report.insert(-1, f"planning_rounds     {attempt + 1}")
+            return plan, report
+        for key in failing:
+            if key in no_frontier:
+                distrust.update(cone(new, result[2]["ends"][key][0]))
+            no_frontier.add(key)
+        print(f"eco_plan: round {attempt + 1}: {len(failing)} ends differ, planned again: "
+              f"{', '.join(' '.join(str(part) for part in key) for key in failing[:4])}")
+    raise CheckError(f"no plan proved equal to the patched synthesis at {failing[:4]}")
+
+
+def plan_once(old, new, max_cells, final, no_frontier, distrust):
 
     def available(net):
         """A frozen net that the layout still has: its synthesized driver
@@ -499,7 +693,8 @@ def build_plan(old, new, max_cells, final):
         old_net = old_instance.net(old_pin)
         old_cone = cone(old, old_net)
         local = {}
-        for patched, targets in frontier(old, new, zero, tainted, net, old_cone, available):
+        candidates = [] if key in no_frontier else frontier(old, new, zero, tainted, net, old_cone, available)
+        for patched, targets in candidates:
             buffered = {t for t in targets if t in old.driver and BUFFER_CELL.fullmatch(old.driver[t][0].cell)}
             for target in targets:
                 for load, load_pin in old.loads.get(target, []):
@@ -530,18 +725,21 @@ def build_plan(old, new, max_cells, final):
     # Every end that a rewire reaches must equal the patched design's
     reached = downstream(old, rewires.keys())
     evaluate = evaluate_with(old, rewires, new.value, reached)
+    ends = {}
     for key, (old_instance, old_pin) in old_points.items():
         if old_instance is None:
             continue
         point = (old_instance.name, old_pin)
         old_net = old_instance.net(old_pin)
+        new_instance, new_pin = new_points[key]
         if point in rewires:
             value = new.of(rewires[point])
+            ends[key] = (new_instance.net(new_pin), ("new", rewires[point]))
         elif old_net in reached:
             value = evaluate(old_net)
+            ends[key] = (new_instance.net(new_pin), ("old", old_net))
         else:
             continue
-        new_instance, new_pin = new_points[key]
         if value != new.of(new_instance.net(new_pin)):
             raise CheckError(f"the rewired frozen logic differs from the patched synthesis at {key}")
 
@@ -552,7 +750,8 @@ def build_plan(old, new, max_cells, final):
 
     def provide(net):
         value = new.of(net)
-        if (matchable(value) or net in ("1'b0", "1'b1")) and net not in tainted and frozen_equal(value):
+        trusted = net not in tainted and net not in distrust
+        if (matchable(value) or net in ("1'b0", "1'b1")) and trusted and frozen_equal(value):
             return ("old", frozen_equal(value))
         if net in ("1'b0", "1'b1"):
             return ("constant", net)
@@ -589,6 +788,12 @@ def build_plan(old, new, max_cells, final):
 
     if len(order) + len(new_registers) > max_cells:
         raise CheckError(f"{len(order)} gates and {len(new_registers)} registers exceed the limit of {max_cells}")
+
+    for instance in new_registers.values():
+        for input_pin in logic_inputs(new, instance):
+            ends[("register", register_name(instance), input_pin)] = (instance.net(input_pin),
+                                                                      ("new", instance.net(input_pin)))
+    info = {"ends": ends, "rewires": rewires, "provide": provide}
 
     def source(net):
         kind, name = provide(net)
@@ -641,7 +846,7 @@ def build_plan(old, new, max_cells, final):
     for (name, pin) in sorted(rewires):
         report.append(f"rewired             {name} {pin}")
     report.append("# end")
-    return plan, report
+    return plan, report, info
 
 
 if __name__ == "__main__":
