@@ -282,7 +282,7 @@ signoff-frozen:
 ECO_SIGNOFF_OUT ?= build/signoff-eco
 ECO_MAKE         = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(ECO_DIR) FINAL_ODB=$(ECO_ODB) \
                    RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
-ECO_CHECKS       = rebuild-check test-rebuild-check eco-picture
+ECO_CHECKS       = rebuild-check test-rebuild-check test-eco-plan-proof eco-formal eco-picture
 
 signoff:
 	rm -rf $(BUILD_DIR) $(ECO_DIR)

@@ -72,6 +72,18 @@ $(ECO_PLAN): eco-synth $(FROZEN_DIR)/results/6_eco.v scripts/eco_plan.py
 
 eco-plan: $(ECO_PLAN)
 
+# The plan's proof must reject one rewire of the read path moved to another
+# new net
+ECO_CORRUPT = _46150_/A1=_23396_
+
+test-eco-plan-proof: $(ECO_PLAN)
+	$(call expect_fail,eco_plan,python3 scripts/eco_plan.py --old $(FROZEN_DIR)/results/6_eco.v --new $(ECO_SYNTH) \
+	  --top $(DESIGN_NAME) --unchecked $(addsuffix .u_cell/c2p,$(SCAN_OUT_PADS)) --liberty $(ECO_LIBS) \
+	  --rounds 1 --corrupt '$(ECO_CORRUPT)' --plan $(CHECKS_DIR)/eco_corrupt.plan \
+	  --report $(CHECKS_DIR)/eco_corrupt.rpt --work $(CHECKS_DIR)/eco_corrupt_proof)
+	@grep -q "^eco_plan: FAIL: no plan proved equal .*response_data" $(CHECKS_DIR)/test-eco_plan.log || \
+	  { echo "eco_plan: the corrupted read path was not found"; exit 1; }
+
 # The patch on the routed database of the frozen build
 ECO_STAMP = $(ECO_DIR)/stamps/7_1_eco_function.hash
 
@@ -140,6 +152,6 @@ ci-eco-function: $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/eco_function
 
 .PHONY: eco-sources eco-synth eco-plan eco-function eco-gds eco-picture test-eco-plan test-eco-sources ci-eco-function \
-        eco-formal
+        eco-formal test-eco-plan-proof
 
 endif

@@ -244,6 +244,9 @@ def main():
     parser.add_argument("--plan", required=True, help="the patch, one edit a line")
     parser.add_argument("--report", required=True)
     parser.add_argument("--work", required=True, help="folder of the plan's proof")
+    parser.add_argument("--rounds", type=int, default=3, help="planning rounds before the plan fails")
+    parser.add_argument("--corrupt", metavar="INSTANCE/PIN=NET",
+                        help="test only: a rewire changed before the proof, which must then fail")
     parser.add_argument("--max-cells", type=int, default=200,
                         help="refuse a patch larger than this, which points at a synthesis that restructured")
     args = parser.parse_args()
@@ -256,7 +259,12 @@ def main():
         final = {instance.name: instance.cell for instance in old.netlist.instances.values()}
         old.unchecked = new.unchecked = args.unchecked
         cell_libraries = [path for path in args.liberty if "stdcell" in Path(path).name]
-        plan, report = build_plan(old, new, args.max_cells, final, yosys_prover(cell_libraries, args.work))
+        corrupt = None
+        if args.corrupt:
+            point, net = args.corrupt.split("=")
+            corrupt = (tuple(point.rsplit("/", 1)), net)
+        plan, report = build_plan(old, new, args.max_cells, final, yosys_prover(cell_libraries, args.work),
+                                  args.rounds, corrupt)
     except CheckError as error:
         print(f"eco_plan: FAIL: {error}")
         sys.exit(1)
@@ -603,14 +611,19 @@ def downstream(old, pins):
     return nets
 
 
-def build_plan(old, new, max_cells, final, prover=None):
+def build_plan(old, new, max_cells, final, prover=None, rounds=3, corrupt=None):
     """final maps each cell of the frozen layout to its master. The plan is
     proved end by end with prover, and an end that fails is planned again
     without rewires in its cone, then with no frozen net matched in it."""
     no_frontier = set()
     distrust = set()
-    for attempt in range(3):
+    for attempt in range(rounds):
         result = plan_once(old, new, max_cells, final, no_frontier, distrust)
+        if corrupt:
+            point, net = corrupt
+            if point not in result[2]["rewires"]:
+                raise CheckError(f"no rewire at {point} to corrupt")
+            result[2]["rewires"][point] = net
         if prover is None:
             return result[0], result[1]
         failing = prover(old, new, result[2])
