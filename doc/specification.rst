@@ -628,14 +628,17 @@ The patch stands in ``eco/`` and is applied to a copy of the sources, which
 is synthesized with the script and settings of release 1.1. The ECO itself is
 two steps, both run by make:
 
-- ``scripts/eco_plan.py`` compares the two synthesized netlists. Registers,
-  ports and macro pins take the same random values in both, and 4,096
-  patterns per net find the frozen nets that the patched logic can read. Where
-  the patched logic differs from the frozen logic only through the new
-  registers, frozen pins are rewired to the new nets instead of copying the
-  whole cone. Every register, gate and output that a rewire reaches is checked
-  to equal the patched synthesis. The equivalence runs of sign-off and
-  ``make equiv-final`` then prove the result.
+- ``scripts/eco_plan.py`` compares the netlist of the frozen layout with the
+  synthesis of the patched RTL. Registers, ports, macro pins and clock gates
+  take the same random values in both, and 4,096 patterns per net find the
+  frozen nets that the patched logic can read. Where the patched logic
+  differs from the frozen logic only through the new registers, frozen pins
+  are rewired to the new nets instead of copying the whole cone. Each changed
+  end is then proved equal to the patched synthesis by SAT on the two logic
+  cones, with every shared net free. A failing end is planned again without
+  rewires, then with no frozen net matched in its cone. The frozen side is
+  the layout's netlist, not its synthesis, because timing repair remapped
+  some gates that kept their names.
 - ``flow/eco_function.tcl`` applies the plan to the rebuilt final database of
   release 1.1. New cells take free sites beside their logic with every start
   cell locked, and a start cell that moves stops the stage. The gates that the
