@@ -448,6 +448,30 @@ Target                          Result       Time
 ``test-formal-core-gate``       failed       32 s
 ==============================  ===========  ======
 
+``make eco-formal`` runs the same eight targets on the release 1.2 RTL, the
+copy that ``eco/*.patch`` makes, with the harnesses that the patches bring.
+The capture writer harness then takes the frame word, its bus and status and
+``cfg_trigger_error`` as shared inputs, free in every cycle, which is wider
+than the frame assembler's word, since that never comes two cycles in a
+row. One more bad case, a writer whose gate lacks the frame term
+(``tests/cases/capture_error_bad``), must fail the writer proof. The results
+on the release 1.2 RTL are listed below, one run each on this machine.
+
+==============================  ===========  ======
+Target on the release 1.2 RTL   Result       Time
+==============================  ===========  ======
+``formal-window-enable``        proved       11 s
+``formal-capture-writer``       proved       53 s
+writer without the frame term   failed       2 s
+``formal-capture-mask``         proved       36 s
+``formal-core-gate``            proved       35 s
+==============================  ===========  ======
+
+The core gate proof found the same fourteen gates. It passes although
+neither new term of the writer's gate is a term of the core gate's enable,
+because the frame assembler's own request keeps the core gate open in both
+cycles; the proof covers that over every input sequence.
+
 6 Equivalence with the RTL
 ==========================
 
@@ -617,7 +641,41 @@ that every run will: the fault and the threads are now fixed, but the
 checker's search is not, and a run that ends with no answer still fails the
 test as "did not fail on a target", never as a pass.
 
-7 Not covered
+7 Release 1.2 ECO
+=================
+
+The ECO of release 1.2 (Clampa Implementation Specification, section 8) is
+checked by the steps below, all of which ``make signoff`` runs.
+
+==============================  ===============================================================
+Check                           What it shows
+==============================  ===============================================================
+plan proof                      ``scripts/eco_plan.py`` proves each changed end of the frozen
+                                layout's netlist, with the plan applied, equal to the patched
+                                synthesis by SAT on the two logic cones (20 ends, one round)
+``make test-eco-plan-proof``    the proof fails when one rewire of the read path is moved to
+                                another new net
+``make test-eco-plan``          the plan refuses a patch that drops a frozen register
+``make test-eco-sources``       a patch that does not apply stops the source copy
+``make rebuild-check``          the rebuilt release 1.1 layout equals its recorded digests
+                                (runs 028); ``make test-rebuild-check`` fails on a moved cell
+``make eco-formal``             the proofs on the patched RTL (section 5)
+sign-off ``equiv``, ``rtl``     the ECO netlist against the patched synthesis and RTL
+sign-off ``gatesim``            every run of the patched bench on the synthesis and the ECO
+                                netlist
+``make equiv-final``            the ECO hand-off netlist against the patched RTL at every
+                                register, output and macro pin
+sign-off ``frozen``             ports, pins, pin order, outline and placement of the frozen
+                                layout kept
+==============================  ===============================================================
+
+The plan finds unchanged ends by random simulation and proves only the ends
+that it changes. A change that no new register reaches and that only a rare
+register address shows would be left out of the plan; the equivalence checks
+of sign-off and ``make equiv-final`` would then fail. No such change is in
+the release 1.2 patch, whose every changed term reads a new register.
+
+8 Not covered
 =============
 
 The bench does not cover the cases below. Each is either not reachable at the
@@ -635,14 +693,15 @@ pins under legal traffic or is checked elsewhere.
   error frame of the same bus, because a late window opens only once that
   frame is complete, in a cycle that the pins do not show; the capture run
   covers a window that triggers before the error instead
-- an arm that reaches the register bank in cycle F + 14, one cycle before
-  the completion cycle, where the release 1.2 RTL ignores the error event
-  as it does for an arm in cycle F + 15, while the specification names
-  only F + 15; the capture run arms in cycles F + 13 and F + 15
+- an arm that reaches the register bank in cycle F + 14, which the
+  interface specification says misses the error event, as an arm in cycle
+  F + 15 does; the capture run arms in cycles F + 13 and F + 15, and a copy
+  of the bench with the arm in cycle F + 14 saw the event ignored, which is
+  not part of the project
 - an error frame discarded during BIST, a trigger bus changed during the
   count, and an error event in the cycle after the last counted sample
 
-7.1 Mutants that the pins cannot show
+8.1 Mutants that the pins cannot show
 -------------------------------------
 
 With its default draw, the mutation check of sign-off leaves four survivors
