@@ -360,11 +360,8 @@ def yosys_prover(liberty_paths, work):
         provide = info["provide"]
         rewires = info["rewires"]
 
-        def patched_source(instance, pin):
-            """Inputs of the patched frozen logic: a rewired frozen pin reads
-            the new net, and a new cell reads what the plan gives it."""
-            return None
-
+        # A rewired frozen pin reads the new net, and a new cell reads what
+        # the plan gives it
         def old_pin_source(instance, pin):
             if (instance.name, pin) in rewires:
                 return new_resolved(rewires[(instance.name, pin)])
@@ -405,6 +402,8 @@ def yosys_prover(liberty_paths, work):
                        f"tee -o {work}/end{number}.txt sat -prove trigger 0 miter{number}"]
         work_path = Path(work)
         work_path.mkdir(parents=True, exist_ok=True)
+        for stale in work_path.glob("end*.txt"):
+            stale.unlink()
         (work_path / "cones.v").write_text("".join(sources))
         script.insert(len(liberty_paths), f"read_verilog {work}/cones.v")
         script.insert(len(liberty_paths) + 1, "hierarchy")
@@ -708,7 +707,6 @@ def plan_once(old, new, max_cells, final, no_frontier, distrust):
         local = {}
         candidates = [] if key in no_frontier else frontier(old, new, zero, tainted, net, old_cone, available)
         for patched, targets in candidates:
-            buffered = {t for t in targets if t in old.driver and BUFFER_CELL.fullmatch(old.driver[t][0].cell)}
             for target in targets:
                 for load, load_pin in old.loads.get(target, []):
                     inside = load is old_instance and load_pin == old_pin
@@ -721,7 +719,6 @@ def plan_once(old, new, max_cells, final, no_frontier, distrust):
                         local[(load.name, load_pin)] = None
                     elif inside:
                         local[(load.name, load_pin)] = patched
-            del buffered
         evaluate = evaluate_with(old, {k: v for k, v in local.items() if v}, new.value,
                                  downstream(old, [k for k, v in local.items() if v]))
         direct = (old_instance.name, old_pin) in local
