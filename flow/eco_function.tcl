@@ -87,9 +87,9 @@ proc loads_of {net} {
   return $loads
 }
 
-# The pin of a frozen cell that reads a frozen driver, through buffers.
-# Repair may have swapped like pins since synthesis, so the other inputs
-# are tried when the named one reads something else.
+# The pin of a frozen cell that reads a frozen driver, through buffers. A
+# pin that reads another driver than the plan says stops the stage, after
+# the cell's other inputs are tried for the one that the plan meant.
 proc reads_driver {iterm driver driver_pin} {
   set net [$iterm getNet]
   while {$net != "NULL"} {
