@@ -84,17 +84,21 @@ test-eco-plan-proof: $(ECO_PLAN)
 	@grep -q "^eco_plan: FAIL: no plan proved equal .*response_data" $(CHECKS_DIR)/test-eco_plan.log || \
 	  { echo "eco_plan: the corrupted read path was not found"; exit 1; }
 
-# The patch on the routed database of the frozen build
-ECO_STAMP = $(ECO_DIR)/stamps/7_1_eco_function.hash
+# The patch on the routed database of the frozen build. A new register
+# further than the reach from its clock leaf's driver gets a clock buffer.
+ECO_STAMP          = $(ECO_DIR)/stamps/7_1_eco_function.hash
+ECO_CLOCK_REACH_UM = 50
+ECO_CLOCK_BUFFER   = sg13g2_buf_8
+ECO_SETTINGS       = ECO_CLOCK_REACH_UM=$(ECO_CLOCK_REACH_UM) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER)
 
 $(ECO_STAMP): FORCE flow/eco_function.tcl flow/common.tcl $(ECO_PLAN) $(FROZEN_DIR)/results/6_final.odb \
               $(FROZEN_DIR)/results/scan_chains.txt $(SDC_FILES) $(SHIFT_SDC_FILES)
 	$(call stamp,flow/eco_function.tcl flow/common.tcl $(ECO_PLAN) $(FROZEN_DIR)/results/6_final.odb \
-	  $(FROZEN_DIR)/results/scan_chains.txt $(SDC_FILES) $(SHIFT_SDC_FILES),$(LAYOUT_SETTINGS))
+	  $(FROZEN_DIR)/results/scan_chains.txt $(SDC_FILES) $(SHIFT_SDC_FILES),$(LAYOUT_SETTINGS) $(ECO_SETTINGS))
 
 $(ECO_ODB): $(ECO_STAMP)
 	@mkdir -p $(ECO_DIR)/results $(ECO_DIR)/reports $(ECO_DIR)/logs
-	RESULTS_DIR=$(ECO_DIR)/results REPORTS_DIR=$(ECO_DIR)/reports ECO_PLAN=$(ECO_PLAN) \
+	RESULTS_DIR=$(ECO_DIR)/results REPORTS_DIR=$(ECO_DIR)/reports ECO_PLAN=$(ECO_PLAN) $(ECO_SETTINGS) \
 	  FROZEN_RESULTS=$(FROZEN_DIR)/results $(PNR_CMD) flow/eco_function.tcl 2>&1 | tee $(ECO_DIR)/logs/7_1_eco_function.log
 	@test -s $@
 

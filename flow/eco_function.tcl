@@ -242,7 +242,7 @@ proc source_net {spec} {
       set cell [expr {$name == "1'b1" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
       set pin  [expr {$name == "1'b1" ? "L_HI" : "L_LO"}]
       set inst [odb::dbInst_create $::block [$::db findMaster $cell] eco_tie$::tie_count]
-      set tie_net [odb::dbNet_create $::block eco_tie$::tie_count]
+      set tie_net [odb::dbNet_create $::block eco_tie${::tie_count}_out]
       [$inst findITerm $pin] connect $tie_net
       lappend ::new_cells $inst
       incr ::tie_count
@@ -497,12 +497,38 @@ if {$moved} {
 # Clock, reset and scan of the new registers
 # ============================================================================
 
+# A new register that legalization put far from its leaf's driver gets a
+# clock buffer beside that driver, so that the leaf keeps its slew; a gate
+# that drives its registers directly is too weak for the long wire
+set clock_buffers {}
 set scan_enable [[[pad_instance $::env(SCAN_ENABLE_PAD)] findITerm p2c] getNet]
 foreach inst $new_registers {
   set clock_pin [$inst findITerm CLK]
+  set leaf [dict get $clock_leaf [$inst getName]]
   $clock_pin disconnect
-  $clock_pin connect [dict get $clock_leaf [$inst getName]]
-  puts "eco: [$inst getName]/CLK on [[dict get $clock_leaf [$inst getName]] getName]"
+  set driver [[driver_iterm $leaf] getInst]
+  lassign [center $driver] dx dy
+  lassign [center $inst] x y
+  set reach [expr {(abs($dx - $x) + abs($dy - $y)) / double([$block getDbUnitsPerMicron])}]
+  if {$reach > $::env(ECO_CLOCK_REACH_UM)} {
+    set number [llength $clock_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_CLOCK_BUFFER)] eco_clock$number]
+    set branch [odb::dbNet_create $block eco_clock${number}_out]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm X] connect $branch
+    $clock_pin connect $branch
+    $buffer setOrient R0
+    $buffer setLocation $dx $dy
+    $buffer setPlacementStatus PLACED
+    lappend clock_buffers $buffer
+    lappend new_cells $buffer
+    dict set is_new [$buffer getName] 1
+    puts "eco: [$inst getName]/CLK on [$branch getName], a buffer of [$leaf getName] [format %.0f $reach] um away"
+  } else {
+    $clock_pin connect $leaf
+    puts "eco: [$inst getName]/CLK on [$leaf getName]"
+  }
   set iterm [$inst findITerm RESET_B]
   set net [$iterm getNet]
   $iterm disconnect
@@ -512,6 +538,20 @@ foreach inst $new_registers {
   set branch [nearest_tree_net $scan_enable $inst]
   [$inst findITerm SCE] connect $branch
   puts "eco: [$inst getName]/SCE on [$branch getName]"
+}
+
+if {[llength $clock_buffers]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $clock_buffers $inst] < 0 && [$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Each new register goes into one of the shortest chains, between the pair
@@ -729,7 +769,7 @@ proc pad_scan_links {mode} {
     if {$worst != "" && $worst < $::env(HOLD_SLACK_MARGIN)} {
       $inst setDoNotTouch 0
       insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $name] \
-        -buffer_name eco_scan_hold -net_name eco_scan_hold
+        -buffer_name eco_scan_hold -net_name eco_scan_hold_out
       $inst setDoNotTouch [dict exists $::start_cells [$inst getName]]
       puts "eco: $mode hold at $name was [format %.3f $worst] ns, padded"
       incr padded
