@@ -18,3 +18,22 @@ clampa,setup_slack_ns,0.592769
 clampa,synth_cells,30747
 clampa,timed_endpoints,44726
 clampa,wire_length_um,2.69829e+06
+clampa_eco,bench_bist_cycles,2570
+clampa_eco,bench_loop_latency_cycles,9
+clampa_eco,bench_samples_lost,0
+clampa_eco,bench_throughput_msps,50.018
+clampa_eco,bench_workload_end_ns,591862
+clampa_eco,bench_workload_start_ns,271830
+clampa_eco,cell_area_um2,800580
+clampa_eco,core_area_um2,1.85162e+06
+clampa_eco,die_area_um2,4.76494e+06
+clampa_eco,excepted_endpoints,15112
+clampa_eco,exceptions,24
+clampa_eco,hold_slack_ns,0.130126
+clampa_eco,max_delays_ns,45
+clampa_eco,period_ns,7.5
+clampa_eco,power_mw,17.0293
+clampa_eco,setup_slack_ns,0.60601
+clampa_eco,synth_cells,30806
+clampa_eco,timed_endpoints,44738
+clampa_eco,wire_length_um,2.70632e+06
