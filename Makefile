@@ -195,8 +195,8 @@ equiv-final: $(HANDOFF_NETLIST)
 # reset state, and the run is pinned to FAULT_THREADS threads and its own
 # budget, so that it does not follow the machine's THREADS. Each run starts
 # from an empty FAULT_DIR.
-FAULT_REGISTER  = u_core.u_filter_array.product[3][10]
-FAULT_WORD      = u_core.u_filter_array.product[3]
+FAULT_REGISTER  = u_core.u_sample_capture.us_cycle[3]
+FAULT_WORD      = u_core.u_sample_capture.us_cycle
 FAULT_DIR       = $(BUILD_DIR)/equiv_final_bad
 FAULT_THREADS   = 4
 FAULT_BUDGET    = 1800
