@@ -1,30 +1,31 @@
 .. ============================================================================
-.. release_notes.rst : contents and figures of release 1.0
+.. release_notes.rst : contents and figures of each release
 .. ============================================================================
 
 =====================
 Clampa Release Notes
 =====================
 
-Release 1.1 hands over Clampa, the eight-channel DSI3 bus master receiver in
+Release 1.2 hands over Clampa, the eight-channel DSI3 bus master receiver in
 IHP SG13G2 at 133 MHz, as a routed, filled and seal-ringed chip of
-2,725.00 x 1,748.60 um with its views for chip integration. It is the clean
-build of commit bcf4cdf, whose whole sign-off ended with SIGNOFF PASS and 29
-checks passed (runs 026). The release sign-off of the same build, with the
-release bars, ended with SIGNOFF PASS and 30 checks passed (runs 027). It
-replaces release 1.0 (commit 1e4d8df, runs 020 and 021), whose pins,
-registers and timing budgets it keeps. Two power ratios of the Clampa
-Implementation Specification stay missed and are listed in section 2.3. The
-pins, registers and timing are defined in the Clampa Interface
-Specification, and the Clampa Integration Notes give the pad list, the
-driver sequences and the limitations.
+2,725.00 x 1,748.60 um with its views for chip integration. It adds a
+capture trigger on a frame error to release 1.1 as a functional ECO on the
+release 1.1 layout, and keeps every pin, timing budget and other register.
+It is the clean build of commit @COMMIT@, whose whole sign-off of the ECO
+layout ended with @VERDICT@ (runs 030); the release sign-off of the same
+build ended with @RELEASE@ (runs 031). Two power ratios of the Clampa
+Implementation Specification stay missed and are listed in section 2.3, so
+the chip is not signed off against its specification. The pins, registers
+and timing are defined in the Clampa Interface Specification, and the Clampa
+Integration Notes give the pad list, the driver sequences and the
+limitations.
 
 1 Contents
 ==========
 
-The hand-off is listed below. The views are written to
-``build/clampa/handoff/`` by the rebuild of section 4 and are not kept in the
-repository. The IR map is kept in the repository with the make target that
+The hand-off is listed below. The views of release 1.2 are written to
+``build/clampa_eco/handoff/`` by the rebuild of section 5 and are not kept in
+the repository. The IR map is kept in the repository with the make target that
 draws it.
 
 ====================  ============================================  ==========================================
@@ -42,7 +43,7 @@ parasitics            ``clampa.spef``                               extracted fr
 constraints, func     ``clampa_func.sdc``                           the functional constraints with the
                                                                     clocks propagated
 constraints, shift    ``clampa_shift.sdc``                          the scan shift constraints
-power figures         ``build/clampa/checks/power/``                full-load, partial-load and idle power
+power figures         ``build/clampa_eco/checks/power/``            full-load, partial-load and idle power
                                                                     of the routed netlist with parasitics
 IR map                ``doc/images/clampa_ir_map.png``              static drop of each rail at 1.25 times
                       (``make ir-map``)                             full load, drawn from the final layout
@@ -55,10 +56,104 @@ scan simulation       ``make check-scan-shift``                     shift throug
 ``make final-checks`` runs the scan simulation and the power check on the
 final netlist with the other checks of the project.
 
-2 Release 1.1
+2 Release 1.2
 =============
 
-2.1 Changes since 1.0
+2.1 Changes since 1.1
+---------------------
+
+``CAPTURE_CONTROL[3]`` (trigger on error, reset 0) triggers the capture when
+a frame of the trigger bus completes with a status other than 0, whether its
+word is written, dropped for a full buffer or discarded during BIST. The
+Clampa Interface Specification, section 7.3, gives the latency, the outcome
+where the event meets another, and the record depth with the post count to
+use (16). The change is made as follows (Clampa Implementation
+Specification, section 8).
+
+- The RTL, testbench, model and proof harness changes are patches in
+  ``eco/``, applied by make to a copy of the sources. The release 1.1 sources,
+  vectors and layout scripts are unchanged, and make still rebuilds the
+  release 1.1 database, which ``make rebuild-check`` compares with digests
+  that hold no time stamp (runs 028).
+- The patch is derived from the synthesis of the patched RTL and proved
+  against the frozen layout's netlist, then applied by a scripted stage on
+  the routed database of release 1.1: new cells in free sites with every
+  frozen cell locked, new flops on existing gated branches and in the two
+  shortest scan chains, repair only on the patch's nets, and only those nets
+  routed again (runs 029).
+- The ECO has a sign-off configuration of its own, ``clampa_eco``, with the
+  same locked limits, a ``[frozen]`` table and its own goals.
+
+2.2 Figures
+-----------
+
+The figures of release 1.2 are listed below with those of release 1.1.
+
+==============================  ==============================================  ===============  ========
+Figure                          Release 1.2                                     Release 1.1      Run
+==============================  ==============================================  ===============  ========
+sign-off                        SIGNOFF PASS, 30 checks (``clampa_eco``)        29 checks        runs 030
+ECO cells                       31 added (goal at most 60), 8 removed, none     -                runs 030
+                                moved or resized
+nets                            77 routed by the ECO stage, 155 rerouted        -                runs 030
+setup slack, worst              +0.606 ns (func, slow_1p08V_125C)               +0.593 ns        runs 030
+hold slack, worst               +0.130 ns (both modes, fast_1p32V_m40C)         +0.130 ns        runs 030
+synthesized cells               30,806, of them 6,899 registers                 30,747, 6,897    runs 030
+utilization                     58.2% of the core                               58.2%            runs 030
+full-load power                 10.202 mW (standard cells, typical corner)      10.192 mW        runs 030
+partial-load power              5.052 mW, 49.5% of full load (target 40%)       5.043 mW, 49.5%  runs 030
+idle power                      1.863 mW, 18.3% of full load (target 15%)       1.862 mW, 18.3%  runs 030
+static IR drop                  0.078% (0.93 mV) at full load, limit 1.6%,      the same         runs 030
+                                and 0.098% (1.17 mV) at 1.25 x full load,
+                                limit 2%
+sample throughput               50.0 MS/s, no sample lost                       the same         runs 030
+compensation loop latency       3 to 4 ``clk`` cycles, budget 8                 the same         runs 030
+clock gating                    97.0% of flops, 90.3% behind two or more        the same         runs 030
+                                gates, four levels
+memory BIST                     every macro passes in 2,570 ``clk`` cycles      the same         runs 030
+scan                            4 chains of 1,724 to 1,725 flops, 6,899         6,897 flops      runs 030
+                                flops, no mismatch
+coverage                        98.9% of lines, 98.3% of branches, 90% and      90% and 95%      runs 030
+                                90% of mutants caught
+DRC and LVS                     no marker counted (738 inside the pad cells     the same         runs 030
+                                noted), LVS 26 of 26
+equivalence                     ECO netlist equal to the patched RTL at all     6,897 registers  runs 030
+                                6,899 registers
+clock tree, ``clk``             2,178 cells, 14 levels, 1.70 to 2.89 ns         2,177 cells,     runs 030
+                                                                                1.70 to 2.73 ns
+==============================  ==============================================  ===============  ========
+
+Power is that of the standard cells from gate-level simulation of the
+workloads of the Clampa Implementation Specification, section 5.2, on the
+routed netlist with its SPEF. The pads and macros are given in the Clampa
+Integration Notes, section 6.
+
+2.3 Open items
+--------------
+
+The open items are listed below. Each stands in ``tb/pending`` with its
+figure and cause.
+
+==============================  ==========================================================
+Item                            Figure and cause
+==============================  ==========================================================
+idle power ratio                18.3% against 15% (runs 030), as in release 1.1, after the
+                                four attempts of release 1.1. The ECO adds no measurable
+                                power at idle.
+partial-load power ratio        49.5% against 40% (runs 030), as in release 1.1.
+equivalence fault test          ``make test-equiv-final`` got no answer in the make
+                                signoff run of runs 030 with its old fault. With the fault
+                                moved to a counter that runs from reset, it failed the
+                                faulted netlist in three runs on the same build; make
+                                signoff was not repeated after that change.
+rerouted nets                   the router moved wires of 78 neighbouring nets besides the
+                                77 that the ECO stage routed; holding them was not tried.
+==============================  ==========================================================
+
+3 Release 1.1
+=============
+
+3.1 Changes since 1.0
 ---------------------
 
 The RTL, the clock gating and the layout scripts changed to lower the power
@@ -84,7 +179,7 @@ at idle and at partial load (runs 025). The changes are listed below.
 The pins, the registers, the reset and test sequences and the timing budgets
 at the pins are unchanged, and so is the testbench with its vectors.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures of release 1.1 are listed below with those of release 1.0.
@@ -127,10 +222,10 @@ workloads of the Clampa Implementation Specification, section 5.2, on the
 routed netlist with its SPEF. The pads and macros are given in the Clampa
 Integration Notes, section 6.
 
-2.3 Open items
+3.3 Open items
 --------------
 
-The open items are listed below. Each stands in ``tb/pending`` with its
+The open items of release 1.1 are listed below. Each stands in ``tb/pending`` with its
 figure and cause, and the limitations of the chip are given in the Clampa
 Integration Notes, section 7.
 
@@ -150,10 +245,10 @@ partial-load power ratio        49.5% against 40% (runs 026), after the same fou
                                 for every sample and the window gate for every ring write.
 ==============================  ==========================================================
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Figures
+4.1 Figures
 -----------
 
 The figures of release 1.0 are listed below, each with the run that made
@@ -192,7 +287,7 @@ workloads of the Clampa Implementation Specification, section 5.2, on the
 routed netlist with its SPEF. The pads and macros are given in the Clampa
 Integration Notes, section 6.
 
-3.2 Open items
+4.2 Open items
 --------------
 
 The open items of release 1.0 are listed below.
@@ -218,7 +313,7 @@ in runs 017. The top routing layer is no longer an open item, because a
 layout measure now holds every signal and clock wire to Metal1 to Metal5
 (runs 020).
 
-4 Rebuild
+5 Rebuild
 =========
 
 The release is rebuilt from a clean checkout with the command below. The
@@ -231,13 +326,20 @@ files.
 
    make signoff
 
-The command empties the build folder, builds the chip on 8 threads
-(``THREADS``) to the GDS and the hand-off views, and then runs the whole
-sign-off, the layout measures and the project's own checks on the final
-layout. In runs 026 it took about 14 minutes to the hand-off views, 52
-minutes of sign-off and 75 minutes in all, with the landing checks running
-beside it. Release 1.0 is rebuilt by the same command from a checkout of its
-commit 1e4d8df. ``SIGNOFF_RECORD=--record`` adds the
-sign-off figures to ``runs/signoff.csv``. While the power ratios are missed,
-the workload power check fails on both of them, and the command ends with a
-failure line that names the checks.
+The command empties the build folders and builds release 1.1 on 8 threads
+(``THREADS``) to its GDS and hand-off views, which ``make rebuild-check``
+compares with the digests of runs 028. It then applies the ECO, builds the
+ECO layout's GDS and hand-off views in ``build/clampa_eco/``, runs the proofs
+on the patched RTL and the whole sign-off of ``clampa_eco``, and the layout
+measures and the project's own checks on the ECO layout. In runs 030 it took
+88 minutes, with the frozen design's sign-off running beside it.
+``SIGNOFF_RECORD=--record`` adds the sign-off figures to
+``runs/signoff.csv``. While the power ratios are missed, the workload power
+check fails on both of them, and the command ends with a failure line that
+names the checks.
+
+Release 1.1 alone is rebuilt and signed off with ``make signoff-frozen`` at
+its commit bcf4cdf, or at a later commit, since its sources are frozen. Its
+``make signoff`` took 75 minutes to 1 h 46 min (runs 026 and a later clean
+run of the same commit). Release 1.0 is rebuilt with ``make signoff`` at its
+commit 1e4d8df.

@@ -468,7 +468,7 @@ the final DEF of runs 026.
    :width: 100%
    :alt: Clampa final layout, standard cells coloured by unit
 
-   Figure 1. The final layout of runs 026, drawn from its DEF by
+   Figure 1. The final layout of release 1.2 (runs 030), drawn from its DEF by
    ``scripts/layout_picture.py`` (``make picture``). Standard cells are
    coloured by unit, clock tree buffers are grey and fill is left out. Logic
    cells and repair buffers, which synthesis names without their hierarchy,
@@ -481,7 +481,7 @@ scale.
    :width: 100%
    :alt: Macro rows and channel of the Clampa final layout
 
-   Figure 2. Macro rows and channel of the final layout of runs 026, drawn by
+   Figure 2. Macro rows and channel of the final layout of release 1.2 (runs 030), drawn by
    ``scripts/layout_picture.py``.
 
 The sample path runs in every workload, so a placement with it fenced at the
@@ -573,7 +573,7 @@ drop of both rails over the die.
    :alt: Static IR drop of VDD and VSS at 1.25 times full load
 
    Figure 3. Static drop of VDD and rise of VSS at 1.25 times full load on
-   the final layout of runs 026, drawn by ``scripts/ir_map.py``
+   the final layout of release 1.2 (runs 030), drawn by ``scripts/ir_map.py``
    (``make ir-map``). Each 10 um square takes the worst cell pin in it.
    Black squares are the feed points and the red ring is the worst pin.
 
@@ -665,4 +665,33 @@ Start cells removed     only gates that the patch leaves without a load
 Every other figure      as release 1.1: timing in both modes at all corners, IR,
                         DRC, LVS, antennas, slew, capacitance, clocks, port skew,
                         BIST, scan, loop latency and SRAM enables
+======================  ============================================================
+
+8.4 Results
+-----------
+
+The ECO's figures are listed below against its targets. They are those of
+the clean build of runs 030, and the figures of sections 1 to 7 remain those
+of release 1.1 (runs 026) unless this table gives others.
+
+======================  ============================================================
+Item                    Result
+======================  ============================================================
+Cells added             31: 2 scan flops, 21 gates, 6 slew and fanout buffers, 1 hold
+                        buffer and 1 clock buffer (target at most 60)
+Cells moved, resized    0, 0
+Cells removed           8 frozen gates and repair buffers left without a load
+Nets                    77 routed by the stage; sign-off counts 155 rerouted, since
+                        the router also moved wires of neighbouring nets
+Scan chains             1,724, 1,725, 1,725 and 1,725 flops
+Timing                  setup +0.606 ns, hold +0.130 ns, worst of both modes and
+                        three corners (release 1.1: +0.593 and +0.130)
+Clocks                  slew 129.6 ps, port registers of ``smp_clk`` within 0.589
+                        ns of their mean at the fast corner (0.600 allowed)
+IR drop                 0.098% at 1.25 times full load
+DRC, LVS, antennas      no marker counted, 26 of 26, pass
+BIST, scan, latency     pass on the ECO netlist: BIST in 2,570 cycles, scan shift,
+                        loop latency 3 to 4 cycles, SRAM enables
+Power                   10.202, 5.052 and 1.863 mW at full load, partial load and
+                        idle (49.5% and 18.3%, both missed as in release 1.1)
 ======================  ============================================================

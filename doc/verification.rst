@@ -581,65 +581,53 @@ compared and none left open, and that of release 1.1 in 14 s on 8 threads
 is one of those registers. Given sign-off's list (``EQUIV_SIGNOFF_POINTS``),
 the run fails unless each point is among the registers compared.
 
-``make test-equiv-final`` swaps one NAND2 or NOR2 of the multiplier of
-``product[3]`` for its dual, in a copy of the netlist made in an emptied
-``FAULT_DIR``, and the run must then fail and name a register of
-``product[3]`` as differing. ``scripts/netlist_fault.py`` takes only gates
-of the input cone of ``product[3][10]`` whose every path ends in
-``product[3]``, and then shows for each that the fault is seen from reset:
-it evaluates the word's whole input cone on the good and on the faulted
-netlist from the cells' Liberty functions, with the coefficient registers
-of the register bank at their reset value (each flip-flop reads 0 after
-reset, since a register that resets to 1 is held inverted) and the other
-registers of the cone, the two tap operands and the phase bit, free (4,096
-fixed values). A gate whose fault changes the word with every register of
-the cone at reset is taken first, since the word then differs at its first
-load after reset whatever the samples are; then the one that changes it for
-the most values, the most bits, and the first by name. The choice depends on
-the netlist alone. On the release 1.1 netlist the cone reads 16 held and 21
-free registers, 58 gates feed ``product[3]`` alone, 55 of them change it,
-and ``_37402_`` (a NAND2 made NOR2) is taken: it reaches 14 bits, changes
-the word for 3,148 of the 4,096 values and at reset. The gate taken before,
-``_37363_``, changes the word too, for half of all the values.
+``make test-equiv-final`` swaps one NAND2 or NOR2 gate for its dual in a copy
+of the netlist made in an emptied ``FAULT_DIR``, and the run must then fail
+and name a register of the faulted word as differing.
+``scripts/netlist_fault.py`` takes only gates of the input cone of one bit of
+the word whose every path ends in the word, and shows for each that the
+fault is seen from reset: it evaluates the word's input cone on the good and
+on the faulted netlist from the cells' Liberty functions, with the registers
+that reset holds at their reset value and the others free (4,096 fixed
+values). A gate whose fault changes the word with every register of the cone
+at reset is taken first, then the one that changes it for the most values,
+the most bits, and the first by name, so the choice depends on the netlist
+alone. The checker runs on ``FAULT_THREADS`` = 4 threads with a budget of its
+own (``FAULT_BUDGET`` = 1800 s), whatever ``THREADS`` the build uses.
 
-The checker runs on ``FAULT_THREADS`` = 4 threads with a budget of its own
-(``FAULT_BUDGET`` = 1800 s), whatever ``THREADS`` the build uses. Its verdict
-rests on finding a run from power-up in which a port shows the difference:
-its SAT sweep names the differing next states and the faulted gate within
-seconds, but a run of the chip that loads ``product[3]`` with a differing
-value takes a walk of 9,902 clock steps in its search, as long for
-``_37363_`` on 8 threads as for ``_37402_`` on 4. That walk is one of many
-that the checker's four search threads try against the clock (its verbose
-log names them chases), so when it is reached depends on how the threads
-are scheduled and on the machine's load, not on the netlist. This is the
-most likely cause of the run of release 1.1's sign-off that ended with no
-answer after about 9.5 minutes while the same netlist failed as it should
-in an earlier session: the gate chosen was the same both times, since the
-choice was already deterministic (the old and the new script give the same
-gate under different ``PYTHONHASHSEED`` values). Naming the reset (``reset: {rst_n: 0}``,
-``reset_cycles: 4``) was tried and made it worse: no run was found in
-689 s on 3 threads. The reset is therefore not named, which also keeps the
-claim of ``make equiv-final`` as it is.
+The fault first sat in the multiplier of the filter's ``product[3]``. The
+checker's SAT sweep names the differing next states and the faulted gate
+within seconds, but its verdict rests on a run from power-up in which a port
+shows the difference, and a run that loads ``product[3]`` with a differing
+value needs the bus, the slot table and a window configured: a walk of 9,902
+clock steps in the checker's search. That walk is one of many that its four
+search threads try against the clock, so whether it is reached depends on how
+the threads are scheduled and on the machine's load. The test failed the
+copy as required in two runs on the release 1.1 netlist (524 s and 512 s),
+and got no answer after about 9.5 minutes in the make signoff runs of release
+1.1 and of runs 030 ("no run was found that reaches a case in which the
+designs part"). Naming the reset (``reset: {rst_n: 0}``, ``reset_cycles: 4``)
+was tried and gave no answer in 689 s.
 
-The two runs below were measured on this machine, on the release 1.1
-hand-off netlist, each as the whole make target from an emptied
-``FAULT_DIR`` on 4 threads.
+The fault now sits in the sample capture's microsecond cycle counter
+(``us_cycle``), which counts from reset on ``smp_clk`` with no configuration,
+so a difference shows within a few clock steps. On the release 1.2 netlist
+``_32905_`` (a NAND2 made NOR2) is taken; it reaches 5 bits and changes the
+counter for 32 of its 64 values. The runs below were measured on this
+machine, each as the whole make target from an emptied ``FAULT_DIR`` on 4
+threads, on the build of runs 030.
 
-==========================  ==================================================  =========  ==========
-Run                         Result                                              Target     Checker
-==========================  ==================================================  =========  ==========
-first, 10:53 UTC            failed: differs at frame 9,902; 15 points of        524 s      520 s
-                            ``product[3]`` named, suspect ``_37402_``
-second, 11:02 UTC           failed: the same frame, points and suspect          512 s      508 s
-==========================  ==================================================  =========  ==========
+=================================  =======================================================  =======
+Netlist                            Result                                                   Target
+=================================  =======================================================  =======
+release 1.2, first run             failed at frame 5; ``us_cycle[1]`` and the next states   57 s
+                                   of bits 1 to 5 named, suspect ``_32905_``
+release 1.2, second run            the same                                                 55 s
+release 1.1 (rebuilt)              failed at frame 5, suspect ``_32905_``                   60 s
+=================================  =======================================================  =======
 
-A third run of the same target into another folder, and a run of the
-checker alone with its verbose log, failed the same way in 512 s and 518 s.
-The machine is shared, and other sessions' simulations kept its load
-average between 5 and 8 during these runs. Two runs that fail do not prove
-that every run will: the fault and the threads are now fixed, but the
-checker's search is not, and a run that ends with no answer still fails the
-test as "did not fail on a target", never as a pass.
+A run that ends with no answer still fails the test as "did not fail on a
+target", never as a pass.
 
 7 Release 1.2 ECO
 =================
@@ -726,3 +714,9 @@ that no run can catch, because each changes no pin under legal traffic.
   least 9 us after the sync, so it opens no pre-roll or window in between.
   After a disable the bus's next word ends the walk again, and no SPI write
   can enable the bus between two of its words.
+
+The draw from the release 1.2 RTL (runs 030) keeps the first three of these
+and the slot entry read, and adds one more that no pin can show: the
+register bank's clock enable term ``irq_next != irq`` stuck at 1, which only
+adds edges to the register gate. None of the drawn mutants lies in the logic
+of the release 1.2 patch.

@@ -50,4 +50,8 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 28    core gate, layouts A to C       sign-off     +0.868   0.000    +0.129    -          -      -           ``025_core_gate``
 29    clean build 1.1, SIGNOFF PASS   sign-off     +0.593   0.000    +0.130    -          0      1,234,045   ``026_clean_signoff``
 30    release sign-off of that build  sign-off     +0.593   0.000    +0.130    -          0      1,234,045   ``027_release``
+31    release 1.1 rebuilt to digests  rebuild      -        -        -         -          -      -           ``028_rebuild_digest``
+32    frame error trigger ECO         ECO          +0.606   0.000    +0.130    -          0      -           ``029_eco_layout``
+33    clean build 1.2, SIGNOFF PASS   sign-off     +0.606   0.000    +0.130    -          0      1,234,384   ``030_clean_signoff``
+34    release sign-off of that build  sign-off     +0.606   0.000    +0.130    -          0      1,234,384   ``031_release``
 ====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================
