@@ -11,33 +11,63 @@ a 2,725 x 1,749 um die.
 
 ![Clampa routed layout](doc/images/clampa_layout.png)
 
-The picture shows the final layout of runs 026, drawn from its DEF by
+The picture shows the final layout of release 1.2 (runs 030), drawn from its DEF by
 `scripts/layout_picture.py` (`make picture`): the pad ring, the three macros
 of the first row along the north edge, the four capture rings below the
 channel, and the standard cells coloured by unit. The specification's
 floorplan section holds a larger picture with the pad names and a close-up
 of the channel.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the clean build of commit bcf4cdf (runs 026). Its whole
-sign-off ends **SIGNOFF PASS** with 29 checks passed, and the release
-sign-off of the same build with the release bars ends **SIGNOFF PASS** with
-30 (runs 027). Timing closes in both modes at all three corners, the DRC
-decks count no marker, LVS matches, and the hand-off views read back.
+Release 1.2 is release 1.1 with one function added: capture triggered by a
+frame of the trigger bus that completes with an error status
+(`CAPTURE_CONTROL[3]`, Clampa Interface Specification, sections 6.2 and 7.3).
+It was made as a functional ECO on the release 1.1 layout, at commit
+6eb1588 (runs 029 to 031). The release 1.1 RTL, testbench, vectors, model
+and layout scripts are unchanged, and the change stands as patches in
+`eco/`, which make applies to a copy of the sources.
 
-Since release 1.0 (commit 1e4d8df, runs 020 and 021) a core gate stops the
-clock of every unit that has no work at idle, the capture writer has a gate
-of its own instead of opening the window gate for every sample, and `clk`
-reaches the test clock muxes only in test mode (runs 025). Idle power fell
-from 2.065 to 1.862 mW and partial-load power from 5.173 to 5.043 mW, at the
-same full load. The pins, registers and timing budgets are unchanged. Two
-targets of the specification stay missed after four attempts, the idle and
-partial-load power ratios, so the chip is handed off with them listed in
-`tb/pending` and in the release notes. `make signoff` rebuilds it from a
-clean checkout in about 75 minutes on 8 threads, and ends with the workload
-power check failing on those two ratios. Release 1.0 is rebuilt the same way
-from its own commit.
+`make signoff` rebuilds the release 1.1 database from its frozen sources and
+checks it against digests that hold no time stamp (runs 028), derives the
+patch from the synthesized patched RTL and proves it against the frozen
+layout's netlist, applies it as a scripted stage on the routed database, and
+signs off the result as `clampa_eco` (`signoff/clampa_eco.toml`), with the
+same locked limits and a `[frozen]` table. The ECO added 31 cells (2 scan
+flops, 21 gates, 7 repair buffers and a clock buffer) against a goal of at
+most 60, removed 8 frozen gates that it left without a load, rewired 6
+frozen pins, and moved or resized no frozen cell. It routed 77 nets, and
+sign-off counts 155 nets rerouted, because the router also moved wires of
+neighbouring nets. The whole sign-off of `clampa_eco` ends **SIGNOFF PASS** with 30 checks
+passed (runs 030), and the release sign-off of the same build **SIGNOFF PASS**
+with 31 checks passed (runs 031). Timing closes in both modes at all three corners, with a worst setup
+slack of +0.606 ns and a worst hold slack of +0.130 ns (release 1.1: +0.593
+and +0.130). The scan chains hold 1,724 to 1,725 flops, and the hand-off
+netlist is proved equal to the patched RTL at all 6,899 registers.
+
+**Neither release is signed off against its specification.** The
+specification counts a design as signed off when one `make signoff` gives
+SIGNOFF PASS at every level and the project's own scripts pass. Sign-off
+passes for both releases, but the workload power check fails on two targets
+after four attempts: idle power is 18.3% of full load against 15%, and
+partial-load power 49.5% against 40% (release 1.2, runs 030; release 1.1:
+18.3% and 49.5%, runs 026). Both stand in `tb/pending` with their figures and
+causes, and the chip is handed off with them.
+
+The `make signoff` run of runs 030 ended with two of the project's steps
+failed: the workload power check on the two ratios, and the equivalence
+fault test, whose checker gave no answer for a fault planted deep in the
+filter. That fault was then moved to a counter that runs from reset, and
+the test failed the faulted netlist as required in three runs on the same
+build (runs 030). `make signoff` was not repeated after that change.
+
+Release 1.2 is rebuilt by `make signoff` at its commit, which took 88 minutes
+on 8 threads (runs 030). The same command rebuilds release 1.1's database
+before the ECO and compares it with its digests. Release 1.1's own whole
+sign-off runs with `make signoff-frozen`, which took 75 minutes to 1 h 46
+min at commit bcf4cdf (runs 026 and a later clean run), and `signoff run
+signoff/clampa.toml` signs off a rebuilt database alone (runs 030). Release
+1.0 is rebuilt from its own commit 1e4d8df with `make signoff`.
 
 ## Equivalence with the RTL
 
@@ -59,18 +89,26 @@ adder tree's sum), 48 in the symbol decoder (the DC gain and the per-bus
 level references) and 2 in the chip timing. The Clampa Verification Plan,
 section 6, lists them by register and says why each is hard to prove.
 
-The sign-off of release 1.1 left 191 of 22,031 points (runs 026).
+The sign-off of release 1.1 left 191 of 22,031 points (runs 026), and that
+of release 1.2 185 of 22,037 (runs 030).
 
 `make equiv-final` proves the hand-off netlist equal to the RTL with the
-equivalence checker, with all 6,897 registers compared in every cycle as
-well as the outputs and macro pins. It passes on the hand-off netlist of
-release 1.0 in about 22 s on 4 threads, and all 187 points are among the
-registers proved (runs 023). On the hand-off netlist of release 1.1 it
-passes in 14 s on 8 threads (runs 026). `make test-equiv-final` shows it failing on a
-copy of that netlist with one gate of a filter multiplier changed, a gate
-that the fault script shows to change the word from reset, on 4 threads
-whatever `THREADS` is (524 s and 512 s in two runs on the release 1.1 netlist, measured on this machine). Both run after
-sign-off in `make signoff`.
+equivalence checker, with every register compared in every cycle as well as
+the outputs and macro pins. It passes on the hand-off netlist of release 1.0
+in about 22 s on 4 threads, and all 187 points are among the registers
+proved (runs 023). On the hand-off netlist of release 1.1 it passes in 14 s
+on 8 threads (runs 026), and on the ECO hand-off netlist of release 1.2,
+against the patched RTL, at all 6,899 registers in 14 s (runs 030).
+
+`make test-equiv-final` shows it failing on a copy of the hand-off netlist
+with one gate changed. Its fault first sat in a filter multiplier, where the
+checker needs a trace of about 9,900 steps from reset: it failed the copy in
+two runs on the release 1.1 netlist (524 s and 512 s) and got no answer in
+the make signoff runs of release 1.1 and of runs 030. The fault now sits in
+the sample capture's microsecond cycle counter, which runs from reset, and
+the test failed the copy at the fifth frame in each of three runs, two on
+the release 1.2 netlist (57 s and 55 s) and one on the release 1.1 netlist
+(60 s), on 4 threads (runs 030). Both run after sign-off in `make signoff`.
 
 ## Targets and results
 
@@ -79,24 +117,26 @@ the measured figure and the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.5 ns at slow_1p08V_125C | setup +0.593 ns, hold +0.130 ns (worst of both modes and three corners) | sign-off, runs 026 |
-| Size | about 32,000 instances | 30,747 synthesized cells, 6,897 registers, 18 taps | sign-off, runs 026 |
-| Outline | die at most 4,765,000 um2 | 2,725.00 x 1,748.60 um, 4,764,935 um2 | sign-off goals, runs 026 |
-| Core utilization | 53% | 52.8% at the floorplan, 58.2% after the ECO stage | `make signoff`, runs 026 |
-| Sample throughput | 48 MS/s, none lost | 50.0 MS/s, 0 lost | sign-off bench, `test=full_load`, runs 026 |
-| Loop latency | 8 clk cycles | 3 to 4 cycles on the final netlist | `make checks`, runs 026 |
-| Static IR drop | 2% at 1.25 x full load | 0.098% (1.17 mV) at 1.25 x full load, worst of both rails | `make ir-map`, runs 026 |
-| Idle power | 15% of full load | **18.3%** (1.862 of 10.192 mW), missed after four attempts (20.3% in release 1.0) | `make checks`, runs 026 |
-| Partial-load power | 40% of full load | **49.5%** (5.043 mW), missed after four attempts (50.8% in release 1.0) | `make checks`, runs 026 |
-| Clock gating | 90% of flops, two levels | 97.0% of flops behind a gate, 90.3% behind two or more, four levels | `make checks`, runs 026 |
-| SRAM enables | only in access cycles, none at idle | pass on all three workloads, final netlist | `make checks`, runs 026 |
-| Memory BIST | passes on every macro, final netlist | all seven pass in 2,570 cycles; a stuck-at cell in one macro's model is found | `make check-bist`, runs 026 |
-| Scan | every flop, four balanced chains | 4 chains of 1,724 to 1,725 flops, shift passes on the final netlist | `make checks`, runs 026 |
-| Coverage | 90% of lines and branches, with mutants | 98.9% of lines, 98.3% of branches; 90% and 95% of mutants caught | sign-off coverage and mutants, runs 026 |
-| DRC, LVS | clean | no marker counted (738 Pad.fR markers inside the pad cells are noted, not counted); LVS 26 of 26 | sign-off, runs 026 |
-| Signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 | `make measure-layout`, runs 026 |
-| Equivalence | hand-off netlist equal to the RTL | proved at all 6,897 registers, 15 outputs and 1,336 macro pins | `make equiv-final`, runs 023 and 026 |
-| Clock tree | - | clk 2,177 cells, 956 gates, 14 levels, 1.70 to 2.73 ns at the slow corner | `make clock-tree-report`, runs 026 |
+| Core clock | 7.5 ns at slow_1p08V_125C | setup +0.606 ns, hold +0.130 ns (worst of both modes and three corners) | sign-off, runs 030 |
+| Size | about 32,000 instances | 30,806 synthesized cells of the patched RTL, 6,899 registers, 18 taps | sign-off, runs 030 |
+| Outline | die at most 4,765,000 um2 | 2,725.00 x 1,748.60 um, 4,764,935 um2, kept by the ECO | sign-off goals and frozen, runs 030 |
+| Core utilization | 53% | 52.8% at the floorplan, 58.2% on the ECO layout | `make signoff`, runs 030 |
+| Sample throughput | 48 MS/s, none lost | 50.0 MS/s, 0 lost | sign-off bench, `test=full_load`, runs 030 |
+| Loop latency | 8 clk cycles | 3 to 4 cycles on the ECO netlist | `make checks`, runs 030 |
+| Static IR drop | 2% at 1.25 x full load | 0.098% (1.17 mV) at 1.25 x full load, worst of both rails | `make ir-map`, runs 030 |
+| Idle power | 15% of full load | **18.3%** (1.863 of 10.202 mW), missed after four attempts (18.3% in release 1.1) | `make checks`, runs 030 |
+| Partial-load power | 40% of full load | **49.5%** (5.052 mW), missed after four attempts (49.5% in release 1.1) | `make checks`, runs 030 |
+| Clock gating | 90% of flops, two levels | 97.0% of flops behind a gate, 90.3% behind two or more, four levels | `make checks`, runs 030 |
+| SRAM enables | only in access cycles, none at idle | pass on all three workloads, ECO netlist | `make checks`, runs 030 |
+| Memory BIST | passes on every macro, final netlist | all seven pass in 2,570 cycles on the ECO netlist; a stuck-at cell in one macro's model is found | `make check-bist`, runs 030 |
+| Scan | every flop, four balanced chains | 4 chains of 1,724 to 1,725 flops, all 6,899, shift passes on the ECO netlist | `make checks`, runs 030 |
+| Coverage | 90% of lines and branches, with mutants | 98.9% of lines, 98.3% of branches; 90% and 90% of mutants caught | sign-off coverage and mutants, runs 030 |
+| DRC, LVS | clean | no marker counted (738 Pad.fR markers inside the pad cells are noted, not counted); LVS 26 of 26 | sign-off, runs 030 |
+| Signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 | `make measure-layout`, runs 030 |
+| Equivalence | hand-off netlist equal to the RTL | ECO netlist proved equal to the patched RTL at all 6,899 registers, 15 outputs and 1,336 macro pins | `make equiv-final`, runs 030 |
+| Clock tree | - | clk 2,178 cells, 956 gates, 14 levels, 1.70 to 2.89 ns at the slow corner | `make clock-tree-report`, runs 030 |
+| ECO cells | at most twice the estimate of 30, none moved | 31 added, 8 removed, 0 moved or resized, 77 nets routed (155 rerouted) | sign-off frozen and goals, runs 030 |
+| Release 1.1 rebuild | equal to the released layout | DEF, dated-cleared GDS and netlist equal to runs 026 on three clean rebuilds | `make rebuild-check`, runs 028 and 030 |
 
 Power figures are standard-cell power from gate-level simulation of the
 bench workloads on the routed netlist with its SPEF at the typical corner
@@ -131,7 +171,12 @@ required, and only its SIGNOFF PASS counts as signed off.
 | `make ci` | the landing checks (this is the test command) |
 | `make place` | synthesis, floorplan, power grid, placement and scan |
 | `make gds handoff` | clock trees, routing, GDS with seal ring and fill, hand-off views |
-| `make signoff` | everything from an empty build folder, then the whole sign-off and, on the final layout, the layout measures, the clock tree report, the read-back of the hand-off views, the worst endpoints, the IR map, the pictures, `make checks`, BIST and the equivalence of the hand-off netlist (`SIGNOFF_RECORD=--record` records the figures, `SIGNOFF_RELEASE=--release` applies the release bars) |
+| `make signoff` | release 1.2 from an empty build folder: the release 1.1 database and its rebuild check, the ECO, the proofs on the patched RTL, the whole sign-off of `clampa_eco` and, on the ECO layout, the layout measures, the clock tree report, the read-back of the hand-off views, the worst endpoints, the IR map, the pictures, `make checks`, BIST and the equivalence of the hand-off netlist (`SIGNOFF_RECORD=--record` records the figures, `SIGNOFF_RELEASE=--release` applies the release bars) |
+| `make signoff-frozen` | the same for release 1.1 alone, with the sign-off of `clampa` |
+| `make eco-gds` | the patched sources, their synthesis, the proved patch plan, the ECO stage on the release 1.1 database, and the ECO layout's GDS and hand-off views in `build/clampa_eco/` |
+| `make rebuild-check` | the release 1.1 final DEF, GDS with its header dates cleared and hand-off netlist against the digests of runs 026 (`make test-rebuild-check` shows it failing on a moved cell) |
+| `make eco-formal` | the four proofs and their bad cases on the patched RTL, and a writer without the frame term, which must fail |
+| `make eco-picture` | the ECO's added and removed cells over the frozen layout, into `doc/images/` |
 | `make final-checks` | `make checks` on the final layout of a finished build |
 | `make bench-overlap` | the windows run, which ends with the late windows at normal and bunched word spacing, in the four-state simulator |
 | `make formal-window-enable` | the proof that the registered level-1 request covers the window region (each `formal-` target and its `test-` target read the RTL from `FORMAL_RTL_DIR`, `rtl` by default) |
@@ -148,11 +193,12 @@ required, and only its SIGNOFF PASS counts as signed off.
 | `make ir-map` | the static IR drop map at 1.25 x full load of the final layout, into `doc/images/` (`IR_POWER` names the per-instance power of full load, by default that of the whole sign-off) |
 | `make handoff-check` | reads every hand-off view back and holds each mode's worst slack at the slow corner, timed alone, to sign-off's (`HANDOFF_SIGNOFF` names the sign-off output folder) |
 | `make equiv-final` | the hand-off netlist against the RTL, every register, output and macro pin compared (`EQUIV_SIGNOFF_POINTS` names sign-off's list of points left to simulation, each of which must then be among them) |
-| `make test-equiv-final` | the same run on a copy of the hand-off netlist with one gate of a filter multiplier changed, chosen from the netlist alone among those shown to change the word from reset, on 4 threads, which must fail and name a register of that word |
+| `make test-equiv-final` | the same run on a copy of the hand-off netlist with one gate of the sample capture's microsecond cycle counter changed, chosen from the netlist alone among those shown to change the counter from reset, on 4 threads, which must fail and name a register of that counter |
 | `make check-bist` | the bench's BIST run on the hand-off netlist, with each macro's cycles and result |
 
 Build results go to `build/`. The hand-off views (the final GDS, LEF,
 Liberty at three corners, netlist, SPEF, and the SDC of the func and shift
-modes) are written to `build/clampa/handoff/`. `make test-handoff-check` and
+modes) are written to `build/clampa_eco/handoff/` for release 1.2 and to
+`build/clampa/handoff/` for release 1.1. `make test-handoff-check` and
 `make test-check-bist` show both checks failing, on a bad set of views and
 on an SRAM model with one stuck-at cell.
