@@ -141,11 +141,11 @@ idle power ratio                18.3% against 15% (runs 030), as in release 1.1,
                                 four attempts of release 1.1. The ECO adds no measurable
                                 power at idle.
 partial-load power ratio        49.5% against 40% (runs 030), as in release 1.1.
-equivalence fault test          ``make test-equiv-final`` got no answer in the make
-                                signoff run of runs 030 with its old fault. With the fault
-                                moved to a counter that runs from reset, it failed the
-                                faulted netlist in three runs on the same build; make
-                                signoff was not repeated after that change.
+equivalence fault test          fixed: ``make test-equiv-final`` got no answer in the
+                                first make signoff run of runs 030 with its old fault.
+                                With the fault moved to a counter that runs from reset,
+                                it failed the faulted netlist in three runs and in a
+                                second clean make signoff (runs 030).
 rerouted nets                   the router moved wires of 78 neighbouring nets besides the
                                 77 that the ECO stage routed; holding them was not tried.
 ==============================  ==========================================================
@@ -332,7 +332,8 @@ compares with the digests of runs 028. It then applies the ECO, builds the
 ECO layout's GDS and hand-off views in ``build/clampa_eco/``, runs the proofs
 on the patched RTL and the whole sign-off of ``clampa_eco``, and the layout
 measures and the project's own checks on the ECO layout. In runs 030 it took
-88 minutes, with the frozen design's sign-off running beside it.
+88 minutes, with the frozen design's sign-off running beside it, and 77
+minutes alone.
 ``SIGNOFF_RECORD=--record`` adds the sign-off figures to
 ``runs/signoff.csv``. While the power ratios are missed, the workload power
 check fails on both of them, and the command ends with a failure line that

@@ -39,8 +39,8 @@ corrupted rewire. The last two failures are these:
   cycle counter, which runs from reset with no configuration (commit
   ceb144d). On the same build the test then failed the faulted netlist as
   required in two runs, at the fifth frame, in 57 s and 55 s on 4 threads,
-  and on the rebuilt release 1.1 netlist in 60 s. ``make signoff`` was not
-  repeated after that change.
+  and on the rebuilt release 1.1 netlist in 60 s. ``make signoff`` was then
+  repeated (section 4).
 
 1 Sign-off
 ==========
@@ -137,3 +137,20 @@ The power by unit and cell class is in ``030_power_table.rst``.
 that release 1.2 shares) ended with SIGNOFF PASS and 30 checks passed, the
 record among them, in 68 min. Its worst slack was +0.593 ns setup and
 +0.130 ns hold, as in runs 026.
+
+4 Second clean run
+==================
+
+``make signoff THREADS=8`` was run again in a clean clone of commit fe67e52,
+which holds the moved fault and the record of the first run, with an empty
+build folder. It took 77 min 12 s. The rebuild matched its digests, the
+sign-off ended with SIGNOFF PASS and 31 checks passed (the record among
+them), and of the project's steps only the workload power check failed, on
+the two ratios.
+
+.. code-block:: text
+
+   SIGNOFF PASS clampa_eco: 31 passed; not applicable: rebuilt, levels, faults
+   equivalence: PASS: 6899 registers, 15 outputs and 1336 macro pins equal to the RTL in every cycle
+   equivalence: not equivalent: the designs differ at observe[4464] in frame 5; suspect cell _32905_ (sg13g2_nor2_1)
+   signoff: failed: final-checks

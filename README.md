@@ -54,15 +54,16 @@ partial-load power 49.5% against 40% (release 1.2, runs 030; release 1.1:
 18.3% and 49.5%, runs 026). Both stand in `tb/pending` with their figures and
 causes, and the chip is handed off with them.
 
-The `make signoff` run of runs 030 ended with two of the project's steps
-failed: the workload power check on the two ratios, and the equivalence
-fault test, whose checker gave no answer for a fault planted deep in the
-filter. That fault was then moved to a counter that runs from reset, and
-the test failed the faulted netlist as required in three runs on the same
-build (runs 030). `make signoff` was not repeated after that change.
+The first `make signoff` run of runs 030 also ended with the equivalence
+fault test failed, because its checker gave no answer for a fault planted
+deep in the filter. That fault was moved to a counter that runs from reset,
+and a second clean `make signoff` at commit fe67e52 (77 minutes, runs 030)
+ended with SIGNOFF PASS with 31 checks, the fault test failing its faulted
+netlist as required, and only the workload power check failed, on the two
+ratios.
 
-Release 1.2 is rebuilt by `make signoff` at its commit, which took 88 minutes
-on 8 threads (runs 030). The same command rebuilds release 1.1's database
+Release 1.2 is rebuilt by `make signoff` at its commit, which took 77 to 88
+minutes on 8 threads (runs 030). The same command rebuilds release 1.1's database
 before the ECO and compares it with its digests. Release 1.1's own whole
 sign-off runs with `make signoff-frozen`, which took 75 minutes to 1 h 46
 min at commit bcf4cdf (runs 026 and a later clean run), and `signoff run
