@@ -164,14 +164,21 @@ proc is_leaf {net} {
 
 # Leaves only, so that no frozen register sees its clock or reset later
 # and the new register is timed as its neighbours on the same branch
+proc room_leaves {net} {
+  set leaves {}
+  foreach candidate [tree_nets $net] {
+    if {[llength [loads_of $candidate]] < $::fanout_limit && [is_leaf $candidate]} {
+      lappend leaves $candidate
+    }
+  }
+  return $leaves
+}
+
 proc nearest_tree_net {net inst} {
   lassign [center $inst] x y
   set best ""
   set best_distance 0
-  foreach candidate [tree_nets $net] {
-    if {[llength [loads_of $candidate]] >= $::fanout_limit || ![is_leaf $candidate]} {
-      continue
-    }
+  foreach candidate [room_leaves $net] {
     set driver [driver_iterm $candidate]
     if {$driver == "NULL"} {
       continue
@@ -187,6 +194,22 @@ proc nearest_tree_net {net inst} {
     error "eco: no leaf of the tree of [$net getName] has room for [$inst getName]"
   }
   return $best
+}
+
+# Legalization that may move only the given cells, with every other placed
+# cell locked
+proc legalize {movable} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $movable $inst] < 0 && [$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # ============================================================================
@@ -426,10 +449,7 @@ foreach inst $new_registers {
   set clock [[$inst findITerm CLK] getNet]
   lassign [dict get $target $name] x y
   set best ""
-  foreach candidate [tree_nets $clock] {
-    if {[llength [loads_of $candidate]] >= $::fanout_limit || ![is_leaf $candidate]} {
-      continue
-    }
+  foreach candidate [room_leaves $clock] {
     set xs {}
     set ys {}
     foreach iterm [loads_of $candidate] {
@@ -454,16 +474,6 @@ foreach inst $new_registers {
 }
 
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $is_new [$inst getName]]} {
-    continue
-  }
-  if {[$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 foreach inst $new_cells {
   if {![dict exists $target [$inst getName]]} {
     error "eco: no place found for [$inst getName]"
@@ -473,10 +483,7 @@ foreach inst $new_cells {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize $new_cells
 
 set moved 0
 foreach inst [$block getInsts] {
@@ -523,7 +530,6 @@ foreach inst $new_registers {
     $buffer setPlacementStatus PLACED
     lappend clock_buffers $buffer
     lappend new_cells $buffer
-    dict set is_new [$buffer getName] 1
     puts "eco: [$inst getName]/CLK on [$branch getName], a buffer of [$leaf getName] [format %.0f $reach] um away"
   } else {
     $clock_pin connect $leaf
@@ -541,17 +547,7 @@ foreach inst $new_registers {
 }
 
 if {[llength $clock_buffers]} {
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $clock_buffers $inst] < 0 && [$inst getPlacementStatus] == "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
+  legalize $clock_buffers
 }
 
 # Each new register goes into one of the shortest chains, between the pair
