@@ -605,9 +605,9 @@ search threads try against the clock, so whether it is reached depends on how
 the threads are scheduled and on the machine's load. The test failed the
 copy as required in two runs on the release 1.1 netlist (524 s and 512 s),
 and got no answer after about 9.5 minutes in the make signoff runs of release
-1.1 and of runs 030 ("no run was found that reaches a case in which the
-designs part"). Naming the reset (``reset: {rst_n: 0}``, ``reset_cycles: 4``)
-was tried and gave no answer in 689 s.
+1.1 and of runs 030, which found no run of the chip that shows the
+difference. Naming the reset to the checker was tried and gave no answer
+in 689 s.
 
 The fault now sits in the sample capture's microsecond cycle counter
 (``us_cycle``), which counts from reset on ``smp_clk`` with no configuration,

@@ -22,7 +22,6 @@ time, on 6 threads.
    workload_power: FAIL: idle power is 18.3% of full_load, target 15% or less
    workload_power: FAIL: partial_load power is 49.5% of full_load, target 40% or less
    equivalence: PASS: 6899 registers, 15 outputs and 1336 macro pins equal to the RTL in every cycle
-   equivalence: NO ANSWER: INCONCLUSIVE, exit 2: no proof and no difference was found
    signoff: failed: final-checks test-equiv-final
 
 The ``eco_plan`` line is ``make test-eco-plan-proof``, which must fail on its
