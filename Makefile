@@ -135,6 +135,7 @@ $(FINAL_GDS): $(SEALED_GDS) flow/gds_fill.py
 
 include flow/handoff.mk
 include flow/eco.mk
+include flow/spare.mk
 
 # ----------------------------------------------------------------------------
 # Checks, picture and equivalence
