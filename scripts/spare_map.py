@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_map.py : table of spare cells for later ECOs
+# ============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from chip_netlist import CheckError
+from spare_layout import (FLOPS, GATE, TIE_OUTPUTS, TREE_INPUTS, Layout, assign_units, clusters_of,
+                          read_chains, read_lefs, registers_of, unescape)
+
+COLUMNS = ["kind", "cluster", "unit", "instance", "master", "x_um", "y_um", "orient", "window_um", "ties",
+           "clock_net", "wrapper_gate", "wrapper_enable", "open_full", "open_partial", "open_idle",
+           "reset_net", "scan_enable_net", "chain", "position"]
+WORKLOADS = ("full", "partial", "idle")
+OPEN_ROW = re.compile(r"(\S+)\s+(u_core\.\S+\.u_cell)\s+\d+\s+\d+\s+(\S+)\s+(\S+)\s+(\S+)(?:\s.*)?")
+
+
+def open_fractions(path):
+    """Open fraction of every wrapper gate per workload, from a power record's gate table."""
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"{path}: power record missing")
+    fractions = {}
+    inside = False
+    for line in path.read_text().splitlines():
+        if re.match(r"\d+\.\d+ Open fraction", line):
+            inside = True
+            continue
+        if inside and fractions and line.startswith("==="):
+            break
+        match = OPEN_ROW.fullmatch(line.strip()) if inside else None
+        if match:
+            fractions[match.group(2)] = dict(zip(WORKLOADS, match.group(3, 4, 5)))
+    if not fractions:
+        raise CheckError(f"{path}: no gate rows in its open fraction table")
+    return fractions
+
+
+def net(layout, instance, pin):
+    return layout.net_of.get((instance, pin), "-")
+
+
+def rows_of(layout, clusters, chains, fractions):
+    positions = {instance: (chain, position) for chain, members in chains.items()
+                 for position, instance in enumerate(members)}
+    rows = []
+    for cluster in clusters:
+        cells = list(cluster.cells.values())
+        left = min(component.x for component in cells)
+        bottom = min(component.y for component in cells)
+        right = max(component.x + layout.macros[component.master].width for component in cells)
+        top = max(component.y + layout.macros[component.master].height for component in cells)
+        rows.append({"kind": "cluster", "cluster": cluster.label, "unit": cluster.unit or "-",
+                     "x_um": f"{cluster.center[0]:.3f}", "y_um": f"{cluster.center[1]:.3f}",
+                     "window_um": f"{left:.3f} {bottom:.3f} {right:.3f} {top:.3f}"})
+        for suffix, component in sorted(cluster.cells.items()) + sorted(cluster.extra.items()):
+            row = {"kind": "clock_buffer" if suffix in cluster.extra else "spare", "cluster": cluster.label,
+                   "unit": cluster.unit or "-", "instance": component.name, "master": component.master,
+                   "x_um": f"{component.x:.3f}", "y_um": f"{component.y:.3f}", "orient": component.orient}
+            macro = layout.macros[component.master]
+            tied = [f"{pin}={net(layout, component.name, pin)}" for pin in macro.inputs()
+                    if pin not in TREE_INPUTS.get(suffix, ()) and suffix not in cluster.extra]
+            output = TIE_OUTPUTS.get(component.master)
+            if output:
+                tied = [f"{output}={net(layout, component.name, output)}"]
+            row["ties"] = " ".join(tied) or "-"
+            if suffix == GATE:
+                row["clock_net"] = net(layout, component.name, "CLK")
+                _, driver, _ = layout.source(component.name, "CLK")
+                if driver and driver[1] == "GCLK":
+                    wrapper = driver[0]
+                    row["wrapper_gate"] = wrapper
+                    row["wrapper_enable"] = net(layout, wrapper, "GATE")
+                    opened = fractions.get(unescape(wrapper), {})
+                    for workload in WORKLOADS:
+                        row[f"open_{workload}"] = opened.get(workload, "-")
+                row["scan_enable_net"] = net(layout, component.name, "SCE")
+            elif suffix in FLOPS:
+                row["clock_net"] = net(layout, component.name, "CLK")
+                row["reset_net"] = net(layout, component.name, "RESET_B")
+                row["scan_enable_net"] = net(layout, component.name, "SCE")
+                if component.name in positions:
+                    row["chain"], row["position"] = (str(value) for value in positions[component.name])
+            elif suffix in cluster.extra:
+                row["clock_net"] = net(layout, component.name, "X")
+            rows.append(row)
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--units", nargs="+", required=True)
+    parser.add_argument("--register-reach", type=float, default=200.0, help="um")
+    parser.add_argument("--open-fractions", help="power record with the open fraction of every gate")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    try:
+        layout = Layout(args.def_file, read_lefs(args.lefs))
+        chains = read_chains(args.chains)
+        clusters = clusters_of(layout)
+        if not clusters:
+            raise CheckError(f"{args.def_file}: no spare cells (no component named spare_cNN_*)")
+        for cluster in clusters:
+            for component in list(cluster.cells.values()) + list(cluster.extra.values()):
+                layout.center(component.name)
+        assign_units(clusters, registers_of(layout), args.units, args.register_reach)
+        fractions = open_fractions(args.open_fractions) if args.open_fractions else {}
+    except CheckError as error:
+        print(f"spare_map: cannot run: {error}")
+        return 2
+
+    rows = rows_of(layout, clusters, chains, fractions)
+    source = args.open_fractions or "not given"
+    header = [
+        "# Generated by scripts/spare_map.py; do not edit.",
+        f"# Layout {args.def_file}, chains {args.chains}.",
+        "# Places are DEF origins in um; cluster rows give the mean of the cell centers and the cells' extent.",
+        f"# Open fractions of the wrapper gates per workload come from {source}.",
+        "# Names are as in the DEF; '-' marks no value.",
+    ]
+    text = "\n".join(header + ["\t".join(COLUMNS)]
+                     + ["\t".join(row.get(column, "-") for column in COLUMNS) for row in rows]) + "\n"
+    output = Path(args.output)
+    output.parent.mkdir(parents=True, exist_ok=True)
+    output.write_text(text)
+    spares = sum(1 for row in rows if row["kind"] == "spare")
+    missing = sorted({row["wrapper_gate"] for row in rows if row.get("wrapper_gate") and row.get("open_full") == "-"})
+    print(f"spare_map: {output}: {len(clusters)} clusters, {spares} spare cells, "
+          f"{len(rows) - spares - len(clusters)} clock buffers")
+    for wrapper in missing:
+        print(f"spare_map: no open fraction for {wrapper}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
