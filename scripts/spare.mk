@@ -61,28 +61,36 @@ test-spare-check:
 	$(foreach fault,$(SPARE_FAULTS),$(call expect_spare_line,python3 scripts/spare_check.py \
 	  --def $(SPARE_BAD_DIR)/$(fault).def --chains $(SPARE_CHAINS) $(SPARE_ARGS),-f $(SPARE_BAD_DIR)/$(fault).expect))
 
-# The small cluster of tests/cases: the good layout passes, and every bad one
-# fails with its own line
+# The small cluster of tests/cases: the good layout passes, so does a far
+# flop behind a buffer beside its gate, and every bad layout fails with its
+# own line
 SPARE_CASE      = tests/cases/spare_check
 SPARE_CASE_BAD  = $(CHECKS_DIR)/spare_case_bad
 SPARE_CASE_ARGS = --lefs $(SC_LEF) $(IO_LEF) $(SPARE_REACH) --chain-length 4 5 --chain-spares 1 \
                   --clock-pad u_pad_clk.u_cell --scan-enable-pad u_pad_scan_en.u_cell
-SPARE_CASE_RUN  = python3 scripts/spare_check.py $(SPARE_CASE_ARGS)
+SPARE_CASE_RUN  = python3 scripts/spare_check.py $(SPARE_CASE_ARGS) --units alpha
+
+# DEF, chains and further options, text of the expected line
+spare_case = $(call expect_spare_line,$(SPARE_CASE_RUN) --def $(SPARE_CASE)/$(1) --chains $(SPARE_CASE)/$(2),'$(3)')
 
 test-spare-check-cases:
-	$(SPARE_CASE_RUN) --def $(SPARE_CASE)/good.def --chains $(SPARE_CASE)/chains.txt --units alpha
+	$(SPARE_CASE_RUN) --def $(SPARE_CASE)/good.def --chains $(SPARE_CASE)/chains.txt
+	$(SPARE_CASE_RUN) --def $(SPARE_CASE)/flop_buffered.def --chains $(SPARE_CASE)/chains.txt
 	python3 scripts/spare_fault.py --def $(SPARE_CASE)/good.def --lefs $(SC_LEF) $(IO_LEF) --out $(SPARE_CASE_BAD)
 	$(foreach fault,$(SPARE_FAULTS),$(call expect_spare_line,$(SPARE_CASE_RUN) --def $(SPARE_CASE_BAD)/$(fault).def \
-	  --chains $(SPARE_CASE)/chains.txt --units alpha,-f $(SPARE_CASE_BAD)/$(fault).expect))
-	$(call expect_spare_line,$(SPARE_CASE_RUN) --def $(SPARE_CASE)/tie_load.def --chains $(SPARE_CASE)/chains.txt \
-	  --units alpha,'tie net spare_c01_lo_0 of spare_c01_tielo_0 has a load u_core.u_beta')
-	$(call expect_spare_line,$(SPARE_CASE_RUN) --def $(SPARE_CASE)/unconnected.def --chains $(SPARE_CASE)/chains.txt \
-	  --units alpha,'spare_c01_mux2 input S is unconnected')
-	$(call expect_spare_line,$(SPARE_CASE_RUN) --def $(SPARE_CASE)/good.def --chains $(SPARE_CASE)/chains_short.txt \
-	  --units alpha,'chain 1 holds 0 spare flops')
-	$(call expect_spare_line,$(SPARE_CASE_RUN) --def $(SPARE_CASE)/good.def --chains $(SPARE_CASE)/chains.txt \
-	  --units alpha beta,'unit beta is served by no cluster')
-	@if $(SPARE_CASE_RUN) --def $(SPARE_CASE)/unparsed.def --chains $(SPARE_CASE)/chains.txt --units alpha \
+	  --chains $(SPARE_CASE)/chains.txt,-f $(SPARE_CASE_BAD)/$(fault).expect))
+	$(call spare_case,wrong_master.def,chains.txt,spare_c01_buf is a sg13g2_buf_2)
+	$(call spare_case,flop_clock.def,chains.txt,spare_c01_flop_1 CLK (net clk_leaf_alpha) comes from)
+	$(call spare_case,good.def,chains.txt --excluded-gates 'u_core.u_alpha.*',a wrapper gate that spare gates must not use)
+	$(call spare_case,good.def,chains.txt --clock-pad u_pad_rst_n.u_cell,whose clock roots are u_pad_clk.u_cell p2c)
+	$(call spare_case,tie_load.def,chains.txt,tie net spare_c01_lo_0 of spare_c01_tielo_0 has a load u_core.u_beta)
+	$(call spare_case,unconnected.def,chains.txt,spare_c01_mux2 input S is unconnected)
+	$(call spare_case,scan_enable.def,chains.txt,spare_c01_gate SCE does not come from u_pad_scan_en.u_cell)
+	$(call spare_case,reset.def,chains.txt,spare_c01_flop_1 RESET_B comes from u_pad_rst_n.u_cell p2c inverted)
+	$(call spare_case,chain_link.def,chains.txt,SCD does not come from spare_c01_flop_0 Q)
+	$(call spare_case,good.def,chains_short.txt,chain 1 holds 0 spare flops)
+	$(call spare_case,good.def,chains.txt --units alpha beta,unit beta is served by no cluster)
+	@if $(SPARE_CASE_RUN) --def $(SPARE_CASE)/unparsed.def --chains $(SPARE_CASE)/chains.txt \
 	  > $(CHECKS_DIR)/test-spare_check.log; then echo "spare_check: passed an unparsed DEF"; exit 1; \
 	  else test $$? = 2 && grep -q '^spare_check: cannot run: .*unparsed' $(CHECKS_DIR)/test-spare_check.log || \
 	  { cat $(CHECKS_DIR)/test-spare_check.log; echo "spare_check: no cannot-run on an unparsed DEF"; exit 1; }; fi

@@ -107,7 +107,7 @@ def check(args):
     summary.append(f"worst register distance: {reach:.1f} um, {name} to {label} "
                    f"(limit {args.register_reach:g} um)")
     summary += unit_table(clusters, registers, args.units, served, args.register_reach)
-    summary.append("clusters:")
+    summary.append("clusters (flop distances to the gate in um, b where a buffer beside the gate clocks the flop):")
     summary.append(f"  {'cluster':<8} {'center x':>9} {'center y':>9}  {'unit':<18} {'flop_0':>7} {'flop_1':>7}  "
                    f"wrapper gate")
     for cluster in clusters:
@@ -168,9 +168,10 @@ def flop_distances(layout, clusters, args):
                 continue
             reach = distance(layout.center(flop.name), layout.center(gate.name))
             rows[cluster.label][suffix] = f"{reach:.1f}"
-            net, driver, passed = layout.source(flop.name, "CLK")
+            _, driver, passed = layout.source(flop.name, "CLK")
             if driver != (gate.name, "GCLK"):
                 above = f"{driver[0]} {driver[1]}" if driver else "no driver"
+                net = layout.net_of.get((flop.name, "CLK"))
                 faults.append(f"{flop.name} CLK (net {net}) comes from {above}, not from {gate.name} GCLK")
                 continue
             if reach <= args.flop_reach:
@@ -277,9 +278,11 @@ def tree_inputs(layout, clusters, registers, scan_enable_pad):
                 faults.append(f"{component.name} SCE does not come from {scan_enable_pad} through buffers")
             if suffix in FLOPS and (component.name, "RESET_B") in layout.net_of:
                 _, driver, passed = layout.source(component.name, "RESET_B", LINK)
-                if driver not in reset_roots or inversions(layout, passed) % 2:
-                    above = f"{driver[0]} {driver[1]}" if driver else "no driver"
-                    faults.append(f"{component.name} RESET_B comes from {above}, which resets no register")
+                inverted = inversions(layout, passed) % 2
+                if driver not in reset_roots or inverted:
+                    above = f"{driver[0]} {driver[1]}{' inverted' if inverted else ''}" if driver else "no driver"
+                    faults.append(f"{component.name} RESET_B comes from {above}, not from the root of a "
+                                  f"register reset tree")
     return faults
 
 
