@@ -10,6 +10,7 @@ SPARE_DIR      ?= build/$(DESIGN_NAME)_spare
 SPARE_DEF      ?= $(SPARE_DIR)/results/6_final.def
 SPARE_CHAINS   ?= $(SPARE_DIR)/results/scan_chains.txt
 SPARE_MAP      ?= $(SPARE_DIR)/results/spare_map.tsv
+SPARE_PLAN_RPT ?= $(SPARE_DIR)/reports/8_0_spare_plan.rpt
 SPARE_BAD_DIR   = $(CHECKS_DIR)/spare_bad
 
 SPARE_UNITS     = capture_writer chip_timing code_port delay_lines filter_array frame_assembler mbist \
@@ -38,7 +39,7 @@ spare-check:
 
 spare-map:
 	python3 scripts/spare_map.py --def $(SPARE_DEF) --chains $(SPARE_CHAINS) --lefs $(ALL_LEFS) \
-	  --units $(SPARE_UNITS) --open-fractions $(SPARE_OPEN) --output $(SPARE_MAP)
+	  --units $(SPARE_UNITS) --open-fractions $(SPARE_OPEN) --plan-report $(SPARE_PLAN_RPT) --output $(SPARE_MAP)
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -89,7 +90,7 @@ test-spare-check-cases:
 	$(call spare_case,reset.def,chains.txt,spare_c01_flop_1 RESET_B comes from u_pad_rst_n.u_cell p2c inverted)
 	$(call spare_case,chain_link.def,chains.txt,SCD does not come from spare_c01_flop_0 Q)
 	$(call spare_case,good.def,chains_short.txt,chain 1 holds 0 spare flops)
-	$(call spare_case,good.def,chains.txt --units alpha beta,unit beta is served by no cluster)
+	$(call spare_case,good.def,chains.txt --units alpha beta,unit alpha is served by no cluster)
 	@if $(SPARE_CASE_RUN) --def $(SPARE_CASE)/unparsed.def --chains $(SPARE_CASE)/chains.txt \
 	  > $(CHECKS_DIR)/test-spare_check.log; then echo "spare_check: passed an unparsed DEF"; exit 1; \
 	  else test $$? = 2 && grep -q '^spare_check: cannot run: .*unparsed' $(CHECKS_DIR)/test-spare_check.log || \

@@ -338,8 +338,8 @@ def unit_table(clusters, registers, units, served, radius):
             continue
         counts[unit] += 1
         worst[unit] = max(worst[unit], min(distance(register.center, center) for center in centers))
-    lines = ["units (clusters serve the unit with the most registers within "
-             f"{radius:g} um of their center):",
+    lines = ["units (matched one to one with the cluster holding most of their registers within "
+             f"{radius:g} um, smallest unit first; other clusters serve their largest unit there):",
              f"  {'unit':<18} {'registers':>9} {'worst um':>9}  clusters"]
     for unit in units:
         lines.append(f"  {unit:<18} {counts[unit]:>9} {worst[unit]:>9.1f}  {' '.join(served.get(unit, [])) or '-'}")

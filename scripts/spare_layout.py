@@ -398,21 +398,35 @@ def unit_of(name, units):
 
 
 def assign_units(clusters, registers, units, radius):
-    """Each cluster serves the unit with the most registers within the radius of its
-    center; a tie goes to the unit whose nearest such register is closer."""
+    """Clusters are matched one to one with units first: units in increasing order of
+    register count each take the free cluster with the most of their registers within
+    the radius of its center, ties going to the cluster nearer the unit's median. A unit
+    that finds no such cluster is left unserved. Every cluster left over serves the unit
+    with the most registers within the radius."""
+    counts = {cluster.number: defaultdict(int) for cluster in clusters}
+    members = defaultdict(list)
+    for register in registers:
+        unit = unit_of(register.name, units)
+        if unit is None:
+            continue
+        members[unit].append(register.center)
+        for cluster in clusters:
+            if cluster.center and distance(register.center, cluster.center) <= radius:
+                counts[cluster.number][unit] += 1
     for cluster in clusters:
-        counts = defaultdict(int)
-        nearest = {}
-        for register in registers:
-            unit = unit_of(register.name, units)
-            if unit is None or cluster.center is None:
-                continue
-            reach = distance(register.center, cluster.center)
-            if reach <= radius:
-                counts[unit] += 1
-                nearest[unit] = min(nearest.get(unit, reach), reach)
-        if counts:
-            cluster.unit = min(counts, key=lambda unit: (-counts[unit], nearest[unit], unit))
+        cluster.unit = None
+    for unit in sorted(members, key=lambda name: (len(members[name]), name)):
+        places = members[unit]
+        median = (sorted(x for x, _ in places)[len(places) // 2], sorted(y for _, y in places)[len(places) // 2])
+        free = [cluster for cluster in clusters if cluster.unit is None and counts[cluster.number][unit]]
+        if free:
+            chosen = min(free, key=lambda cluster: (-counts[cluster.number][unit],
+                                                    distance(cluster.center, median), cluster.number))
+            chosen.unit = unit
+    for cluster in clusters:
+        found = counts[cluster.number]
+        if cluster.unit is None and found:
+            cluster.unit = min(found, key=lambda unit: (-found[unit], unit))
 
 
 # ============================================================================
