@@ -200,12 +200,14 @@ class Layout:
                 if fields[0] in ("COMPONENTS", "NETS"):
                     if self.units is None:
                         raise CheckError(f"{self.path}:{number}: {fields[0]} before the distance units")
+                    if len(fields) != 3 or not fields[1].isdigit():
+                        raise CheckError(f"{self.path}:{number}: unparsed section header {text[:80]!r}")
                     section = fields[0]
                     expected[section] = int(fields[1])
                 elif fields[0] in ("SPECIALNETS", "PINS", "VIAS", "BLOCKAGES", "NONDEFAULTRULES",
                                    "PROPERTYDEFINITIONS", "REGIONS", "GROUPS", "STYLES", "FILLS"):
                     section = fields[0]
-                elif fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                elif fields[:3] == ["UNITS", "DISTANCE", "MICRONS"] and len(fields) > 3 and fields[3].isdigit():
                     self.units = int(fields[3])
                 elif fields[0] == "DIEAREA":
                     values = [int(value) for value in re.findall(r"-?\d+", text)]
@@ -227,14 +229,18 @@ class Layout:
         if len(fields) < 4 or fields[0] != "-" or fields[-1] != ";":
             raise CheckError(f"{self.path}:{number}: unparsed component line {text[:80]!r}")
         name, master = fields[1], fields[2]
+        if name in self.components:
+            raise CheckError(f"{self.path}:{number}: component {name} given twice")
         x = y = orient = None
         for index, field in enumerate(fields):
             if field in ("PLACED", "FIXED", "COVER", "FIRM"):
-                if fields[index + 1] != "(" or fields[index + 4] != ")":
+                place = fields[index + 1:index + 6]
+                if len(place) != 5 or place[0] != "(" or place[3] != ")" or not all(
+                        re.fullmatch(r"-?\d+", value) for value in place[1:3]):
                     raise CheckError(f"{self.path}:{number}: unparsed place {text[:80]!r}")
-                x = int(fields[index + 2]) / self.units
-                y = int(fields[index + 3]) / self.units
-                orient = fields[index + 5]
+                x = int(place[1]) / self.units
+                y = int(place[2]) / self.units
+                orient = place[4]
         self.components[name] = Component(name, master, x, y, orient, number)
 
     def connections(self, name, net, text, number):
@@ -249,6 +255,9 @@ class Layout:
         if NET_PIN.sub("", body).strip():
             raise CheckError(f"{self.path}:{number}: unparsed connections {text[:80]!r}")
         for instance, pin in pins:
+            if (instance, pin) in self.net_of and instance != "PIN":
+                raise CheckError(f"{self.path}:{number}: {instance} {pin} is on nets {self.net_of[(instance, pin)]} "
+                                 f"and {name}")
             net.append((instance, pin))
             self.net_of[(instance, pin)] = name
         return not (plus or ended)
