@@ -9,6 +9,7 @@
 SPARE_DIR      ?= build/$(DESIGN_NAME)_spare
 SPARE_DEF      ?= $(SPARE_DIR)/results/6_final.def
 SPARE_CHAINS   ?= $(SPARE_DIR)/results/scan_chains.txt
+SPARE_PLAN     ?= $(SPARE_DIR)/results/8_0_spare_plan.txt
 SPARE_MAP      ?= $(SPARE_DIR)/results/spare_map.tsv
 SPARE_PLAN_RPT ?= $(SPARE_DIR)/reports/8_0_spare_plan.rpt
 SPARE_BAD_DIR   = $(CHECKS_DIR)/spare_bad
@@ -35,7 +36,7 @@ SPARE_ARGS      = --lefs $(ALL_LEFS) --units $(SPARE_UNITS) $(SPARE_REACH) --cha
 # ----------------------------------------------------------------------------
 
 spare-check:
-	python3 scripts/spare_check.py --def $(SPARE_DEF) --chains $(SPARE_CHAINS) $(SPARE_ARGS)
+	python3 scripts/spare_check.py --def $(SPARE_DEF) --chains $(SPARE_CHAINS) --plan $(SPARE_PLAN) $(SPARE_ARGS)
 
 spare-map:
 	python3 scripts/spare_map.py --def $(SPARE_DEF) --chains $(SPARE_CHAINS) --lefs $(ALL_LEFS) \
@@ -60,7 +61,8 @@ test-spare-check:
 	python3 scripts/spare_fault.py --def $(SPARE_DEF) --lefs $(ALL_LEFS) --register-reach 200 --flop-offset 80 \
 	  --out $(SPARE_BAD_DIR)
 	$(foreach fault,$(SPARE_FAULTS),$(call expect_spare_line,python3 scripts/spare_check.py \
-	  --def $(SPARE_BAD_DIR)/$(fault).def --chains $(SPARE_CHAINS) $(SPARE_ARGS),-f $(SPARE_BAD_DIR)/$(fault).expect))
+	  --def $(SPARE_BAD_DIR)/$(fault).def --chains $(SPARE_CHAINS) --plan $(SPARE_PLAN) $(SPARE_ARGS), \
+	  -f $(SPARE_BAD_DIR)/$(fault).expect))
 
 # The small cluster of tests/cases: the good layout passes, so does a far
 # flop behind a buffer beside its gate, and every bad layout fails with its
@@ -69,7 +71,7 @@ SPARE_CASE      = tests/cases/spare_check
 SPARE_CASE_BAD  = $(CHECKS_DIR)/spare_case_bad
 SPARE_CASE_ARGS = --lefs $(SC_LEF) $(IO_LEF) $(SPARE_REACH) --chain-length 4 5 --chain-spares 1 \
                   --clock-pad u_pad_clk.u_cell --scan-enable-pad u_pad_scan_en.u_cell
-SPARE_CASE_RUN  = python3 scripts/spare_check.py $(SPARE_CASE_ARGS) --units alpha
+SPARE_CASE_RUN  = python3 scripts/spare_check.py $(SPARE_CASE_ARGS) --units alpha --plan $(SPARE_CASE)/plan.txt
 
 # DEF, chains and further options, text of the expected line
 spare_case = $(call expect_spare_line,$(SPARE_CASE_RUN) --def $(SPARE_CASE)/$(1) --chains $(SPARE_CASE)/$(2),'$(3)')
@@ -90,6 +92,7 @@ test-spare-check-cases:
 	$(call spare_case,reset.def,chains.txt,spare_c01_flop_1 RESET_B comes from u_pad_rst_n.u_cell p2c inverted)
 	$(call spare_case,chain_link.def,chains.txt,SCD does not come from spare_c01_flop_0 Q)
 	$(call spare_case,good.def,chains_short.txt,chain 1 holds 0 spare flops)
+	$(call spare_case,good.def,chains.txt --plan $(SPARE_CASE)/plan_single.txt,spare_c01_flop_1 is not in the placement plan)
 	$(call spare_case,good.def,chains.txt --units alpha beta,unit alpha is served by no cluster)
 	@if $(SPARE_CASE_RUN) --def $(SPARE_CASE)/unparsed.def --chains $(SPARE_CASE)/chains.txt \
 	  > $(CHECKS_DIR)/test-spare_check.log; then echo "spare_check: passed an unparsed DEF"; exit 1; \

@@ -11,14 +11,15 @@ from collections import Counter, defaultdict
 
 from chip_netlist import CheckError
 from spare_layout import (BUFFER, CLOCK_GATE, CLUSTER_CELLS, FLOPS, GATE, LINK, TIE_OUTPUTS, TREE_INPUTS,
-                          Layout, assign_units, clusters_of, distance, read_chains, read_lefs, registers_of,
-                          unescape, unit_of)
+                          Layout, assign_units, clusters_of, distance, read_chains, read_lefs, read_plan,
+                          registers_of, unescape, unit_of)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--plan", help="placement plan; without it every cluster holds the whole cell table")
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--units", nargs="+", required=True)
     parser.add_argument("--register-reach", type=float, default=200.0, help="um")
@@ -53,6 +54,7 @@ def check(args):
     macros = read_lefs(args.lefs)
     layout = Layout(args.def_file, macros)
     chains = read_chains(args.chains)
+    plan = read_plan(args.plan) if args.plan else None
     clusters = clusters_of(layout)
     if not clusters:
         raise CheckError(f"{args.def_file}: no spare cells (no component named spare_cNN_*)")
@@ -74,7 +76,7 @@ def check(args):
     summary = []
     owner = {component.name: cluster for cluster in clusters for component in cluster.cells.values()}
 
-    faults += contents(clusters)
+    faults += contents(clusters, plan)
     reach_faults, worst = register_reach(clusters, registers, args.register_reach)
     faults += reach_faults
     flop_faults, flop_rows = flop_distances(layout, clusters, args)
@@ -123,19 +125,39 @@ def check(args):
     return faults, summary
 
 
-def contents(clusters):
+def contents(clusters, plan):
+    """Every planned cell present with the table's master, and no other spare cell
+    but buffers of the stage."""
     faults = []
+    found = {cluster.number: cluster for cluster in clusters}
+    if plan is not None:
+        for number in sorted(set(plan) - set(found)):
+            faults.append(f"planned cluster c{number:02d} has no cell in the layout")
     for cluster in clusters:
-        for suffix, master in CLUSTER_CELLS.items():
-            component = cluster.cells.get(suffix)
-            if component is None:
-                faults.append(f"{cluster.label} lacks {cluster.name(suffix)} ({master})")
-            elif component.master != master:
-                faults.append(f"{component.name} is a {component.master}, the cluster table gives {master}")
+        if plan is None:
+            expected = {cluster.name(suffix): master for suffix, master in CLUSTER_CELLS.items()}
+        elif cluster.number not in plan:
+            faults.append(f"{cluster.label} is not in the placement plan")
+            expected = {}
+        else:
+            expected = plan[cluster.number]
+        placed = {component.name: component for component in cluster.cells.values()}
+        for name, master in sorted(expected.items()):
+            suffix = name[len(cluster.name("")):]
+            if CLUSTER_CELLS.get(suffix) != master:
+                faults.append(f"{name} is planned as a {master}, the cluster table gives {CLUSTER_CELLS.get(suffix)}")
+            if name not in placed:
+                faults.append(f"{cluster.label} lacks {name} ({master})")
+        for name, component in sorted(placed.items()):
+            suffix = name[len(cluster.name("")):]
+            if component.master != CLUSTER_CELLS[suffix]:
+                faults.append(f"{name} is a {component.master}, the cluster table gives {CLUSTER_CELLS[suffix]}")
+            elif plan is not None and name not in expected:
+                faults.append(f"{name} is not in the placement plan")
         for component in cluster.extra.values():
             if not BUFFER.fullmatch(component.master):
                 faults.append(f"{component.name} ({component.master}) is neither a cell of the cluster table "
-                              f"nor a clock buffer")
+                              f"nor a buffer")
     return faults
 
 
@@ -225,7 +247,7 @@ def gate_clocks(layout, clusters, args):
 
 
 def ties(layout, clusters, owner):
-    """Tie nets that stay in their cluster, and low inputs on a tie-low of the same cluster."""
+    """Tie nets that stay in their cluster, and tied inputs on a tie cell of the same cluster."""
     faults = []
     for cluster in clusters:
         for suffix, component in cluster.cells.items():
@@ -249,10 +271,10 @@ def ties(layout, clusters, owner):
                 if pin in TREE_INPUTS.get(suffix, ()):
                     continue
                 driver = layout.driver(net)
-                if driver is None or layout.master(driver[0]) != "sg13g2_tielo" or owner.get(driver[0]) is not cluster:
+                if driver is None or layout.master(driver[0]) not in TIE_OUTPUTS or owner.get(driver[0]) is not cluster:
                     source = f"{driver[0]} {driver[1]}" if driver else "no single driver"
                     faults.append(f"{component.name} input {pin} is on net {net} from {source}, "
-                                  f"not on a tie-low cell of {cluster.label}")
+                                  f"not on a tie cell of {cluster.label}")
         for component in cluster.extra.values():
             for pin in layout.macros[component.master].inputs():
                 if (component.name, pin) not in layout.net_of:

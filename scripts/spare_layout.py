@@ -47,7 +47,7 @@ FLOPS = ("flop_0", "flop_1")
 TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 
 # Inputs that the stage connects to trees and chains; every other input of a
-# spare cell is tied low
+# spare cell is tied
 TREE_INPUTS = {GATE: {"SCE", "CLK"}, "flop_0": {"CLK", "RESET_B", "SCE", "SCD"},
                "flop_1": {"CLK", "RESET_B", "SCE", "SCD"}}
 
@@ -436,6 +436,25 @@ def assign_units(clusters, registers, units, radius):
         found = counts[cluster.number]
         if cluster.unit is None and found:
             cluster.unit = min(found, key=lambda unit: (-found[unit], unit))
+
+
+def read_plan(path):
+    """Instance and master of every planned spare cell, by cluster number."""
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"{path}: placement plan missing")
+    plan = defaultdict(dict)
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        fields = text.split()
+        if len(fields) != 6 or not fields[0].isdigit() or not SPARE_NAME.fullmatch(fields[1]):
+            raise CheckError(f"{path}:{number}: unparsed plan line {text[:80]!r}")
+        plan[int(fields[0])][fields[1]] = fields[2]
+    if not plan:
+        raise CheckError(f"{path}: no planned cell")
+    return plan
 
 
 # ============================================================================
