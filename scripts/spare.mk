@@ -93,6 +93,7 @@ test-spare-check-cases:
 	$(call spare_case,chain_link.def,chains.txt,SCD does not come from spare_c01_flop_0 Q)
 	$(call spare_case,good.def,chains_short.txt,chain 1 holds 0 spare flops)
 	$(call spare_case,good.def,chains.txt --plan $(SPARE_CASE)/plan_single.txt,spare_c01_flop_1 is not in the placement plan)
+	$(call spare_case,good.def,chains.txt --plan $(SPARE_CASE)/plan_chain.txt,spare_c01_flop_1 is in chain 1)
 	$(call spare_case,good.def,chains.txt --units alpha beta,unit alpha is served by no cluster)
 	@if $(SPARE_CASE_RUN) --def $(SPARE_CASE)/unparsed.def --chains $(SPARE_CASE)/chains.txt \
 	  > $(CHECKS_DIR)/test-spare_check.log; then echo "spare_check: passed an unparsed DEF"; exit 1; \

@@ -54,7 +54,7 @@ def check(args):
     macros = read_lefs(args.lefs)
     layout = Layout(args.def_file, macros)
     chains = read_chains(args.chains)
-    plan = read_plan(args.plan) if args.plan else None
+    plan, planned_chains = read_plan(args.plan) if args.plan else (None, {})
     clusters = clusters_of(layout)
     if not clusters:
         raise CheckError(f"{args.def_file}: no spare cells (no component named spare_cNN_*)")
@@ -85,7 +85,7 @@ def check(args):
     faults += gate_faults
     faults += ties(layout, clusters, owner)
     faults += tree_inputs(layout, clusters, registers, args.scan_enable_pad)
-    chain_faults, chain_rows = chain_checks(layout, clusters, chains, args)
+    chain_faults, chain_rows = chain_checks(layout, clusters, chains, planned_chains, args)
     faults += chain_faults
     assign_units(clusters, registers, args.units, args.register_reach)
     served = defaultdict(list)
@@ -312,7 +312,7 @@ def inversions(layout, passed):
     return sum(1 for instance in passed if layout.master(instance).startswith("sg13g2_inv_"))
 
 
-def chain_checks(layout, clusters, chains, args):
+def chain_checks(layout, clusters, chains, planned_chains, args):
     """Chain lengths, spare flops per chain and the links beside every spare flop."""
     faults = []
     rows = []
@@ -347,6 +347,8 @@ def chain_checks(layout, clusters, chains, args):
     for flop in sorted(spare_flops):
         if len(placed[flop]) != 1:
             faults.append(f"{flop} is in {len(placed[flop])} chain positions, not one")
+        elif flop in planned_chains and placed[flop][0][0] != planned_chains[flop]:
+            faults.append(f"{flop} is in chain {placed[flop][0][0]}, the plan gives chain {planned_chains[flop]}")
     return faults, rows
 
 

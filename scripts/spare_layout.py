@@ -439,22 +439,27 @@ def assign_units(clusters, registers, units, radius):
 
 
 def read_plan(path):
-    """Instance and master of every planned spare cell, by cluster number."""
+    """Instance and master of every planned spare cell by cluster number, and the
+    chain that the plan gives a spare flop."""
     path = Path(path)
     if not path.is_file():
         raise CheckError(f"{path}: placement plan missing")
     plan = defaultdict(dict)
+    chain_of = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         text = line.strip()
         if not text or text.startswith("#"):
             continue
         fields = text.split()
-        if len(fields) != 6 or not fields[0].isdigit() or not SPARE_NAME.fullmatch(fields[1]):
+        if (len(fields) not in (6, 7) or not fields[0].isdigit() or not SPARE_NAME.fullmatch(fields[1])
+                or (len(fields) == 7 and not (fields[6].isdigit() and REGISTER.fullmatch(fields[2])))):
             raise CheckError(f"{path}:{number}: unparsed plan line {text[:80]!r}")
         plan[int(fields[0])][fields[1]] = fields[2]
+        if len(fields) == 7:
+            chain_of[fields[1]] = int(fields[6])
     if not plan:
         raise CheckError(f"{path}: no planned cell")
-    return plan
+    return plan, chain_of
 
 
 # ============================================================================
