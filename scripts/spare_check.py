@@ -104,7 +104,7 @@ def check(args):
     for master, count in sorted(masters.items()):
         summary.append(f"  {master:<20} {count:>5}")
     for master, count in sorted(buffers.items()):
-        summary.append(f"  {master:<20} {count:>5}  (clock buffers of the stage)")
+        summary.append(f"  {master:<20} {count:>5}  (buffers of the stage)")
     name, reach, label = worst
     summary.append(f"worst register distance: {reach:.1f} um, {name} to {label} "
                    f"(limit {args.register_reach:g} um)")
