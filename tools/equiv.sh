@@ -67,7 +67,7 @@ PYTHON
 # outputs and macro pins that it reaches
 if [[ $compare == registers ]]; then
   python3 "$tools_dir/equiv_registers.py" observe --reference "$inputs/ref.v" --netlist "$inputs/net.v" \
-    --top "$DESIGN_NAME" --registers "$inputs/registers.txt"
+    --top "$DESIGN_NAME" --registers "$inputs/registers.txt" ${EQUIV_SPARES:+--spares "$EQUIV_SPARES"}
 elif [[ $compare != ports ]]; then
   echo "equivalence: unknown comparison $compare"
   exit 3

@@ -59,13 +59,30 @@ def observe(args):
         inverted = re.search(r"\$_DFFE?_[PN][PN]1", instance) is not None
         candidate.append(("~" if inverted else "") + q_net.strip() + " ")
 
+    # Spare flops have no RTL counterpart. They stay in the netlist as state
+    # that the proof of every real register and output must show to be
+    # without effect, and each must be one that the spare plan lists.
+    spares = set()
+    if args.spares:
+        for line in open(args.spares):
+            fields = line.split()
+            if len(fields) >= 6 and not line.startswith("#") and re.fullmatch(r"sg13g2_\w*df\w+", fields[2]):
+                spares.add(fields[1])
+        if not spares:
+            error(f"no spare flops in {args.spares}")
+        found = spares & set(unnamed)
+        if found != spares:
+            error(f"{len(spares - found)} spare flops of {args.spares} are not in the netlist")
+        unnamed = [name for name in unnamed if name not in spares]
+
     if unnamed or not registers or len(flops) != len(cells):
         error(f"{len(registers)} of {len(cells)} registers found in the reference ({', '.join(unnamed[:5])})")
 
     open(args.reference, "w").write(add_port(reference, args.top, golden))
     open(args.netlist, "w").write(add_port(netlist, args.top, candidate))
     open(args.registers, "w").write("".join(f"{index} {name}\n" for index, name in enumerate(registers)))
-    print(f"{PREFIX}: {len(registers)} registers brought out as compare points")
+    print(f"{PREFIX}: {len(registers)} registers brought out as compare points, {len(spares)} spare flops left "
+          f"without a reference")
 
 
 # ----------------------------------------------------------------------------
@@ -166,6 +183,7 @@ def main():
     command.add_argument("--netlist", required=True)
     command.add_argument("--top", required=True)
     command.add_argument("--registers", required=True)
+    command.add_argument("--spares")
     command.set_defaults(run=observe)
 
     command = commands.add_parser("verdict")
