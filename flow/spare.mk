@@ -35,7 +35,7 @@ spare-plan: $(SPARE_PLAN)
 # leaf's driver stands beyond the reach, or whose flops do, gets a buffer.
 SPARE_STAMP     = $(SPARE_DIR)/stamps/8_1_spare_cells.hash
 SPARE_SETTINGS  = SPARE_CLOCK_REACH_UM=50 SPARE_CLOCK_BUFFER=sg13g2_buf_8 SPARE_NET_BUFFER=sg13g2_buf_2 \
-                  SPARE_HOLD_CELL=sg13g2_dlygate4sd1_1 \
+                  SPARE_HOLD_CELL=sg13g2_dlygate4sd1_1 SPARE_HOLD_MARGIN=0.18 \
                   SPARE_CHAIN_QUOTA=20 SPARE_CLOCK_PAD=u_pad_clk \
                   SPARE_WRAPPER_SKIP="u_core.u_test_clock_gate.* u_core.u_mbist.u_clock_gate.* u_core.u_memory_access.*.u_clock_gate.*"
 
@@ -52,11 +52,34 @@ $(SPARE_ODB): $(SPARE_STAMP)
 
 spare-cells: $(SPARE_ODB)
 
-# GDS and hand-off views by the frozen design's rules
+# GDS and hand-off views by the frozen design's rules. The equivalence runs
+# take the synthesis hints of release 1.2, whose netlist is the reference.
 spare-gds: $(SPARE_ODB) $(SPARE_DESIGN)
+	rm -rf $(SPARE_DIR)/results/1_synth_hints
+	cp -r $(ECO_DIR)/results/1_synth_hints $(SPARE_DIR)/results/
 	$(MAKE) --no-print-directory gds handoff ECO_SUBMAKE=1 BUILD_DIR=$(SPARE_DIR) FINAL_ODB=$(SPARE_ODB) \
 	  RTL_FILES="$(SPARE_RTL_FILES)"
 
-.PHONY: spare-sources spare-plan spare-cells spare-gds
+# Nets that the router rewired besides those that the stage routed, and a
+# start layout without its NETS section, which must stop the count
+spare-rerouted:
+	python3 scripts/rerouted_nets.py --start $(SPARE_START)/6_final.def --def $(SPARE_DIR)/results/6_final.def \
+	  --routed $(SPARE_DIR)/reports/8_1_spare_cells.nets.txt --report $(SPARE_DIR)/reports/8_2_rerouted_nets.rpt
+	@sed -n '2,6p' $(SPARE_DIR)/reports/8_2_rerouted_nets.rpt
+
+test-spare-rerouted:
+	@mkdir -p $(CHECKS_DIR); log=$(CHECKS_DIR)/test-rerouted_nets.log; \
+	  sed '/^NETS /,/^END NETS/d' $(SPARE_START)/6_final.def > $(CHECKS_DIR)/no_nets.def; \
+	  if python3 scripts/rerouted_nets.py --start $(CHECKS_DIR)/no_nets.def --def $(SPARE_DIR)/results/6_final.def \
+	    --routed $(SPARE_DIR)/reports/8_1_spare_cells.nets.txt --report $(CHECKS_DIR)/rerouted_bad.rpt > $$log 2>&1; \
+	    then cat $$log; echo "rerouted_nets: counted on a layout without nets"; exit 1; fi; \
+	  cat $$log; grep -q '^rerouted_nets: cannot run: .*no NETS section' $$log
+
+# The spare cells marked on the whole die
+spare-picture:
+	$(PYTHON_EXE) scripts/spare_picture.py --start $(SPARE_START)/6_final.def --def $(SPARE_DIR)/results/6_final.def \
+	  --lef $(ALL_LEFS) --fill $(FILL_CELLS) --picture $(PICTURE_DIR)/$(DESIGN_NAME)_spare_cells.png
+
+.PHONY: spare-sources spare-plan spare-cells spare-gds spare-picture spare-rerouted test-spare-rerouted
 
 endif
