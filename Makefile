@@ -136,6 +136,7 @@ $(FINAL_GDS): $(SEALED_GDS) flow/gds_fill.py
 include flow/handoff.mk
 include flow/eco.mk
 include flow/spare.mk
+include scripts/spare.mk
 
 # ----------------------------------------------------------------------------
 # Checks, picture and equivalence
@@ -285,7 +286,7 @@ ECO_MAKE         = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(ECO_DI
                    RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 ECO_CHECKS       = rebuild-check test-rebuild-check test-eco-plan-proof eco-formal eco-picture
 
-signoff:
+signoff-eco:
 	rm -rf $(BUILD_DIR) $(ECO_DIR)
 	$(MAKE) --no-print-directory gds handoff
 	$(MAKE) --no-print-directory eco-gds
@@ -294,6 +295,29 @@ signoff:
 	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || \
 	    failed="$$failed signoff"; \
 	  for step in $(SIGNOFF_AFTER); do $(ECO_MAKE) $$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# Release 1.3: releases 1.1 and 1.2 rebuilt and checked against their
+# digests, the spare cells on the release 1.2 layout, their whole sign-off
+# and the own checks on the final layout
+SPARE_SIGNOFF_CONFIG = signoff/clampa_spare.toml
+SPARE_SIGNOFF_OUT   ?= build/signoff-spare
+SPARE_MAKE           = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(SPARE_DIR) FINAL_ODB=$(SPARE_ODB) \
+                       RTL_FILES="$(SPARE_RTL_FILES)" SIGNOFF_CONFIG=$(SPARE_SIGNOFF_CONFIG) \
+                       SIGNOFF_OUT=$(SPARE_SIGNOFF_OUT) EQUIV_SPARES=$(abspath $(SPARE_PLAN))
+SPARE_CHECKS         = rebuild-check test-rebuild-check eco-rebuild-check test-eco-rebuild-check test-eco-plan-proof \
+                       eco-formal spare-check test-spare-check spare-map spare-picture
+
+signoff:
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(SPARE_DIR)
+	$(MAKE) --no-print-directory gds handoff
+	$(MAKE) --no-print-directory eco-gds
+	$(MAKE) --no-print-directory spare-gds
+	@failed=""; \
+	  for step in $(SPARE_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  signoff run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) --out $(SPARE_SIGNOFF_OUT) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || \
+	    failed="$$failed signoff"; \
+	  for step in $(SIGNOFF_AFTER); do $(SPARE_MAKE) $$step || failed="$$failed $$step"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # The own checks alone, on the final layout
@@ -349,5 +373,5 @@ clean-layout:
 FORCE:
 
 .PHONY: ci-function ci-early FORCE synth floorplan place cts route gds handoff picture ci equiv check-reports \
-        check-floorplan test-check-floorplan clean-layout signoff signoff-frozen signoff-quick final-checks measure-layout \
+        check-floorplan test-check-floorplan clean-layout signoff signoff-eco signoff-frozen signoff-quick final-checks measure-layout \
         test-measure-layout power-tree sample-path-wires equiv-final test-equiv-final

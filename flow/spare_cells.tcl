@@ -608,7 +608,9 @@ proc hold_frozen {state} {
 }
 
 # Repair cannot put a cell before a locked pin, so each scan link into and
-# out of a spare flop gets a delay cell where hold is short
+# out of a spare flop gets a delay cell where hold is short. The margin is
+# wider than the flow's, because sign-off's parasitics read up to 40 ps less
+# hold on these links than the stage's own.
 set hold_pads 0
 proc pad_scan_links {mode} {
   set padded 0
@@ -624,7 +626,7 @@ proc pad_scan_links {mode} {
         }
       }
     }
-    if {$worst != "" && $worst < $::env(HOLD_SLACK_MARGIN)} {
+    if {$worst != "" && $worst < $::env(SPARE_HOLD_MARGIN)} {
       $inst setDoNotTouch 0
       insert_buffer -buffer_cell $::env(SPARE_HOLD_CELL) -load_pins [get_pins $name] \
         -buffer_name spare_hold$::hold_pads -net_name spare_hold$::hold_pads

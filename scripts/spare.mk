@@ -16,7 +16,7 @@ SPARE_BAD_DIR   = $(CHECKS_DIR)/spare_bad
 
 SPARE_UNITS     = capture_writer chip_timing code_port delay_lines filter_array frame_assembler mbist \
                   memory_access quiescent_tracker register_bank sample_capture sample_fifo slot_scheduler \
-                  spi_slave symbol_decoder
+                  spi_slave symbol_decoder window_stage
 
 # The test clock gate, the BIST gate and the per-SRAM gates clock no register
 # of a unit in functional mode, so no spare gate may hang below them
