@@ -17,8 +17,11 @@ change (runs 016), W1 and W2 from the review of the capture writer's gate
 capture and SPI traffic at idle through the RTL and the bench. E1 to E4 come
 from a reading of the release 1.2 ECO plan, N1 to N11 from a review of the
 frame error trigger that worked cases through the RTL before the patch was
-written, and T1 from the release 1.2 capture tests. Each row names the bench
-run, sign-off item or project check that covers it.
+written, and T1 from the release 1.2 capture tests. S1 to S5 come from a
+reading of the release 1.3 spare-cell plan, and V1 to V9 from a review that
+worked cases through the spare stage's scripts, with figures from the release
+1.2 layout, before they were written. Each row names the bench run, sign-off
+item or project check that covers it.
 
 1 Findings
 ==========
@@ -463,3 +466,117 @@ The findings are listed below.
      - Section 7.3 says that an arm in either cycle misses the event.
      - bench ``test=capture``: arms two cycles before and in the completion
        cycle
+   * - S1
+     - A spare gate clocked behind a gate that synthesis inferred from a
+       register enable passes an edge only when that gate's own enable is
+       true. 900 of the 965 gates sit at levels 3 and 4 over 3 to 6
+       registers, so a fix would get a register that never loads.
+     - high
+     - The spare gate's CLK joins a leaf below a ``clock_gate`` wrapper of the
+       RTL, and the spare map gives that wrapper and its enable.
+     - ``make spare-check`` (gate clock rule; ``make test-spare-check`` with
+       a gate moved below ``clockgate$_636``), ``make spare-map``
+   * - S2
+     - Clusters do not fit where they are densest: around the register bank
+       no row has a gap for a scan flop, and a split cluster puts its flops
+       400 um from their gate (280 ps of slew against 150 ps).
+     - high
+     - Each cluster is placed whole in the nearest free window, flops within
+       50 um of their gate or behind a buffer beside it, and clusters are
+       added until every register has one within 200 um.
+     - ``make spare-check`` (reach and flop rules, each seen to fail once),
+       sign-off ``clocks``, the plan report's windows
+   * - S3
+     - With each pair on its nearest chain the chains cannot stay within one
+       flop of each other.
+     - medium
+     - Each chain takes exactly 20 spare flops.
+     - ``make spare-check`` (chain rule), ``make check-scan-shift`` on the
+       final netlist
+   * - S4
+     - Spare flops with RESET_B tied high escape the reset, and a fix that
+       uses one gets a register that is unknown after reset.
+     - medium
+     - RESET_B goes to a leaf of the reset tree with room under the fanout
+       limit.
+     - ``make check-reset-x`` on the final netlist, sign-off recovery and
+       removal
+   * - S5
+     - The cluster count and the cells added goal were stated for 17 cells a
+       cluster, and the sample path units no longer sit at the south edge.
+     - low
+     - Counts follow the real cluster, and every unit gets a cluster placed
+       by its registers' places.
+     - sign-off goal on cells added, ``make spare-check`` (unit rule)
+   * - V1
+     - A spare gate with GATE tied low and the scan enable held at 0 passes no
+       clock in the functional mode. A five-cell case in the timer gave an
+       unconstrained scan input behind each spare flop, 80 in all, which
+       sign-off's ``constrained`` fails.
+     - high
+     - GATE is tied high. The flops take their branch's edges, hold D low and
+       stay at 0, and a fix rewires GATE as before.
+     - sign-off ``constrained`` and ``slack``
+   * - V2
+     - The cluster count follows from the 200 um rule, so the spare flops are
+       not 80 and the chains' quota of 20 cannot hold (a replay of the plan
+       gave 54 clusters and 108 flops).
+     - high
+     - The plan keeps 80 flops: the clusters added last for reach keep one
+       flop, and the plan fails if the chains cannot get their quota.
+     - the plan report, ``make spare-check`` (chain quota and each flop's
+       planned chain)
+   * - V3
+     - Dealing the spare flops to chains by height sends flops in the macro
+       channel to a chain south of row 2, with links of about 450 um.
+     - medium
+     - The plan assigns flops to chains by least total distance under the
+       quota.
+     - the plan report's longest distance to a chain, sign-off ``slack`` and
+       ``electrical`` in the shift mode
+   * - V4
+     - The nearest scan enable and reset leaves with room stand up to 206 um
+       and 114 um from a cluster, driven by sg13g2_buf_1, and the stage
+       cannot repair their start drivers.
+     - medium
+     - A leaf farther than 50 um feeds a buffer beside its driver, and the
+       buffer drives the cluster's pins.
+     - sign-off recovery and removal, ``electrical``
+   * - V5
+     - A spare clock pin on a start leaf delays that leaf's registers, and a
+       leaf that feeds a gate or a macro passes the delay on.
+     - medium
+     - Only leaves that clock registers alone are used, each takes one spare
+       clock pin at most, and the stage reports every such leaf's slew and
+       arrival before and after.
+     - the stage's leaf report, sign-off ``slack`` and ``clocks``
+   * - V6
+     - The nearest leaf is most often below a per-bus gate, which opens only
+       in one bus's windows.
+     - medium
+     - A unit's or the core's gate is taken unless only a per-bus gate has a
+       leaf within 50 um, and the map gives each wrapper.
+     - ``make spare-map``
+   * - V7
+     - A cluster aimed at the sample capture lands 23 um from a ``smp_clk``
+       port register, whose skew stands at 0.589 of 0.600 ns at the fast
+       corner.
+     - medium
+     - No window lies within 60 um of those registers.
+     - ``make measure-layout`` (port skew at both corners), sign-off
+       ``clocks``
+   * - V8
+     - Some units' medians fall on a macro or in the gaps of row 2, which
+       carry the routes across the row, and the window stage gets no cluster.
+     - low
+     - The macro rows are left out of the free-site map whole, and the window
+       stage counts as a unit.
+     - the plan report, ``make spare-check`` (unit rule)
+   * - V9
+     - A spare flop spliced beside a ``code_clk`` register gets a link across
+       clocks in the shift mode, with hold near 0.
+     - low
+     - A flop goes only between neighbours that both take ``clk`` through
+       buffers and gates alone.
+     - ``make spare-check`` (link rule), sign-off ``crossings`` and shift
+       ``slack``

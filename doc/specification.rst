@@ -695,3 +695,165 @@ BIST, scan, latency     pass on the ECO netlist: BIST in 2,570 cycles, scan shif
 Power                   10.202, 5.052 and 1.863 mW at full load, partial load and
                         idle (49.5% and 18.3%, both missed as in release 1.1)
 ======================  ============================================================
+
+9 Release 1.3 spare cells
+=========================
+
+Release 1.3 adds clusters of spare cells to the routed layout of release 1.2,
+so that a later logic fix of a shipped part changes only metal and via
+masks. It changes no function, pin, register, budget or mode. The cells take
+free sites of the closed database, every start cell stays in place, and
+release 1.3 is signed off on its own (``signoff/clampa_spare.toml``). The
+sources, patches and scripts of releases 1.1 and 1.2 stay as they are, and
+make rebuilds both databases from them and checks each against its recorded
+digests first.
+
+9.1 Cluster
+-----------
+
+Each cluster holds the cells listed below, 19 in all and 332 um2, within a
+window of 40 x 40 um.
+
+=====================================================  =====  =============================================
+Cells                                                  Count  Connection
+=====================================================  =====  =============================================
+sg13g2_nand2_2, sg13g2_nor2_2, sg13g2_inv_4            2 each inputs low, output open
+sg13g2_mux2_2, sg13g2_a21oi_2, sg13g2_o21ai_1,         1 each inputs low, output open
+sg13g2_xor2_1, sg13g2_buf_4
+sg13g2_slgcp_1 (spare clock gate)                      1      GATE high, SCE to the scan enable, CLK to a
+                                                              leaf of a wrapper gate's branch
+sg13g2_sdfrbpq_1 (spare scan flop)                     2 or 1 D low, CLK from the spare gate, RESET_B to a
+                                                              reset leaf, SCE to the scan enable, SCD and Q
+                                                              in a chain
+sg13g2_tielo                                           4      each drives 6 or 7 inputs of its cluster
+sg13g2_tiehi                                           1      the spare gate's GATE
+=====================================================  =====  =============================================
+
+The mix differs from a single tie cell of each kind and a closed gate for two
+reasons:
+
+- A cluster has 24 or 25 inputs tied low, and the kit's fanout limit of 8
+  binds every net, so four tie-low cells share them.
+- A spare gate whose GATE is held low by a constant passes no clock in the
+  functional mode, which leaves its flops unclocked and the scan links into
+  them unconstrained, and sign-off counts both. With GATE high, the flops take
+  the edges of their branch, hold D low and stay at their reset value of 0.
+
+A cluster serves only its own fixes, so each tie cell drives only inputs of
+its own cluster and a fix can cut one input free in metal without touching
+another cluster.
+
+9.2 Count and placement
+-----------------------
+
+``scripts/spare_plan.py`` places the clusters on the free-site map of the
+release 1.2 layout, which is its rows less every placed cell. The macro rows
+are left out whole, so that the gaps between the macros of row 2 keep their
+routes, and so is every site within 60 um of the ``smp_clk`` port registers,
+whose skew has the least margin (section 8.4). A cluster is placed whole in
+the nearest window that takes all of its cells, with the gate and the flops
+nearest the window's center. Clusters are placed in this order:
+
+1. one for each unit under ``u_core``, at the median of its registers'
+   places, the window stage included;
+2. a second one for each control unit in and south of the macro channel
+   (register bank, SPI slave, memory access, slot scheduler, capture writer
+   and frame assembler), at the two halves of its registers;
+3. more, until every register lies within 200 um (Manhattan) of a cluster's
+   center, each aimed where it reaches the most registers still out of reach.
+
+This takes 48 clusters. The chains take exactly 20 spare flops each (section
+9.3), so 80 flops are placed, and the 16 clusters added last for reach keep
+a single flop.
+
+9.3 Clock, reset and scan
+-------------------------
+
+``flow/spare_cells.tcl`` adds the clusters to the routed database of release
+1.2 with every start cell locked.
+
+- The spare gate's CLK joins a leaf of the buffer tree below a `clock_gate`
+  wrapper of the RTL on the ``clk`` tree, never below a gate that synthesis
+  inferred from a register enable, because such a gate opens only for its own
+  few registers. The test clock gate, the BIST gate and the macros' wrapper
+  gates are left out. The leaf must clock registers alone, so that no gate or
+  macro sees a later clock, and each leaf takes one spare clock pin at most.
+  A unit's or the core's gate is chosen ahead of a per-bus gate unless only
+  the per-bus gate has a leaf within 50 um.
+- A clock, reset or scan enable leaf whose driver stands farther than 50 um
+  from the cluster gets a buffer beside that driver (sg13g2_buf_8 for the
+  clock, sg13g2_buf_2 for the others), so that the leaf's own registers see
+  no longer wire. A flop farther than 50 um from its spare gate gets a clock
+  buffer beside the gate.
+- RESET_B takes the reset tree of the registers below the same wrapper, so
+  that the spare flops are in the clock's reset domain.
+- Each chain takes exactly 20 spare flops and ends at 1,744 or 1,745 flops
+  (6,979 in all). The plan assigns the flops to chains by least total
+  distance under that quota, and each flop is spliced between the two
+  neighbours nearest to it that both take ``clk`` through buffers and gates
+  alone.
+- Hold on the new scan links is mended with delay cells (sg13g2_dlygate4sd1_1)
+  to 0.18 ns at the stage's own estimate, in the functional and the shift
+  mode, before and after routing.
+- Only the new nets, the split scan links and the leaves that gained a pin
+  are routed. ``make spare-rerouted`` counts the other nets whose wiring the
+  router changed.
+
+9.4 A metal-only fix
+--------------------
+
+The spare-cell map (``spare_map.tsv`` beside the GDS, written by
+``scripts/spare_map.py``) lists every spare cell with its cluster, place,
+tie nets, clock leaf, upstream wrapper gate with its enable, reset and scan
+enable nets, and chain position. A fix that needs a new register uses a spare
+flop as follows:
+
+1. Cut D from its tie net and connect it to the new logic, built from the
+   cluster's gates, and connect Q to its readers. The chain stays whole,
+   because SCD and Q's link to the next flop are kept.
+2. Cut GATE from the tie-high cell and connect it to the new register's
+   enable, or leave it high for a register that loads in every cycle of its
+   branch.
+3. If the upstream wrapper gate can be closed in a cycle in which the new
+   register must load, add a term to that gate's enable as well. The map
+   gives the wrapper and its enable net.
+
+A fix that needs only gates cuts their inputs from the tie nets. Every
+layer below Metal1, the contact layer and the base-layer fill must stay
+unchanged, which the layer digests of release 1.3 show (section 9.6).
+
+9.5 Spare registers in the checks
+---------------------------------
+
+The spare flops have no counterpart in the RTL or in release 1.2's
+synthesis. Sign-off's ``equiv`` and ``rtl`` compare the final netlist with
+those, register by register, and find no register to match the spare flops
+with. The spare flops reach only the scan inputs of their chain neighbours,
+which the functional mode's scan enable of 0 ignores, so the checks prove
+every real register and output with the spare flops present. The project's
+register-level equivalence (``make equiv-final``) brings every register of
+the netlist out as a compare point. It leaves out only the flops that the
+spare plan lists, and stops on any other register without a reference and
+on any listed flop that the netlist lacks. No real register leaves a proof.
+Scan shift, the four-state reset check and BIST run on the final netlist
+with the spare flops in place.
+
+9.6 Targets
+-----------
+
+The targets of release 1.3 are listed below. The first two stand in its
+sign-off configuration beside the specification's limits.
+
+======================  ============================================================
+Item                    Target
+======================  ============================================================
+Cells added             at most 1,792, twice the plan's 896 spare cells
+Cells moved             0, and no start cell resized or removed
+Reach                   every register within 200 um of a cluster; every spare flop
+                        within 50 um of its gate or behind a buffer beside it
+Scan chains             1,744 to 1,745 flops, 20 spare flops each
+Every other figure      as release 1.2: timing in both modes at all corners, IR,
+                        DRC, LVS, antennas, slew, capacitance, clocks, port skew,
+                        BIST, scan, loop latency, SRAM enables, four-state reset
+                        and signal layers Metal1 to Metal5
+======================  ============================================================
