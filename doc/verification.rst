@@ -296,6 +296,79 @@ time scale of the kit's cell models otherwise carries over to the sample
 driver and rounds the ``smp_clk`` period to 20.00 ns, which the timed writes
 cannot follow.
 
+Release 1.3 adds the three cases below in ``spare/capture_error_cases.patch``,
+which applies after the release 1.2 patches. They run at the end of the
+capture run, after a reset, on a new stream of status 4 frames of bus 2 like
+the one above, in which the level-0 samples of bus 3 carry offsets as well.
+Their writes are placed by ``irq`` in the same way as the timed writes.
+
+=========================================  ===================================================================
+Case                                       Checks
+=========================================  ===================================================================
+arm in cycle F + 14                        with bit 3 set before and with bit 3 set by the arm write, no
+                                           trigger from the frame, whose completion the arm reaches at offset
+                                           -1 as aimed, and a trigger from the next frame
+trigger bus changed during the count       bus 2 to 3 with ``CAPTURE_POST`` 20, written between the sixth
+                                           counted sample of bus 2 and the next: stop at the 14th sample of
+                                           bus 3 read after the write, and bus 2 at its last sample before it
+error event after the last counted sample  completion in the next cycle, after a trigger write with
+                                           ``CAPTURE_POST`` 13: the event is ignored, with the stop at that
+                                           sample as from the trigger write alone, ``CAPTURE_STATUS``
+                                           triggered and done, ``IRQ_STATUS`` bits 2 and 10, and the frame
+                                           written with status 4
+=========================================  ===================================================================
+
+An arm takes effect one cycle after the other fields of its write, so the
+timed writes now expect a trigger only from an arm two or more cycles before
+the completion.
+
+The last case needs a sample of the trigger bus read in cycle F + 14. The
+channels may come in any order (Clampa Interface Specification, section
+3.2), so the run moves the frame's completing sample and the next sample of
+bus 2 to lines five apart. The 100 ns between them are read 14 cycles apart
+at a third of the phases of ``clk`` and ``smp_clk``, and 13 cycles apart at
+the others. Of six frames and three lines, the run takes the pair whose
+crossings into the ``clk`` domain lie furthest from a ``clk`` rise (1.12 ns),
+and checks that the frame's ``irq`` edge comes in the cycle that the pair
+gives. The trigger write falls between the 12th and the 11th sample before
+the completing one, so the 13th counted sample is the one read in cycle
+F + 14.
+
+The cases add 413 us of simulated time. The times below were measured by
+sign-off's bench check with eight jobs, the two checks one after the other on
+a shared machine. The unchanged runs took up to 2.2 times as long in the
+second check, so the simulated time is the figure to compare.
+
+=======================  ================  ===============  ===============  ============
+Bench                    ``capture`` run   Simulated        Twelve runs      Bench check
+=======================  ================  ===============  ===============  ============
+release 1.2 patch        6.69 s            2,506 us         25.6 s           40 s
+release 1.3 patch        7.92 s            2,919 us         34.1 s           43 s
+=======================  ================  ===============  ===============  ============
+
+On the release 1.2 RTL the twelve runs pass with the release 1.3 bench. Each
+fault listed below was made by hand in a copy of that RTL and makes the
+capture run fail with the failed checks given, all of them in the new cases,
+while the other eleven runs pass.
+
+====================  =================================================================  ======
+Fault                 Change                                                             Failed
+====================  =================================================================  ======
+arm with the fields   the error event also taken in the cycle of the arm pulse, as if    2
+                      the arm took effect with the other fields of its write
+count bus fixed       the post count keeps the trigger bus that it started with          1
+stop reopened         an error event while capture stops triggers again and restarts     1
+                      the count
+====================  =================================================================  ======
+
+With the count bus fixed, every bus stops at the sample of bus 2 one line
+before the expected sample of bus 3, since both buses take one sample a round,
+so the ring of bus 3 ends one sample short. With the stop reopened, bus 2
+stops 13 samples after the expected one. In the four-state simulator at 1 ps
+precision the capture run passes with the release 1.3 bench as well, with
+every assertion message of the RTL before the first reset. The other eleven
+runs were not repeated there.
+
 3 Generated cases
 =================
 
@@ -681,13 +754,14 @@ pins under legal traffic or is checked elsewhere.
   error frame of the same bus, because a late window opens only once that
   frame is complete, in a cycle that the pins do not show; the capture run
   covers a window that triggers before the error instead
-- an arm that reaches the register bank in cycle F + 14, which the
-  interface specification says misses the error event, as an arm in cycle
-  F + 15 does; the capture run arms in cycles F + 13 and F + 15, and a copy
-  of the bench with the arm in cycle F + 14 saw the event ignored, which is
-  not part of the project
-- an error frame discarded during BIST, a trigger bus changed during the
-  count, and an error event in the cycle after the last counted sample
+- an error frame discarded during BIST, because no frame completes while
+  BIST runs. A start is accepted only while ``BUS_ENABLE`` is 0, and every
+  slot read during BIST returns an invalid entry, so no window is open or
+  opens during the run. A window closed by clearing ``BUS_ENABLE`` writes its
+  frame 15 cycles after the bus's next sample, which comes within 2 us, while
+  the start's SPI write ends at least 5.8 us after that of ``BUS_ENABLE``.
+  The arm that the trigger needs must follow the start as well, since an
+  armed capture refuses it.
 
 8.1 Mutants that the pins cannot show
 -------------------------------------
