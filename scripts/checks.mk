@@ -121,18 +121,26 @@ test-check-power:
 # table that is committed
 POWER_TABLE      ?= $(CHECKS_DIR)/power/power_table.rst
 POWER_TABLE_RUN  ?=
-POWER_TABLE_ARGS  = --liberty $(CHECK_LIBS) --constants test_mode=0 scan_en=0 --workloads $(WORKLOADS)
+POWER_TARGETS     = partial_load=40 idle=15
+POWER_TABLE_ARGS  = --liberty $(CHECK_LIBS) --constants test_mode=0 scan_en=0 --workloads $(WORKLOADS) \
+                    --targets $(POWER_TARGETS)
 
 power-table:
 	python3 scripts/power_table.py --netlist $(CHECK_NETLIST) --reports $(CHECKS_DIR)/power $(POWER_TABLE_ARGS) \
 	  --run "$(POWER_TABLE_RUN)" --output $(POWER_TABLE)
 
-# One report with a cut line, and one set that lacks an instance
+# One report with a cut line, one set that lacks an instance, and a target
+# that is not a number
 test-power-table:
 	$(call expect_fail,power_table,python3 scripts/power_table.py --netlist tests/cases/power_table_bad/clampa.v \
 	  --reports tests/cases/power_table_bad/unparsed $(POWER_TABLE_ARGS))
 	$(call expect_fail,power_table,python3 scripts/power_table.py --netlist tests/cases/power_table_bad/clampa.v \
 	  --reports tests/cases/power_table_bad/short $(POWER_TABLE_ARGS))
+	$(call expect_fail,power_table,python3 scripts/power_table.py --netlist tests/cases/power_table_bad/clampa.v \
+	  --reports tests/cases/power_table_bad/unparsed --liberty $(CHECK_LIBS) --workloads $(WORKLOADS) \
+	  --targets partial_load=40 idle=fifteen)
+	@grep -q '^power_table: FAIL: target idle=fifteen is not TEST=PERCENT' $(CHECKS_DIR)/test-power_table.log || \
+	  { echo "power_table: the bad target was not named"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Power record

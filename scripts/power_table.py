@@ -18,6 +18,10 @@ TITLES = {"full_load": "full load", "partial_load": "partial load", "idle": "idl
 UNIT_NAME = re.compile(r"u_core\.u_([A-Za-z0-9_]+)\.")
 PAD_NAME = re.compile(r"u_pad_\w+\.")
 
+# The spare cells and the stage's buffers and hold cells for them
+SPARE_PREFIX = "spare_"
+SPARE_UNIT = "spare cells"
+
 # Both totals come from one run of the timer, so they differ only by rounding
 TOTAL_TOLERANCE = 0.002
 
@@ -31,11 +35,14 @@ def main():
                         help="folder of the power check with TEST.instances.rpt and TEST.power.log")
     parser.add_argument("--constants", nargs="*", default=[], metavar="PORT=VALUE")
     parser.add_argument("--macro-cells", default="RM_IHPSG13_.*")
+    parser.add_argument("--targets", nargs="*", default=[], metavar="TEST=PERCENT",
+                        help="largest share of the first workload's standard-cell power for a workload")
     parser.add_argument("--run", default="", help="run record that the table belongs to, such as 016")
     parser.add_argument("--output")
     args = parser.parse_args()
 
     try:
+        args.targets = read_targets(args.targets, args.workloads)
         text = table(args)
     except CheckError as error:
         print(f"power_table: FAIL: {error}")
@@ -90,6 +97,23 @@ def read_instances(path):
     return power
 
 
+def read_targets(items, workloads):
+    """Largest share of the first workload's power, in percent, by workload."""
+    targets = {}
+    for item in items:
+        test, _, value = item.partition("=")
+        try:
+            share = float(value)
+        except ValueError:
+            raise CheckError(f"target {item} is not TEST=PERCENT") from None
+        if test not in workloads[1:]:
+            raise CheckError(f"target {item} names no workload after {workloads[0]}")
+        if not 0.0 < share <= 100.0:
+            raise CheckError(f"target {item} is not a share between 0 and 100%")
+        targets[test] = share
+    return targets
+
+
 def layout_of(log):
     """DEF and parasitics named in a power log."""
     text = Path(log).read_text(errors="replace")
@@ -105,8 +129,9 @@ def layout_of(log):
 # ============================================================================
 
 class Design:
-    def __init__(self, netlist, liberty, constants, macro_cells):
+    def __init__(self, netlist, liberty, constants, macro_cells, apart=None):
         self.netlist = netlist
+        self.apart = apart
         self.liberty = liberty
         self.tracer = ClockTracer(netlist, liberty, constants)
         self.macro = re.compile(macro_cells)
@@ -231,7 +256,9 @@ class Design:
         """Unit of each instance, from its name or from the cells that it feeds."""
         instances = self.netlist.instances
         for name in instances:
-            if self.kind[name] in ("pad", "passive") or PAD_NAME.match(name):
+            if self.apart and name.startswith(self.apart):
+                self.unit[name] = SPARE_UNIT
+            elif self.kind[name] in ("pad", "passive") or PAD_NAME.match(name):
                 self.unit[name] = "pads"
             elif self.kind[name] == "macro":
                 self.unit[name] = "macros"
@@ -266,8 +293,10 @@ class Design:
                     drivers[net] = name
                 elif direction == "input":
                     loads[net].append(name)
+        # The spare cells hand their unit to no other cell, since the cells
+        # that drive them also drive the design's own
         queue = collections.deque(sorted(name for name, unit in self.unit.items()
-                                         if unit not in ("pads", "macros", "clock tree")))
+                                         if unit not in ("pads", "macros", "clock tree", SPARE_UNIT)))
         while queue:
             name = queue.popleft()
             for pin, net in sorted(instances[name].pins.items()):
@@ -275,7 +304,8 @@ class Design:
                 if source and source not in self.unit:
                     self.unit[source] = self.unit[name]
                     queue.append(source)
-        queue = collections.deque(sorted(name for name, unit in self.unit.items() if unit not in ("pads", "macros")))
+        queue = collections.deque(sorted(name for name, unit in self.unit.items()
+                                         if unit not in ("pads", "macros", SPARE_UNIT)))
         while queue:
             name = queue.popleft()
             for pin, net in sorted(instances[name].pins.items()):
@@ -315,7 +345,7 @@ def table(args):
         if value not in ("0", "1"):
             raise CheckError(f"constant {item} is not PORT=0 or PORT=1")
         constants[port] = int(value)
-    design = Design(netlist, liberty, constants, args.macro_cells)
+    design = Design(netlist, liberty, constants, args.macro_cells, apart=SPARE_PREFIX)
 
     reports = Path(args.reports)
     power = {}
@@ -345,6 +375,7 @@ def table(args):
 
     lines = header(args, layout, parasitics, len(netlist.instances))
     lines += class_table(args.workloads, sums)
+    lines += ratio_table(args.workloads, sums, args.targets)
     for number, test in enumerate(args.workloads, 2):
         lines += unit_table(number, test, sums[test])
     lines += branch_table(len(args.workloads) + 2, args.workloads, sums)
@@ -365,7 +396,7 @@ def summarize(design, figures):
         units[unit]["leakage"] += leakage
         units[unit]["total"] += internal + switching + leakage
         counts[unit] += 1
-        if kind == "clock tree":
+        if kind == "clock tree" and unit != SPARE_UNIT:
             branch = branches[design.branch(name)]
             branch[0] += 1
             branch[1] += internal + switching + leakage
@@ -398,7 +429,11 @@ def milliwatts(value):
     return f"{value * 1e3:.3f}"
 
 
-def rst_table(rows, align, after=()):
+def percent(value):
+    return f"{value:.1f}%"
+
+
+def rst_table(rows, align, after=(), total=True):
     """Table with its header, body, total row and rows after the total."""
     rows = rows + list(after)
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
@@ -409,6 +444,8 @@ def rst_table(rows, align, after=()):
                  for cell, width, side in zip(row, widths, align)]
         return "  ".join(cells).rstrip()
 
+    if not total:
+        return [rule, line(rows[0]), rule] + [line(row) for row in rows[1:]] + [rule]
     total = len(rows) - len(after) - 1
     lines = [rule, line(rows[0]), rule] + [line(row) for row in rows[1:total]] + [rule, line(rows[total]), rule]
     if after:
@@ -428,8 +465,11 @@ def header(args, layout, parasitics, instances):
     method = ("Clock tree cells are the buffers, inverters, muxes and delay cells on clock paths, and are "
               "counted apart from the units. Cells that synthesis or the layout added without a unit name are "
               "counted with the unit of the nearest named cell that they feed, and inferred clock gates with the "
-              "unit of the registers below them. The leakage of every class is a column of its own. Figures are "
-              "in mW.")
+              "unit of the registers below them. The spare cells, with the buffers and hold cells that were "
+              f"placed for them (every instance whose name starts with {SPARE_PREFIX}), are a class and a unit of "
+              "their own, leakage included, and are left out of the clock tree and the other classes. The power "
+              "that their input pins add to the nets of other cells is counted with the cells that drive those "
+              "nets. The leakage of every other class is a column of its own. Figures are in mW.")
     return ([".. " + "=" * 76, f".. {name} : workload power by unit and cell class", ".. " + "=" * 76, "",
              "=" * len(title), title, "=" * len(title), ""]
             + textwrap.wrap(source, 78) + [""] + textwrap.wrap(method, 78) + [""])
@@ -438,15 +478,47 @@ def header(args, layout, parasitics, instances):
 def class_table(workloads, sums):
     lines = ["1 By class", "==========", "", "Power by cell class is listed below.", ""]
     rows = [["Class"] + [TITLES.get(test, test) for test in workloads]]
-    cells = {test: [values for unit, values in sums[test]["units"].items() if unit not in ("pads", "macros")]
-             for test in workloads}
-    for kind in CLASSES + ["leakage"]:
+    cells = {test: [values for unit, values in sums[test]["units"].items()
+                    if unit not in ("pads", "macros", SPARE_UNIT)] for test in workloads}
+    for kind in CLASSES:
         rows.append([kind] + [milliwatts(sum(values[kind] for values in cells[test])) for test in workloads])
-    rows.append(["standard cells"] + [milliwatts(sum(values["total"] for values in cells[test]))
-                                      for test in workloads])
+    rows.append([SPARE_UNIT] + [milliwatts(spare_cells(sums[test])) for test in workloads])
+    rows.append(["leakage"] + [milliwatts(sum(values["leakage"] for values in cells[test])) for test in workloads])
+    rows.append(["standard cells"] + [milliwatts(standard_cells(sums[test])) for test in workloads])
     after = [[unit] + [milliwatts(sums[test]["units"][unit]["total"]) for test in workloads]
              for unit in ("pads", "macros")]
     return lines + rst_table(rows, "<" + ">" * len(workloads), after) + [""]
+
+
+def standard_cells(summary):
+    return sum(values["total"] for unit, values in summary["units"].items() if unit not in ("pads", "macros"))
+
+
+def spare_cells(summary):
+    return summary["units"][SPARE_UNIT]["total"] if SPARE_UNIT in summary["units"] else 0.0
+
+
+def ratio_table(workloads, sums, targets):
+    first = workloads[0]
+    reference = TITLES.get(first, first)
+    lines = textwrap.wrap(
+        f"The standard-cell power of each workload and its ratio to that of {reference} are listed below, with "
+        "and without the spare cells, against the specification's targets for the ratio.", 78) + [""]
+    rows = [["Workload", "standard cells", SPARE_UNIT, "spare share", "without spare", "ratio",
+             "ratio without spare", "target"]]
+    full = standard_cells(sums[first])
+    full_without = full - spare_cells(sums[first])
+    if full <= 0 or full_without <= 0:
+        raise CheckError(f"{first}: standard-cell power is {full * 1e3:.4f} mW, "
+                         f"{full_without * 1e3:.4f} mW without the spare cells")
+    for test in workloads:
+        cells = standard_cells(sums[test])
+        spare = spare_cells(sums[test])
+        rows.append([TITLES.get(test, test), milliwatts(cells), milliwatts(spare),
+                     percent(100.0 * spare / cells if cells > 0 else 0.0), milliwatts(cells - spare),
+                     percent(100.0 * cells / full), percent(100.0 * (cells - spare) / full_without),
+                     f"{targets[test]:.0f}%" if test in targets else "-"])
+    return lines + rst_table(rows, "<" + ">" * 7, total=False) + [""]
 
 
 def unit_table(number, test, summary):
