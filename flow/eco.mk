@@ -109,6 +109,40 @@ eco-gds: $(ECO_ODB)
 	$(MAKE) --no-print-directory gds handoff ECO_SUBMAKE=1 BUILD_DIR=$(ECO_DIR) FINAL_ODB=$(ECO_ODB) \
 	  RTL_FILES="$(ECO_RTL_FILES)"
 
+# Rebuild check of the ECO layout, with its scan chains digested as well,
+# because a later layout must start from the same DEF and chains
+ECO_DIGEST      = runs/032_release_1.2_digest.txt
+ECO_FINAL_DEF   = $(ECO_DIR)/results/6_final.def
+ECO_FINAL_GDS   = $(ECO_DIR)/results/6_final.gds
+ECO_CHAINS      = $(ECO_DIR)/results/scan_chains.txt
+ECO_NETLIST     = $(ECO_DIR)/handoff/$(DESIGN_NAME).v
+ECO_REBUILD_BAD = $(ECO_DIR)/checks/rebuild_bad
+ECO_VIEWS       = --def $(ECO_FINAL_DEF) --gds $(ECO_FINAL_GDS) --netlist $(ECO_NETLIST) --chains $(ECO_CHAINS) \
+                  --threads $(THREADS)
+
+eco-rebuild-check:
+	python3 scripts/rebuild_digest.py $(ECO_VIEWS) --check $(ECO_DIGEST)
+
+# A re-dated GDS must pass, a moved cell and two swapped flops must not
+test-eco-rebuild-check: CHECKS_DIR = $(ECO_DIR)/checks
+test-eco-rebuild-check:
+	python3 scripts/rebuild_fault.py --def $(ECO_FINAL_DEF) --gds $(ECO_FINAL_GDS) --chains $(ECO_CHAINS) \
+	  --out $(ECO_REBUILD_BAD)
+	python3 scripts/rebuild_digest.py --def $(ECO_FINAL_DEF) --gds $(ECO_REBUILD_BAD)/redated.gds \
+	  --netlist $(ECO_NETLIST) --chains $(ECO_CHAINS) --threads $(THREADS) --check $(ECO_DIGEST)
+	$(call expect_fail,rebuild_digest,python3 scripts/rebuild_digest.py --def $(ECO_REBUILD_BAD)/moved.def \
+	  --gds $(ECO_FINAL_GDS) --netlist $(ECO_NETLIST) --chains $(ECO_REBUILD_BAD)/swapped_chains.txt \
+	  --threads $(THREADS) --check $(ECO_DIGEST))
+	@grep -q '^rebuild_digest: FAIL: def, chains differ' $(CHECKS_DIR)/test-rebuild_digest.log || \
+	  { echo "rebuild_digest: the moved cell and the swapped flops were not both found"; exit 1; }
+
+# Writes the digests from the clean build of the release 1.2 commit, given
+# as ECO_DIR
+eco-rebuild-digest:
+	test "$(THREADS)" = "$(FROZEN_THREADS)"
+	python3 scripts/rebuild_digest.py $(ECO_VIEWS) --write $(ECO_DIGEST) \
+	  --source "clean build of commit 6eb1588, runs 030"
+
 # Close-up of the added cells on the ECO layout
 eco-picture:
 	$(PYTHON_EXE) scripts/eco_picture.py --start $(FROZEN_DIR)/results/6_final.def --def $(ECO_DIR)/results/6_final.def \
@@ -156,6 +190,6 @@ ci-eco-function: $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/eco_function
 
 .PHONY: eco-sources eco-synth eco-plan eco-function eco-gds eco-picture test-eco-plan test-eco-sources ci-eco-function \
-        eco-formal test-eco-plan-proof
+        eco-formal test-eco-plan-proof eco-rebuild-check test-eco-rebuild-check eco-rebuild-digest
 
 endif

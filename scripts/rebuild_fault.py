@@ -23,6 +23,23 @@ def moved_def(source, target):
     sys.exit(f"rebuild_fault: no placed standard cell in {source}")
 
 
+def swapped_chains(source, target):
+    """The scan chain file with the first two flops of its first chain
+    exchanged."""
+    lines = Path(source).read_text().splitlines(keepends=True)
+    entries = [number for number, line in enumerate(lines)
+               if line.strip() and not line.startswith("#")]
+    if len(entries) < 2:
+        sys.exit(f"rebuild_fault: fewer than two flops in {source}")
+    first, second = (lines[number].split() for number in entries[:2])
+    if first[0] != second[0]:
+        sys.exit(f"rebuild_fault: the first chain of {source} holds one flop")
+    lines[entries[0]] = f"{first[0]} {first[1]} {second[2]}\n"
+    lines[entries[1]] = f"{second[0]} {second[1]} {first[2]}\n"
+    Path(target).write_text("".join(lines))
+    return first[2], second[2]
+
+
 def redated_gds(source, target):
     """The GDS with every library and structure date set to 2000-01-01."""
     data = bytearray(Path(source).read_bytes())
@@ -47,6 +64,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
+    parser.add_argument("--chains")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -55,6 +73,9 @@ def main():
     cell = moved_def(args.def_file, out / "moved.def")
     headers = redated_gds(args.gds, out / "redated.gds")
     print(f"rebuild_fault: moved {cell} by one site, redated {headers} GDS headers")
+    if args.chains:
+        flops = swapped_chains(args.chains, out / "swapped_chains.txt")
+        print(f"rebuild_fault: swapped the scan flops {flops[0]} and {flops[1]}")
 
 
 if __name__ == "__main__":
