@@ -193,3 +193,49 @@ ci-eco-function: $(ECO_DESIGN)
         eco-formal test-eco-plan-proof eco-rebuild-check test-eco-rebuild-check eco-rebuild-digest
 
 endif
+
+# ----------------------------------------------------------------------------
+# Layer digests
+# ----------------------------------------------------------------------------
+
+# One digest for each layer of the final GDS of BUILD_DIR, written to or
+# checked against LAYER_DIGEST. With LAYER_SCOPE=base the check fails only on
+# a layer below Metal1, all of which a metal-only change must keep.
+LAYER_DIGEST     ?=
+LAYER_SCOPE      ?= all
+LAYER_SOURCE     ?= final GDS of $(BUILD_DIR)
+LAYER_PROPERTIES  = $(KIT_KLAYOUT)/tech/sg13g2.lyp
+LAYER_RUN         = $(PYTHON_EXE) scripts/layer_digest.py --layer-properties $(LAYER_PROPERTIES) --threads $(THREADS)
+LAYER_TEST_DIR    = $(BUILD_DIR)/checks/layer_digest
+
+layer-digest:
+	@test -n "$(LAYER_DIGEST)" || { echo "layer_digest: cannot run: no LAYER_DIGEST file given"; exit 2; }
+	$(LAYER_RUN) --gds $(FINAL_GDS) --write $(LAYER_DIGEST) --source "$(LAYER_SOURCE)"
+
+layer-digest-check:
+	@test -n "$(LAYER_DIGEST)" || { echo "layer_digest: cannot run: no LAYER_DIGEST file given"; exit 2; }
+	@case "$(LAYER_SCOPE)" in all|base) ;; *) echo "layer_digest: cannot run: LAYER_SCOPE is all or base"; exit 2;; esac
+	$(LAYER_RUN) --gds $(FINAL_GDS) --check $(LAYER_DIGEST) $(if $(filter base,$(LAYER_SCOPE)),--base-only)
+
+# The GDS must match its own digests. A copy with a square added on Metal2
+# must differ on Metal2 alone and still pass on the base layers, and one with
+# a square added on Activ must fail there. Both copies also have renamed
+# cells and a hundred flattened instances.
+test-layer-digest: CHECKS_DIR = $(BUILD_DIR)/checks
+test-layer-digest:
+	@mkdir -p $(LAYER_TEST_DIR)
+	$(LAYER_RUN) --gds $(FINAL_GDS) --write $(LAYER_TEST_DIR)/reference.txt --source "$(LAYER_SOURCE)"
+	$(LAYER_RUN) --gds $(FINAL_GDS) --check $(LAYER_TEST_DIR)/reference.txt
+	$(PYTHON_EXE) scripts/layer_fault.py --gds $(FINAL_GDS) --add 10/0 --out $(LAYER_TEST_DIR)/metal2.gds
+	$(PYTHON_EXE) scripts/layer_fault.py --gds $(FINAL_GDS) --add 1/0 --out $(LAYER_TEST_DIR)/activ.gds
+	$(call expect_fail,layer_digest,$(LAYER_RUN) --gds $(LAYER_TEST_DIR)/metal2.gds \
+	  --check $(LAYER_TEST_DIR)/reference.txt)
+	@grep -q '^layer_digest: FAIL: 1 of [0-9]* layers differ from .*: Metal2.drawing 10/0$$' \
+	  $(CHECKS_DIR)/test-layer_digest.log || { echo "layer_digest: Metal2 was not found as the one change"; exit 1; }
+	$(LAYER_RUN) --gds $(LAYER_TEST_DIR)/metal2.gds --check $(LAYER_TEST_DIR)/reference.txt --base-only
+	$(call expect_fail,layer_digest,$(LAYER_RUN) --gds $(LAYER_TEST_DIR)/activ.gds \
+	  --check $(LAYER_TEST_DIR)/reference.txt --base-only)
+	@grep -q '^layer_digest: FAIL: 1 of [0-9]* base layers differ from .*: Activ.drawing 1/0$$' \
+	  $(CHECKS_DIR)/test-layer_digest.log || { echo "layer_digest: Activ was not found as the one change"; exit 1; }
+
+.PHONY: layer-digest layer-digest-check test-layer-digest
