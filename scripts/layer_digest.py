@@ -207,8 +207,8 @@ def check_digests(reference_path, dbu, digests, names, base_only):
             print(f"layer_digest: FAIL: {len(base_differ)} of {base_count} base layers differ from "
                   f"{reference_path}: {', '.join(base_differ)}")
             sys.exit(1)
-        print(f"layer_digest: PASS, every base layer equal to {reference_path}"
-              f" ({len(differ)} other layers differ)")
+        print(f"layer_digest: PASS, {base_count} base layers equal to {reference_path},"
+              f" other layers differing: {len(differ)}")
         return
     if differ:
         print(f"layer_digest: FAIL: {len(differ)} of {total} layers differ from {reference_path}: "
