@@ -54,4 +54,5 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 32    frame error trigger ECO         ECO          +0.606   0.000    +0.130    -          0      -           ``029_eco_layout``
 33    clean build 1.2, SIGNOFF PASS   sign-off     +0.606   0.000    +0.130    -          0      1,234,384   ``030_clean_signoff``
 34    release sign-off of that build  sign-off     +0.606   0.000    +0.130    -          0      1,234,384   ``031_release``
+35    release 1.2 rebuilt to digests  rebuild      -        -        -         -          -      -           ``032_release_1.2_digest``
 ====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================
