@@ -109,6 +109,40 @@ eco-gds: $(ECO_ODB)
 	$(MAKE) --no-print-directory gds handoff ECO_SUBMAKE=1 BUILD_DIR=$(ECO_DIR) FINAL_ODB=$(ECO_ODB) \
 	  RTL_FILES="$(ECO_RTL_FILES)"
 
+# Rebuild check of the ECO layout, with its scan chains digested as well,
+# because a later layout must start from the same DEF and chains
+ECO_DIGEST      = runs/032_release_1.2_digest.txt
+ECO_FINAL_DEF   = $(ECO_DIR)/results/6_final.def
+ECO_FINAL_GDS   = $(ECO_DIR)/results/6_final.gds
+ECO_CHAINS      = $(ECO_DIR)/results/scan_chains.txt
+ECO_NETLIST     = $(ECO_DIR)/handoff/$(DESIGN_NAME).v
+ECO_REBUILD_BAD = $(ECO_DIR)/checks/rebuild_bad
+ECO_VIEWS       = --def $(ECO_FINAL_DEF) --gds $(ECO_FINAL_GDS) --netlist $(ECO_NETLIST) --chains $(ECO_CHAINS) \
+                  --threads $(THREADS)
+
+eco-rebuild-check:
+	python3 scripts/rebuild_digest.py $(ECO_VIEWS) --check $(ECO_DIGEST)
+
+# A re-dated GDS must pass, a moved cell and two swapped flops must not
+test-eco-rebuild-check: CHECKS_DIR = $(ECO_DIR)/checks
+test-eco-rebuild-check:
+	python3 scripts/rebuild_fault.py --def $(ECO_FINAL_DEF) --gds $(ECO_FINAL_GDS) --chains $(ECO_CHAINS) \
+	  --out $(ECO_REBUILD_BAD)
+	python3 scripts/rebuild_digest.py --def $(ECO_FINAL_DEF) --gds $(ECO_REBUILD_BAD)/redated.gds \
+	  --netlist $(ECO_NETLIST) --chains $(ECO_CHAINS) --threads $(THREADS) --check $(ECO_DIGEST)
+	$(call expect_fail,rebuild_digest,python3 scripts/rebuild_digest.py --def $(ECO_REBUILD_BAD)/moved.def \
+	  --gds $(ECO_FINAL_GDS) --netlist $(ECO_NETLIST) --chains $(ECO_REBUILD_BAD)/swapped_chains.txt \
+	  --threads $(THREADS) --check $(ECO_DIGEST))
+	@grep -q '^rebuild_digest: FAIL: def, chains differ' $(CHECKS_DIR)/test-rebuild_digest.log || \
+	  { echo "rebuild_digest: the moved cell and the swapped flops were not both found"; exit 1; }
+
+# Writes the digests from the clean build of the release 1.2 commit, given
+# as ECO_DIR
+eco-rebuild-digest:
+	test "$(THREADS)" = "$(FROZEN_THREADS)"
+	python3 scripts/rebuild_digest.py $(ECO_VIEWS) --write $(ECO_DIGEST) \
+	  --source "clean build of commit 6eb1588, runs 030"
+
 # Close-up of the added cells on the ECO layout
 eco-picture:
 	$(PYTHON_EXE) scripts/eco_picture.py --start $(FROZEN_DIR)/results/6_final.def --def $(ECO_DIR)/results/6_final.def \
@@ -156,6 +190,52 @@ ci-eco-function: $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/eco_function
 
 .PHONY: eco-sources eco-synth eco-plan eco-function eco-gds eco-picture test-eco-plan test-eco-sources ci-eco-function \
-        eco-formal test-eco-plan-proof
+        eco-formal test-eco-plan-proof eco-rebuild-check test-eco-rebuild-check eco-rebuild-digest
 
 endif
+
+# ----------------------------------------------------------------------------
+# Layer digests
+# ----------------------------------------------------------------------------
+
+# One digest for each layer of the final GDS of BUILD_DIR, written to or
+# checked against LAYER_DIGEST. With LAYER_SCOPE=base the check fails only on
+# a layer below Metal1, all of which a metal-only change must keep.
+LAYER_DIGEST     ?=
+LAYER_SCOPE      ?= all
+LAYER_SOURCE     ?= final GDS of $(BUILD_DIR)
+LAYER_PROPERTIES  = $(KIT_KLAYOUT)/tech/sg13g2.lyp
+LAYER_RUN         = $(PYTHON_EXE) scripts/layer_digest.py --layer-properties $(LAYER_PROPERTIES) --threads $(THREADS)
+LAYER_TEST_DIR    = $(BUILD_DIR)/checks/layer_digest
+
+layer-digest:
+	@test -n "$(LAYER_DIGEST)" || { echo "layer_digest: cannot run: no LAYER_DIGEST file given"; exit 2; }
+	$(LAYER_RUN) --gds $(FINAL_GDS) --write $(LAYER_DIGEST) --source "$(LAYER_SOURCE)"
+
+layer-digest-check:
+	@test -n "$(LAYER_DIGEST)" || { echo "layer_digest: cannot run: no LAYER_DIGEST file given"; exit 2; }
+	@case "$(LAYER_SCOPE)" in all|base) ;; *) echo "layer_digest: cannot run: LAYER_SCOPE is all or base"; exit 2;; esac
+	$(LAYER_RUN) --gds $(FINAL_GDS) --check $(LAYER_DIGEST) $(if $(filter base,$(LAYER_SCOPE)),--base-only)
+
+# The GDS must match its own digests. A copy with a square added on Metal2
+# must differ on Metal2 alone and still pass on the base layers, and one with
+# a square added on Activ must fail there. Both copies also have renamed
+# cells and a hundred flattened instances.
+test-layer-digest: CHECKS_DIR = $(BUILD_DIR)/checks
+test-layer-digest:
+	@mkdir -p $(LAYER_TEST_DIR)
+	$(LAYER_RUN) --gds $(FINAL_GDS) --write $(LAYER_TEST_DIR)/reference.txt --source "$(LAYER_SOURCE)"
+	$(LAYER_RUN) --gds $(FINAL_GDS) --check $(LAYER_TEST_DIR)/reference.txt
+	$(PYTHON_EXE) scripts/layer_fault.py --gds $(FINAL_GDS) --add 10/0 --out $(LAYER_TEST_DIR)/metal2.gds
+	$(PYTHON_EXE) scripts/layer_fault.py --gds $(FINAL_GDS) --add 1/0 --out $(LAYER_TEST_DIR)/activ.gds
+	$(call expect_fail,layer_digest,$(LAYER_RUN) --gds $(LAYER_TEST_DIR)/metal2.gds \
+	  --check $(LAYER_TEST_DIR)/reference.txt)
+	@grep -q '^layer_digest: FAIL: 1 of [0-9]* layers differ from .*: Metal2.drawing 10/0$$' \
+	  $(CHECKS_DIR)/test-layer_digest.log || { echo "layer_digest: Metal2 was not found as the one change"; exit 1; }
+	$(LAYER_RUN) --gds $(LAYER_TEST_DIR)/metal2.gds --check $(LAYER_TEST_DIR)/reference.txt --base-only
+	$(call expect_fail,layer_digest,$(LAYER_RUN) --gds $(LAYER_TEST_DIR)/activ.gds \
+	  --check $(LAYER_TEST_DIR)/reference.txt --base-only)
+	@grep -q '^layer_digest: FAIL: 1 of [0-9]* base layers differ from .*: Activ.drawing 1/0$$' \
+	  $(CHECKS_DIR)/test-layer_digest.log || { echo "layer_digest: Activ was not found as the one change"; exit 1; }
+
+.PHONY: layer-digest layer-digest-check test-layer-digest
