@@ -306,7 +306,8 @@ SPARE_MAKE           = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(SP
                        RTL_FILES="$(SPARE_RTL_FILES)" SIGNOFF_CONFIG=$(SPARE_SIGNOFF_CONFIG) \
                        SIGNOFF_OUT=$(SPARE_SIGNOFF_OUT) EQUIV_SPARES=$(abspath $(SPARE_PLAN))
 SPARE_CHECKS         = rebuild-check test-rebuild-check eco-rebuild-check test-eco-rebuild-check test-eco-plan-proof \
-                       eco-formal spare-check test-spare-check spare-map spare-rerouted test-spare-rerouted spare-picture
+                       eco-formal spare-check test-spare-check spare-map spare-rerouted test-spare-rerouted spare-picture \
+                       spare-layer-digest test-spare-layer-digest
 
 signoff:
 	rm -rf $(BUILD_DIR) $(ECO_DIR) $(SPARE_DIR)

@@ -75,11 +75,23 @@ test-spare-rerouted:
 	    then cat $$log; echo "rerouted_nets: counted on a layout without nets"; exit 1; fi; \
 	  cat $$log; grep -q '^rerouted_nets: cannot run: .*no NETS section' $$log
 
+# Layer digests of the final GDS, to be kept with the release, and the
+# digest test on that GDS
+SPARE_LAYERS = $(SPARE_DIR)/results/layer_digest.txt
+
+spare-layer-digest:
+	$(MAKE) --no-print-directory layer-digest ECO_SUBMAKE=1 BUILD_DIR=$(SPARE_DIR) LAYER_DIGEST=$(SPARE_LAYERS) \
+	  LAYER_SOURCE="final GDS of release 1.3, commit $$(git rev-parse --short HEAD)"
+
+test-spare-layer-digest:
+	$(MAKE) --no-print-directory test-layer-digest ECO_SUBMAKE=1 BUILD_DIR=$(SPARE_DIR)
+
 # The spare cells marked on the whole die
 spare-picture:
 	$(PYTHON_EXE) scripts/spare_picture.py --start $(SPARE_START)/6_final.def --def $(SPARE_DIR)/results/6_final.def \
 	  --lef $(ALL_LEFS) --fill $(FILL_CELLS) --picture $(PICTURE_DIR)/$(DESIGN_NAME)_spare_cells.png
 
-.PHONY: spare-sources spare-plan spare-cells spare-gds spare-picture spare-rerouted test-spare-rerouted
+.PHONY: spare-sources spare-plan spare-cells spare-gds spare-picture spare-rerouted test-spare-rerouted \
+        spare-layer-digest test-spare-layer-digest
 
 endif

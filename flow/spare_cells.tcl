@@ -72,28 +72,50 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# The nets of a buffer tree, root first
+proc is_inverter {inst} {
+  return [string match sg13g2_inv_* [[$inst getMaster] getName]]
+}
+
+# The nets of a tree of buffers and inverter pairs, root first, with the
+# number of inversions from the root. Nets that the stage itself added are
+# left out, so that no spare cell hangs on another.
 proc tree_nets {net} {
-  set nets [list $net]
+  set nets [list [list $net 0]]
   for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [loads_of [lindex $nets $index]] {
-      if {[is_buffer [$iterm getInst]]} {
-        set out [[[$iterm getInst] findITerm X] getNet]
-        if {$out != "NULL"} {
-          lappend nets $out
-        }
+    lassign [lindex $nets $index] current parity
+    foreach iterm [loads_of $current] {
+      set inst [$iterm getInst]
+      if {[string match spare_* [$inst getName]]} {
+        continue
+      }
+      if {[is_buffer $inst]} {
+        set out [[$inst findITerm X] getNet]
+        set flip 0
+      } elseif {[is_inverter $inst]} {
+        set out [[$inst findITerm Y] getNet]
+        set flip 1
+      } else {
+        continue
+      }
+      if {$out != "NULL"} {
+        lappend nets [list $out [expr {$parity ^ $flip}]]
       }
     }
   }
   return $nets
 }
 
-# Leaves only, with room for the given pins under the fanout limit once the
-# pins already promised to spare cells are counted. Clock leaves that feed a
-# gate or a macro are left alone, because their delay there is not repaired.
+# Leaves only, in the root's polarity, with room for the given pins under
+# the fanout limit once the pins already promised to spare cells are
+# counted. Clock leaves that feed a gate or a macro are left alone, because
+# their delay there is not repaired.
 proc room_leaves {net {slots 1} {flops_only 0}} {
   set leaves {}
-  foreach candidate [tree_nets $net] {
+  foreach entry [tree_nets $net] {
+    lassign $entry candidate parity
+    if {$parity} {
+      continue
+    }
     set loads [loads_of $candidate]
     set promised [expr {[dict exists $::promised [$candidate getName]] ? [dict get $::promised [$candidate getName]] : 0}]
     if {[llength $loads] + $promised + $slots > $::fanout_limit} {
@@ -101,8 +123,9 @@ proc room_leaves {net {slots 1} {flops_only 0}} {
     }
     set leaf 1
     foreach iterm $loads {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[is_buffer [$iterm getInst]] || ($flops_only && $master != $::env(SCAN_FLOP_CELL))} {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_buffer $inst] || [is_inverter $inst] || ($flops_only && $master != $::env(SCAN_FLOP_CELL))} {
         set leaf 0
         break
       }
@@ -639,11 +662,24 @@ proc pad_scan_links {mode} {
   return $padded
 }
 
+# A link short by more than one delay cell takes more in later rounds
+proc pad_until_met {mode} {
+  set total 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set padded [pad_scan_links $mode]
+    incr total $padded
+    if {!$padded} {
+      break
+    }
+  }
+  return $total
+}
+
 estimate_parasitics -placement
 global_route -start_incremental
 hold_frozen 1
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-pad_scan_links func
+pad_until_met func
 detailed_placement
 hold_frozen 0
 
@@ -716,7 +752,7 @@ extract_parasitics -for_timing {*}$extract_args
 remove_fillers
 global_route -start_incremental
 hold_frozen 1
-set padded [pad_scan_links func]
+set padded [pad_until_met func]
 detailed_placement
 hold_frozen 0
 global_route -end_incremental
@@ -741,7 +777,7 @@ extract_parasitics -for_timing {*}$extract_args
 remove_fillers
 global_route -start_incremental
 hold_frozen 1
-set padded [pad_scan_links shift]
+set padded [pad_until_met shift]
 detailed_placement
 hold_frozen 0
 global_route -end_incremental
