@@ -300,7 +300,6 @@ signoff-eco:
 # Release 1.3: releases 1.1 and 1.2 rebuilt and checked against their
 # digests, the spare cells on the release 1.2 layout, their whole sign-off
 # and the own checks on the final layout
-SPARE_SIGNOFF_CONFIG = signoff/clampa_spare.toml
 SPARE_SIGNOFF_OUT   ?= build/signoff-spare
 SPARE_MAKE           = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(SPARE_DIR) FINAL_ODB=$(SPARE_ODB) \
                        RTL_FILES="$(SPARE_RTL_FILES)" SIGNOFF_CONFIG=$(SPARE_SIGNOFF_CONFIG) \
@@ -362,7 +361,7 @@ CI_CHECKS = ci-function check-reports check-floorplan test-check-floorplan equiv
             test-checks test-measure-layout test-ir-map test-handoff-check bench-overlap \
             formal-window-enable test-formal-window-enable formal-capture-writer test-formal-capture-writer \
             formal-capture-mask test-formal-capture-mask formal-core-gate test-formal-core-gate \
-            ci-eco-function test-eco-plan test-eco-sources
+            ci-eco-function test-eco-plan test-eco-sources ci-spare-function test-spare-check-cases
 
 ci: place
 	@failed=""; for check in $(CI_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \

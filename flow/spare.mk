@@ -19,6 +19,12 @@ $(SPARE_DESIGN): $(ECO_PATCHES) $(SPARE_PATCHES) design.json $(RTL_FILES) script
 
 spare-sources: $(SPARE_DESIGN)
 
+# The function checks of release 1.3's sources, beside the earlier ones in CI
+SPARE_SIGNOFF_CONFIG = signoff/clampa_spare.toml
+
+ci-spare-function: $(SPARE_DESIGN)
+	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/spare_function
+
 # Clusters in free sites of the release 1.2 layout, clear of the sample port
 # registers, whose clock skew has the least margin
 SPARE_KEEP_CLEAR = u_core\.u_sample_capture\.(capture|word)_
@@ -91,7 +97,7 @@ spare-picture:
 	$(PYTHON_EXE) scripts/spare_picture.py --start $(SPARE_START)/6_final.def --def $(SPARE_DIR)/results/6_final.def \
 	  --lef $(ALL_LEFS) --fill $(FILL_CELLS) --picture $(PICTURE_DIR)/$(DESIGN_NAME)_spare_cells.png
 
-.PHONY: spare-sources spare-plan spare-cells spare-gds spare-picture spare-rerouted test-spare-rerouted \
+.PHONY: ci-spare-function spare-sources spare-plan spare-cells spare-gds spare-picture spare-rerouted test-spare-rerouted \
         spare-layer-digest test-spare-layer-digest
 
 endif
