@@ -30,6 +30,9 @@ export PNR_HOOKS := tools/pnr_hooks.tcl
 PNR_CTS_OPTIONS ?= -no_gate_clones -no_timing -max_slew 0.15 -max_skew 0
 export PNR_CTS_OPTIONS
 
+# Pins that a route stopped on for want of access, from the router's log
+PNR_CLOSED_PINS  = python3 tools/closed_pins.py
+
 # Options above are part of each layout stage's stamp
 PNR_SETTINGS     = $(PNR_CTS_OPTIONS)
 
