@@ -136,6 +136,7 @@ $(FINAL_GDS): $(SEALED_GDS) flow/gds_fill.py
 include flow/handoff.mk
 include flow/eco.mk
 include flow/spare.mk
+include scripts/hold.mk
 
 # ----------------------------------------------------------------------------
 # Checks, picture and equivalence
@@ -337,7 +338,7 @@ CI_CHECKS = ci-function check-reports check-floorplan test-check-floorplan equiv
             test-checks test-measure-layout test-ir-map test-handoff-check bench-overlap \
             formal-window-enable test-formal-window-enable formal-capture-writer test-formal-capture-writer \
             formal-capture-mask test-formal-capture-mask formal-core-gate test-formal-core-gate \
-            ci-eco-function test-eco-plan test-eco-sources
+            ci-eco-function test-eco-plan test-eco-sources test-def-hold
 
 ci: place
 	@failed=""; for check in $(CI_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \

@@ -91,8 +91,10 @@ def main():
     lines.append("# end")
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"def_hold_check: {differences} differing polygons, {time.time() - begin:.0f} s")
-    sys.exit(1 if differences else 0)
+    if differences:
+        print(f"def_hold_check: FAIL: {differences} polygons differ, see {args.report}")
+        sys.exit(1)
+    print(f"def_hold_check: PASS: wiring equal on every layer, {time.time() - begin:.0f} s")
 
 
 if __name__ == "__main__":

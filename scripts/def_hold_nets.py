@@ -7,42 +7,8 @@ import argparse
 import re
 import time
 
-from def_nets import DefError, Design, fail, join_entry, read_names, split_entry, wiring_statements
-
-
-def layer_widths(tech_lef, units):
-    try:
-        text = open(tech_lef).read()
-    except OSError as error:
-        raise DefError(f"cannot read {tech_lef}: {error.strerror}")
-    widths = {}
-    for match in re.finditer(r"^LAYER (\S+)\s*\n(.*?)^END \1", text, re.M | re.S):
-        body = match.group(2)
-        if not re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M):
-            continue
-        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
-        if not width:
-            raise DefError(f"{tech_lef}: routing layer {match.group(1)} has no WIDTH")
-        widths[match.group(1)] = round(float(width.group(1)) * units)
-    if not widths:
-        raise DefError(f"{tech_lef}: no routing layer")
-    return widths
-
-
-def coordinates(text, previous):
-    values = text.split()
-    if len(values) not in (2, 3):
-        raise DefError(f"unparsed point ( {text} )")
-    point = []
-    for index, value in enumerate(values[:2]):
-        if value == "*":
-            if previous is None:
-                raise DefError(f"point ( {text} ) repeats a coordinate with none before it")
-            point.append(previous[index])
-        else:
-            point.append(int(value))
-    extension = int(values[2]) if len(values) == 3 else None
-    return tuple(point), extension
+from def_nets import (DefError, Design, coordinates, fail, join_entry, read_names, read_tech, split_entry,
+                      wiring_statements)
 
 
 # The DEF reader takes a special RECT only with an even width or height, so
@@ -115,6 +81,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="layout before the route")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--route", required=True, help="nets to route, one a line")
+    parser.add_argument("--release", help="nets that keep regular wiring, which the router may move")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -122,11 +89,12 @@ def main():
     try:
         design = Design(args.def_file)
         units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", design.text, re.M).group(1))
-        widths = layer_widths(args.tech_lef, units)
+        widths, vias = read_tech(args.tech_lef, units)
         route = set(read_names(args.route))
         missing = sorted(route - set(design.nets.entries))
         if missing:
             raise DefError(f"{len(missing)} nets to route are not in {args.def_file}: {', '.join(missing[:3])}")
+        release = set(read_names(args.release, empty=True)) if args.release else set()
         clashes = sorted(set(design.nets.entries) & set(design.special.entries))
         if clashes:
             raise DefError(f"nets in both net sections: {', '.join(clashes[:3])}")
@@ -139,7 +107,7 @@ def main():
                 if wiring:
                     raise DefError(f"net {name} is to be routed but has wiring")
                 continue
-            if not wiring:
+            if not wiring or name in release:
                 continue
             special = special_wiring(name, wiring, widths)
             segments += special.count("\n") + 1
@@ -150,7 +118,8 @@ def main():
     except DefError as error:
         fail("def_hold_nets", str(error))
     print(f"def_hold_nets: {held} nets held as special wiring ({segments} shapes), "
-          f"{len(design.nets.entries)} regular nets left, {len(route)} to route, {time.time() - begin:.0f} s")
+          f"{len(design.nets.entries)} regular nets left, {len(route)} to route, {len(release)} released, "
+          f"{time.time() - begin:.0f} s")
 
 
 if __name__ == "__main__":
