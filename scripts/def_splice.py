@@ -7,11 +7,37 @@ import argparse
 import re
 import time
 
-from def_nets import DefError, Design, fail, join_entry, read_names, read_tech, split_entry, wiring_statements
+from def_nets import (DefError, Design, coordinates, fail, join_entry, read_names, read_tech, split_entry,
+                      wiring_statements)
 
 
 def statement_set(wiring):
     return sorted(" ".join(token for kind, token in statement) for statement in wiring_statements(wiring))
+
+
+# One line a step of the wire encoder: net, path, point, via and rect
+def write_wiring(path, nets):
+    with open(path, "w") as handle:
+        for name, wiring in nets:
+            handle.write(f"net {name}\n")
+            for statement in wiring_statements(wiring):
+                handle.write(f"path {statement[0][1]}\n")
+                previous = None
+                after_rect = False
+                for kind, token in statement[1:]:
+                    if kind == "point" and after_rect:
+                        handle.write(f"rect {token}\n")
+                        after_rect = False
+                    elif kind == "point":
+                        point, extension = coordinates(token, previous)
+                        ext = "" if extension is None else f" {extension}"
+                        handle.write(f"point {point[0]} {point[1]}{ext}\n")
+                        previous = point
+                    elif token == "RECT":
+                        after_rect = True
+                    else:
+                        handle.write(f"via {token}\n")
+        handle.write("end\n")
 
 
 def main():
@@ -23,6 +49,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--moved", help="released nets that the route moved, written one a line")
+    parser.add_argument("--wiring", help="new wiring of the spliced nets, written for import_wiring")
     args = parser.parse_args()
 
     begin = time.time()
@@ -47,6 +74,7 @@ def main():
             raise DefError(f"{len(unrouted)} nets were left unrouted: {', '.join(unrouted[:3])}")
 
         moved = []
+        spliced = []
         for name in route + release:
             if name not in design.nets.entries:
                 raise DefError(f"net {name} is not in {args.def_file}")
@@ -62,9 +90,12 @@ def main():
                     if kind == "word" and token != "RECT" and token not in known_vias:
                         raise DefError(f"net {name} uses via {token}, which neither the LEF nor the DEF defines")
             design.nets.entries[name] = join_entry(head, scratch_wiring)
+            spliced.append((name, scratch_wiring))
             if name in release:
                 moved.append(name)
         design.write(args.out)
+        if args.wiring:
+            write_wiring(args.wiring, spliced)
         if args.moved:
             with open(args.moved, "w") as handle:
                 handle.writelines(f"{name}\n" for name in moved)
