@@ -9,6 +9,7 @@ HOLD_START_DEF   ?= $(ECO_DIR)/results/6_final.def
 HOLD_AFTER_DEF   ?= $(SPARE_DIR)/results/8_1_spare_cells.def
 HOLD_ROUTED_NETS ?= $(SPARE_DIR)/reports/8_1_spare_cells.nets.txt
 HOLD_ROUNDS      ?= 30
+HOLD_RELEASE_ARGS ?=
 REROUTED_NETS    ?= scripts/rerouted_nets.py
 HOLD_PYTHON      ?= $(or $(PYTHON_EXE),python3)
 
@@ -42,7 +43,7 @@ hold-wiring:
 	  $(PNR_CLOSED_PINS) --log $$log --out $(HOLD_DIR)/closed.txt || { tail -20 $$log; exit 1; }; \
 	  python3 scripts/def_hold_release.py --def $(HOLD_DIR)/preroute.def --tech-lef $(TECH_LEF) \
 	    --route $(HOLD_DIR)/route.txt --pins $(HOLD_DIR)/reports/8_1_hold_route.pins.txt \
-	    --closed $(HOLD_DIR)/closed.txt --release $(HOLD_DIR)/release.txt || exit 1; \
+	    --closed $(HOLD_DIR)/closed.txt --release $(HOLD_DIR)/release.txt $(HOLD_RELEASE_ARGS) || exit 1; \
 	  if [ $$round = $(HOLD_ROUNDS) ]; then echo "hold: pins still closed after $$round rounds"; exit 1; fi; \
 	done
 	python3 scripts/def_splice.py --def $(HOLD_DIR)/preroute.def --routed $(HOLD_DIR)/routed.def \
