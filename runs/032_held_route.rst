@@ -63,6 +63,10 @@ violations. Of the 220 rewired nets, 219 were also rewired by the stage's
 route. The moved nets changed a median 8% of their metal area (XOR against
 the old shapes) and gained 260 um of wire and 133 vias in all.
 
+Every move is needed by the new wiring. With all 220 moved nets put back
+to their old wiring, check_drc found 363 violations (319 shorts, 43 Metal
+Spacing, 1 Cut Spacing), and each of the 220 nets was in one of them.
+
 Releasing every held net within 0.3 um of a closed pin on Metal1, Via1 and
 Metal2 released 279 nets and rewired 228. Releasing the crossing nets first
 and widening only where none crosses gave the figures above. Releasing on
