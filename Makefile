@@ -137,6 +137,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/spare.mk
 include scripts/spare.mk
+include scripts/hold.mk
 
 # ----------------------------------------------------------------------------
 # Checks, picture and equivalence
@@ -361,7 +362,7 @@ CI_CHECKS = ci-function check-reports check-floorplan test-check-floorplan equiv
             test-checks test-measure-layout test-ir-map test-handoff-check bench-overlap \
             formal-window-enable test-formal-window-enable formal-capture-writer test-formal-capture-writer \
             formal-capture-mask test-formal-capture-mask formal-core-gate test-formal-core-gate \
-            ci-eco-function test-eco-plan test-eco-sources ci-spare-function test-spare-check-cases
+            ci-eco-function test-eco-plan test-eco-sources ci-spare-function test-spare-check-cases test-def-hold
 
 ci: place
 	@failed=""; for check in $(CI_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
