@@ -37,3 +37,22 @@ clampa_eco,setup_slack_ns,0.60601
 clampa_eco,synth_cells,30806
 clampa_eco,timed_endpoints,44738
 clampa_eco,wire_length_um,2.70632e+06
+clampa_spare,bench_bist_cycles,2570
+clampa_spare,bench_loop_latency_cycles,9
+clampa_spare,bench_samples_lost,0
+clampa_spare,bench_throughput_msps,50.018
+clampa_spare,bench_workload_end_ns,591862
+clampa_spare,bench_workload_start_ns,271830
+clampa_spare,cell_area_um2,819673
+clampa_spare,core_area_um2,1.85162e+06
+clampa_spare,die_area_um2,4.76494e+06
+clampa_spare,excepted_endpoints,15272
+clampa_spare,exceptions,24
+clampa_spare,hold_slack_ns,0.127285
+clampa_spare,max_delays_ns,45
+clampa_spare,period_ns,7.5
+clampa_spare,power_mw,17.3425
+clampa_spare,setup_slack_ns,0.615691
+clampa_spare,synth_cells,30806
+clampa_spare,timed_endpoints,45058
+clampa_spare,wire_length_um,2.74873e+06
