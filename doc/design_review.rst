@@ -449,7 +449,8 @@ The findings are listed below.
      - low
      - Section 7.3 lists them as triggers.
      - bench ``test=capture``: a status 4 frame dropped into a full buffer;
-       the BIST case is not tested
+       legal traffic cannot discard an error frame during BIST (Clampa
+       Verification Plan, section 8)
    * - N11
      - The new registers need an asynchronous reset, the new compare points
        must be proved, and the path from the frame word to the writer is new.
@@ -465,7 +466,8 @@ The findings are listed below.
      - low
      - Section 7.3 says that an arm in either cycle misses the event.
      - bench ``test=capture``: arms two cycles before and in the completion
-       cycle
+       cycle, and from release 1.3 one cycle before it, with bit 3 set before
+       and by the arm's own write
    * - S1
      - A spare gate clocked behind a gate that synthesis inferred from a
        register enable passes an edge only when that gate's own enable is

@@ -6,27 +6,27 @@
 Clampa Release Notes
 =====================
 
-Release 1.2 hands over Clampa, the eight-channel DSI3 bus master receiver in
+Release 1.3 hands over Clampa, the eight-channel DSI3 bus master receiver in
 IHP SG13G2 at 133 MHz, as a routed, filled and seal-ringed chip of
-2,725.00 x 1,748.60 um with its views for chip integration. It adds a
-capture trigger on a frame error to release 1.1 as a functional ECO on the
-release 1.1 layout, and keeps every pin, timing budget and other register.
-It is the clean build of commit @COMMIT@, whose whole sign-off of the ECO
-layout ended with @VERDICT@ (runs 030); the release sign-off of the same
-build ended with @RELEASE@ (runs 031). Two power ratios of the Clampa
+2,725.00 x 1,748.60 um with its views for chip integration. It adds 48
+clusters of spare cells to the release 1.2 layout as an all-layer ECO, so
+that a later logic fix can be made in metal and via masks alone, and keeps
+every function, pin, timing budget and register of release 1.2. It is the
+clean build of commit 6703ba0, whose whole sign-off ended with SIGNOFF PASS
+and 30 checks passed (runs 034). Two power ratios of the Clampa
 Implementation Specification stay missed and are listed in section 2.3, so
 the chip is not signed off against its specification. The pins, registers
 and timing are defined in the Clampa Interface Specification, and the Clampa
-Integration Notes give the pad list, the driver sequences and the
-limitations.
+Integration Notes give the pad list, the driver sequences, the use of the
+spare cells and the limitations.
 
 1 Contents
 ==========
 
-The hand-off is listed below. The views of release 1.2 are written to
-``build/clampa_eco/handoff/`` by the rebuild of section 5 and are not kept in
-the repository. The IR map is kept in the repository with the make target that
-draws it.
+The hand-off is listed below. The views of release 1.3 are written to
+``build/clampa_spare/handoff/`` by the rebuild of section 6 and are not kept
+in the repository. The IR map, the spare-cell map and the layer digests are
+kept in the repository with the make targets that write them.
 
 ====================  ============================================  ==========================================
 Item                  File or command                               Contents
@@ -43,7 +43,7 @@ parasitics            ``clampa.spef``                               extracted fr
 constraints, func     ``clampa_func.sdc``                           the functional constraints with the
                                                                     clocks propagated
 constraints, shift    ``clampa_shift.sdc``                          the scan shift constraints
-power figures         ``build/clampa_eco/checks/power/``            full-load, partial-load and idle power
+power figures         ``build/clampa_spare/checks/power/``          full-load, partial-load and idle power
                                                                     of the routed netlist with parasitics
 IR map                ``doc/images/clampa_ir_map.png``              static drop of each rail at 1.25 times
                       (``make ir-map``)                             full load, drawn from the final layout
@@ -51,15 +51,112 @@ BIST simulation       ``make check-bist``                           the bench's 
                                                                     netlist, with each macro's result
 scan simulation       ``make check-scan-shift``                     shift through all four chains on the
                                                                     final netlist
+spare-cell map        ``runs/034_spare_map.tsv``                    every spare cell with its cluster, place,
+                      (``make spare-map``)                          ties, clock, reset, scan enable and chain
+layer digests         ``runs/034_release_1.3_layers.txt``           one digest for each GDS layer, to show a
+                      (``make spare-layer-digest``)                 later metal-only change
 ====================  ============================================  ==========================================
 
 ``make final-checks`` runs the scan simulation and the power check on the
 final netlist with the other checks of the project.
 
-2 Release 1.2
+2 Release 1.3
 =============
 
-2.1 Changes since 1.1
+2.1 Changes since 1.2
+---------------------
+
+Release 1.3 changes no function. It adds spare cells to the routed layout of
+release 1.2 (Clampa Implementation Specification, section 9), as follows.
+
+- 48 clusters of 12 logic gates with their inputs tied low, a spare clock
+  gate with GATE tied high, one or two spare scan flops and their own tie
+  cells stand in free sites, placed by ``scripts/spare_plan.py`` so that
+  every register lies within 200 um of a cluster. No start cell moved or
+  changed.
+- Each spare gate takes its clock from a leaf of a clock gate wrapper of
+  the RTL, each spare flop its reset from the reset tree of that branch, and
+  each chain takes exactly 20 spare flops, so the chains hold 1,744 to 1,745
+  flops.
+- The stage is scripted (``flow/spare_cells.tcl``) on the rebuilt release
+  1.2 database, which make first checks against digests that now include the
+  scan chains (runs 032). Release 1.1 is rebuilt and checked as before.
+- The sign-off configuration ``clampa_spare`` reads release 1.2's patched
+  synthesis and bench, with a ``[frozen]`` table on the release 1.2 layout.
+  The bench gains three capture cases in ``spare/``: an arm one cycle before
+  an error frame completes, a trigger bus changed during the count, and an
+  error event in the cycle after the last counted sample.
+- The spare-cell map and the layer digests are kept with the release
+  (section 1).
+
+2.2 Figures
+-----------
+
+The figures of release 1.3 are listed below with those of release 1.2.
+
+==============================  ==============================================  ===============  ========
+Figure                          Release 1.3                                     Release 1.2      Run
+==============================  ==============================================  ===============  ========
+sign-off                        SIGNOFF PASS, 30 checks (``clampa_spare``)      30 checks        runs 034
+spare cells                     48 clusters, 896 cells; 1,185 added with        31 added         runs 034
+                                buffers and delay cells (goal at most 1,792),
+                                none moved, resized or removed
+nets                            857 routed by the stage, 400 others rewired     77 and 78        runs 034
+setup slack, worst              +0.616 ns (func, slow_1p08V_125C)               +0.606 ns        runs 034
+hold slack, worst               +0.127 ns (both modes, fast_1p32V_m40C)         +0.130 ns        runs 034
+utilization                     59.1% of the core                               58.2%            runs 034
+full-load power                 10.524 mW, 0.294 mW of it in spare cells        10.202 mW        runs 034
+partial-load power              5.250 mW, 49.9% of full load (49.6% without     5.052 mW, 49.5%  runs 034
+                                the spare cells; target 40%)
+idle power                      1.922 mW, 18.3% of full load (18.3% without     1.863 mW, 18.3%  runs 034
+                                the spare cells; target 15%)
+static IR drop                  0.079% (0.953 mV) at full load, limit 1.6%,     0.078%, 0.098%   runs 034
+                                and 0.100% (1.20 mV) at 1.25 x full load,
+                                limit 2%
+clocks                          slew 129.6 ps; ``smp_clk`` port registers       129.6 ps, 0.589  runs 034
+                                within 0.588 ns of their mean at the fast
+                                corner (0.600 allowed)
+scan                            4 chains of 1,744 to 1,745 flops, 6,979         1,724 to 1,725   runs 034
+                                flops, no mismatch
+equivalence                     final netlist equal to the patched RTL at all   the same         runs 034
+                                6,899 registers, spare flops present
+memory BIST, loop latency       every macro passes in 2,570 cycles; 3 to 4      the same         runs 034
+                                ``clk`` cycles
+coverage                        98.9% of lines, 98.3% of branches, 90% and      the same         runs 034
+                                90% of mutants caught
+DRC and LVS                     no marker counted (738 inside the pad cells     the same         runs 034
+                                noted), LVS 26 of 26
+clock tree, ``clk``             2,214 cells, 16 levels, 1.71 to 3.08 ns         2,178 cells,     runs 034
+                                                                                1.70 to 2.89 ns
+==============================  ==============================================  ===============  ========
+
+2.3 Open items
+--------------
+
+The open items are listed below. The two ratios stand in ``tb/pending``
+with their figures and causes.
+
+==============================  ==========================================================
+Item                            Figure and cause
+==============================  ==========================================================
+idle power ratio                18.3% against 15% (runs 034), as in releases 1.1 and 1.2.
+                                The spare cells draw 0.054 mW of the 1.922 mW at idle.
+partial-load power ratio        49.9% against 40% (runs 034), 49.6% without the spare
+                                cells, against 49.5% in release 1.2.
+rerouted nets                   the router rewired 400 nets besides the 857 that the spare
+                                stage routed. Holding every other net as special wiring
+                                took a trial of the stage's layout from 375 to 220, and no
+                                lower, because held wires closed the way into new pins;
+                                it is not part of the stage (runs 033).
+spare flops' power              each spare gate is tied open, so that sign-off finds no
+                                unclocked register, and the spare flops and their clock
+                                buffers draw 0.24 mW at full load.
+==============================  ==========================================================
+
+3 Release 1.2
+=============
+
+3.1 Changes since 1.1
 ---------------------
 
 ``CAPTURE_CONTROL[3]`` (trigger on error, reset 0) triggers the capture when
@@ -84,7 +181,7 @@ Specification, section 8).
 - The ECO has a sign-off configuration of its own, ``clampa_eco``, with the
   same locked limits, a ``[frozen]`` table and its own goals.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures of release 1.2 are listed below with those of release 1.1.
@@ -128,7 +225,7 @@ workloads of the Clampa Implementation Specification, section 5.2, on the
 routed netlist with its SPEF. The pads and macros are given in the Clampa
 Integration Notes, section 6.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The open items are listed below. Each stands in ``tb/pending`` with its
@@ -150,10 +247,10 @@ rerouted nets                   the router moved wires of 78 neighbouring nets b
                                 77 that the ECO stage routed; holding them was not tried.
 ==============================  ==========================================================
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Changes since 1.0
+4.1 Changes since 1.0
 ---------------------
 
 The RTL, the clock gating and the layout scripts changed to lower the power
@@ -179,7 +276,7 @@ at idle and at partial load (runs 025). The changes are listed below.
 The pins, the registers, the reset and test sequences and the timing budgets
 at the pins are unchanged, and so is the testbench with its vectors.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The figures of release 1.1 are listed below with those of release 1.0.
@@ -222,7 +319,7 @@ workloads of the Clampa Implementation Specification, section 5.2, on the
 routed netlist with its SPEF. The pads and macros are given in the Clampa
 Integration Notes, section 6.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The open items of release 1.1 are listed below. Each stands in ``tb/pending`` with its
@@ -245,10 +342,10 @@ partial-load power ratio        49.5% against 40% (runs 026), after the same fou
                                 for every sample and the window gate for every ring write.
 ==============================  ==========================================================
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Figures
+5.1 Figures
 -----------
 
 The figures of release 1.0 are listed below, each with the run that made
@@ -287,7 +384,7 @@ workloads of the Clampa Implementation Specification, section 5.2, on the
 routed netlist with its SPEF. The pads and macros are given in the Clampa
 Integration Notes, section 6.
 
-4.2 Open items
+5.2 Open items
 --------------
 
 The open items of release 1.0 are listed below.
@@ -313,7 +410,7 @@ in runs 017. The top routing layer is no longer an open item, because a
 layout measure now holds every signal and clock wire to Metal1 to Metal5
 (runs 020).
 
-5 Rebuild
+6 Rebuild
 =========
 
 The release is rebuilt from a clean checkout with the command below. The
@@ -328,19 +425,22 @@ files.
 
 The command empties the build folders and builds release 1.1 on 8 threads
 (``THREADS``) to its GDS and hand-off views, which ``make rebuild-check``
-compares with the digests of runs 028. It then applies the ECO, builds the
-ECO layout's GDS and hand-off views in ``build/clampa_eco/``, runs the proofs
-on the patched RTL and the whole sign-off of ``clampa_eco``, and the layout
-measures and the project's own checks on the ECO layout. In runs 030 it took
-88 minutes, with the frozen design's sign-off running beside it, and 77
-minutes alone.
-``SIGNOFF_RECORD=--record`` adds the sign-off figures to
+compares with the digests of runs 028. It then applies the release 1.2 ECO,
+builds its GDS and hand-off views in ``build/clampa_eco/``, which ``make
+eco-rebuild-check`` compares with the digests of runs 032, adds the spare
+cells and builds the final GDS and hand-off views in
+``build/clampa_spare/``. It runs the proofs on the patched RTL, the spare
+checks, the whole sign-off of ``clampa_spare``, and the layout measures and
+the project's own checks on the final layout. In runs 034 it took 2 h 03
+min. ``SIGNOFF_RECORD=--record`` adds the sign-off figures to
 ``runs/signoff.csv``. While the power ratios are missed, the workload power
 check fails on both of them, and the command ends with a failure line that
 names the checks.
 
-Release 1.1 alone is rebuilt and signed off with ``make signoff-frozen`` at
-its commit bcf4cdf, or at a later commit, since its sources are frozen. Its
-``make signoff`` took 75 minutes to 1 h 46 min (runs 026 and a later clean
-run of the same commit). Release 1.0 is rebuilt with ``make signoff`` at its
-commit 1e4d8df.
+Release 1.2 alone is rebuilt and signed off with ``make signoff-eco``, and
+release 1.1 with ``make signoff-frozen``, at this commit or at their own
+commits 6eb1588 and bcf4cdf, where ``make signoff`` does the same; their
+sources are frozen. Release 1.2's ``make signoff`` took 77 to 88 minutes
+(runs 030) and release 1.1's 75 minutes to 1 h 46 min (runs 026 and a later
+clean run). Release 1.0 is rebuilt with ``make signoff`` at its commit
+1e4d8df.

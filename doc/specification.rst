@@ -714,20 +714,20 @@ digests first.
 Each cluster holds the cells listed below, 19 in all and 332 um2, within a
 window of 40 x 40 um.
 
-=====================================================  =====  =============================================
-Cells                                                  Count  Connection
-=====================================================  =====  =============================================
-sg13g2_nand2_2, sg13g2_nor2_2, sg13g2_inv_4            2 each inputs low, output open
-sg13g2_mux2_2, sg13g2_a21oi_2, sg13g2_o21ai_1,         1 each inputs low, output open
+=====================================================  ======  =============================================
+Cells                                                  Count   Connection
+=====================================================  ======  =============================================
+sg13g2_nand2_2, sg13g2_nor2_2, sg13g2_inv_4            2 each  inputs low, output open
+sg13g2_mux2_2, sg13g2_a21oi_2, sg13g2_o21ai_1,         1 each  inputs low, output open
 sg13g2_xor2_1, sg13g2_buf_4
-sg13g2_slgcp_1 (spare clock gate)                      1      GATE high, SCE to the scan enable, CLK to a
-                                                              leaf of a wrapper gate's branch
-sg13g2_sdfrbpq_1 (spare scan flop)                     2 or 1 D low, CLK from the spare gate, RESET_B to a
-                                                              reset leaf, SCE to the scan enable, SCD and Q
-                                                              in a chain
-sg13g2_tielo                                           4      each drives 6 or 7 inputs of its cluster
-sg13g2_tiehi                                           1      the spare gate's GATE
-=====================================================  =====  =============================================
+sg13g2_slgcp_1 (spare clock gate)                      1       GATE high, SCE to the scan enable, CLK to a
+                                                               leaf of a wrapper gate's branch
+sg13g2_sdfrbpq_1 (spare scan flop)                     2 or 1  D low, CLK from the spare gate, RESET_B to a
+                                                               reset leaf, SCE to the scan enable, SCD and Q
+                                                               in a chain
+sg13g2_tielo                                           4       each drives 6 or 7 inputs of its cluster
+sg13g2_tiehi                                           1       the spare gate's GATE
+=====================================================  ======  =============================================
 
 The mix differs from a single tie cell of each kind and a closed gate for two
 reasons:
@@ -796,8 +796,12 @@ a single flop.
   to 0.18 ns at the stage's own estimate, in the functional and the shift
   mode, before and after routing.
 - Only the new nets, the split scan links and the leaves that gained a pin
-  are routed. ``make spare-rerouted`` counts the other nets whose wiring the
-  router changed.
+  lose their wires before routing, and every start cell and its nets are held
+  from repair. The router still moves wires of neighbouring nets, which
+  ``make spare-rerouted`` counts. Holding every other net as special wiring
+  during the route (``make hold-route``) was tried apart from the stage and
+  took the count from 375 to 220, but cannot reach 0, because held wires
+  close the way into some new pins, and it is not part of the stage.
 
 9.4 A metal-only fix
 --------------------
@@ -856,4 +860,40 @@ Every other figure      as release 1.2: timing in both modes at all corners, IR,
                         DRC, LVS, antennas, slew, capacitance, clocks, port skew,
                         BIST, scan, loop latency, SRAM enables, four-state reset
                         and signal layers Metal1 to Metal5
+======================  ============================================================
+
+9.7 Results
+-----------
+
+The figures of release 1.3 are listed below against its targets. They are
+those of the clean build of runs 034, and the figures of sections 1 to 8
+remain those of the earlier releases unless this table gives others.
+
+======================  ============================================================
+Item                    Result
+======================  ============================================================
+Clusters                48, 896 spare cells, 16 of the clusters with one spare flop
+Cells added             1,185: 896 spare cells, 97 clock, reset and scan enable
+                        buffers, 189 delay cells and 3 repair buffers (target at most
+                        1,792)
+Cells moved, resized    0, 0, and no start cell removed
+Reach                   every register within 199.7 um of a cluster, every spare flop
+                        within 50 um of its gate
+Nets                    857 routed by the stage; the router rewired 400 others
+Scan chains             1,744, 1,745, 1,745 and 1,745 flops, 6,979 in all
+Timing                  setup +0.616 ns, hold +0.127 ns, worst of both modes and
+                        three corners (release 1.2: +0.606 and +0.130)
+Clocks                  slew 129.6 ps, port registers of ``smp_clk`` within 0.588
+                        ns of their mean at the fast corner (0.600 allowed)
+IR drop                 0.100% at 1.25 times full load
+DRC, LVS, antennas      no marker counted, 26 of 26, pass
+BIST, scan, latency     pass on the final netlist: BIST in 2,570 cycles, scan shift,
+                        loop latency 3 to 4 cycles, SRAM enables, four-state reset
+Power                   10.524, 5.250 and 1.922 mW at full load, partial load and
+                        idle (49.9% and 18.3%, both missed as before), of which the
+                        spare cells draw 0.294, 0.180 and 0.054 mW; 49.6% and 18.3%
+                        without them
+Area                    14,922 um2 of spare cells and 4,171 um2 of their buffers and
+                        delay cells, 0.7 and 0.2 points of utilization, which goes
+                        from 58.2% to 59.1% of the core
 ======================  ============================================================

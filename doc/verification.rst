@@ -736,6 +736,47 @@ register address shows would be left out of the plan; the equivalence checks
 of sign-off and ``make equiv-final`` would then fail. No such change is in
 the release 1.2 patch, whose every changed term reads a new register.
 
+7.1 Release 1.3 spare cells
+---------------------------
+
+The spare cells of release 1.3 (Clampa Implementation Specification,
+section 9) are checked by the steps below, all of which ``make signoff``
+runs. The bench of release 1.3 is release 1.2's patched bench with the
+further capture cases of ``spare/capture_error_cases.patch`` (section 2.2).
+
+=================================  ============================================================
+Check                              What it shows
+=================================  ============================================================
+``make eco-rebuild-check``         the rebuilt release 1.2 layout equals its digests of the
+                                   final DEF, the GDS without dates, the hand-off netlist and
+                                   the scan chains (runs 032); ``make test-eco-rebuild-check``
+                                   fails on a moved cell and two swapped chain flops
+``make spare-check``               every register within 200 um of a cluster, every spare flop
+                                   within 50 um of its gate or behind a buffer beside it, every
+                                   spare gate below a wrapper gate, ties within the cluster,
+                                   no open input, chains of 1,744 to 1,745 flops with 20 spare
+                                   flops each, scan links and planned chains, a cluster for
+                                   every unit
+``make test-spare-check``          the check fails on a cluster moved away, a spare flop 80 um
+                                   from its gate and a spare gate moved below ``clockgate$_636``
+``make spare-rerouted``            the nets that the router rewired besides those the stage
+                                   routed; ``make test-spare-rerouted`` stops on a start
+                                   layout without nets
+``make spare-layer-digest``        one digest for each GDS layer, kept as
+                                   ``runs/034_release_1.3_layers.txt``;
+                                   ``make test-spare-layer-digest`` fails on a square added on
+                                   Activ and passes a square added on Metal2 in the base-layer
+                                   check
+sign-off ``equiv``, ``rtl``        the final netlist with its spare flops against release 1.2's
+                                   patched synthesis and RTL
+``make equiv-final``               every real register, output and macro pin of the hand-off
+                                   netlist against the patched RTL; only the flops that the spare
+                                   plan lists are left without a reference, and any other
+                                   register without one stops the run
+``make check-scan-shift``          shift through all four chains, spare flops included, on the
+                                   final netlist
+=================================  ============================================================
+
 8 Not covered
 =============
 

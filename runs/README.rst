@@ -55,4 +55,7 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 33    clean build 1.2, SIGNOFF PASS   sign-off     +0.606   0.000    +0.130    -          0      1,234,384   ``030_clean_signoff``
 34    release sign-off of that build  sign-off     +0.606   0.000    +0.130    -          0      1,234,384   ``031_release``
 35    release 1.2 rebuilt to digests  rebuild      -        -        -         -          -      -           ``032_release_1.2_digest``
+36    spare cells, layouts 1 to 5     ECO          +0.616   0.000    +0.127    -          -      -           ``033_spare_layout``
+37    spare nets around held wires    route        -        -        -         -          -      -           ``033_held_route``
+38    clean build 1.3, SIGNOFF PASS   sign-off     +0.616   0.000    +0.127    -          0      1,253,477   ``034_clean_signoff``
 ====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================

@@ -466,7 +466,7 @@ def header(args, layout, parasitics, instances):
               "counted apart from the units. Cells that synthesis or the layout added without a unit name are "
               "counted with the unit of the nearest named cell that they feed, and inferred clock gates with the "
               "unit of the registers below them. The spare cells, with the buffers and hold cells that were "
-              f"placed for them (every instance whose name starts with {SPARE_PREFIX}), are a class and a unit of "
+              f"placed for them (every instance whose name starts with ``{SPARE_PREFIX}``), are a class and a unit of "
               "their own, leakage included, and are left out of the clock tree and the other classes. The power "
               "that their input pins add to the nets of other cells is counted with the cells that drive those "
               "nets. The leakage of every other class is a column of its own. Figures are in mW.")
