@@ -154,7 +154,8 @@ Run                Checks                                                       
                    ``CAPTURE_POST`` samples; ring read in order from
                    ``CAPTURE_PTR``; every bus stopped and still; sync flags in
                    both halves of the ring words of seven buses; with the
-                   release 1.2 patch, the trigger on error (2.2)
+                   release 1.2 patch, the trigger on error, and with the release
+                   1.3 patch, its boundary cases (2.2)
 ``buffer``         64 unread frames set buffer full; the next frame is dropped     C4
                    and counted with ``irq`` bit 12; no stored frame overwritten;
                    a frame written between the two halves of a read does not
