@@ -30,8 +30,9 @@ routed release 1.2 layout, in free sites, as an all-layer ECO (Clampa
 Implementation Specification, section 9). It changes no function, pin,
 register, timing budget or mode. Every register lies within 200 um of a
 cluster, and the spare-cell map (`spare_map.tsv`, written by `make
-spare-map`) tells a later ECO where each spare cell stands and what it is
-connected to. Three more capture cases (an arm one cycle before an error
+spare-map` and kept as `runs/034_spare_map.tsv`) tells a later ECO where
+each spare cell stands and what it is connected to. The release is the
+clean build of commit 6703ba0 (runs 033 and 034). Three more capture cases (an arm one cycle before an error
 frame completes, a trigger bus changed during the count, and an error event
 in the cycle after the last counted sample) stand in `spare/` as a patch on
 release 1.2's patched bench.
@@ -45,8 +46,9 @@ and a `[frozen]` table. The stage placed 896 spare cells and added 97
 buffers for the spare clocks, resets and scan enables and 189 delay cells on
 the new scan links, 1,185 cells against a goal of at most 1,792, and moved,
 resized or removed no start cell. It routed 857 nets, and the router also
-rewired 400 other nets, which holding every other net as special wiring
-brought down to 220 in a trial that is not part of the stage (runs 033).
+rewired 400 other nets. On an earlier layout of the stage, holding every
+other net as special wiring brought 375 such nets down to 220, in a trial
+that is not part of the stage (runs 033).
 
 The whole sign-off of `clampa_spare` ends **SIGNOFF PASS** with 30 checks
 passed (runs 034). Timing closes in both modes at all three corners, with a worst
