@@ -440,7 +440,7 @@ names the checks.
 Release 1.2 alone is rebuilt and signed off with ``make signoff-eco``, and
 release 1.1 with ``make signoff-frozen``, at this commit or at their own
 commits 6eb1588 and bcf4cdf, where ``make signoff`` does the same; their
-sources are frozen. Release 1.2's ``make signoff`` took 77 to 88 minutes
-(runs 030) and release 1.1's 75 minutes to 1 h 46 min (runs 026 and a later
+sources are frozen. Release 1.2's ``make signoff`` took 67 to 88 minutes
+(runs 030 and a later clean run of commit c83f7ac) and release 1.1's 75 minutes to 1 h 46 min (runs 026 and a later
 clean run). Release 1.0 is rebuilt with ``make signoff`` at its commit
 1e4d8df.

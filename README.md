@@ -125,8 +125,8 @@ ended with SIGNOFF PASS with 31 checks, the fault test failing its faulted
 netlist as required, and only the workload power check failed, on the two
 ratios.
 
-Release 1.2 is rebuilt by `make signoff` at its commit, which took 77 to 88
-minutes on 8 threads (runs 030). The same command rebuilds release 1.1's database
+Release 1.2 is rebuilt by `make signoff` at its commit, which took 67 to 88
+minutes on 8 threads (runs 030 and a later clean run of commit c83f7ac). The same command rebuilds release 1.1's database
 before the ECO and compares it with its digests. Release 1.1's own whole
 sign-off runs with `make signoff-frozen`, which took 75 minutes to 1 h 46
 min at commit bcf4cdf (runs 026 and a later clean run), and `signoff run
