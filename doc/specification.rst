@@ -754,8 +754,8 @@ whose skew has the least margin (section 8.4). A cluster is placed whole in
 the nearest window that takes all of its cells, with the gate and the flops
 nearest the window's center. Clusters are placed in this order:
 
-1. one for each unit under ``u_core``, at the median of its registers'
-   places, the window stage included;
+1. one for each of the 16 units of section 3.1, at the median of its
+   registers' places;
 2. a second one for each control unit in and south of the macro channel
    (register bank, SPI slave, memory access, slot scheduler, capture writer
    and frame assembler), at the two halves of its registers;
