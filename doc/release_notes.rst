@@ -13,7 +13,8 @@ clusters of spare cells to the release 1.2 layout as an all-layer ECO, so
 that a later logic fix can be made in metal and via masks alone, and keeps
 every function, pin, timing budget and register of release 1.2. It is the
 clean build of commit 6703ba0, whose whole sign-off ended with SIGNOFF PASS
-and 30 checks passed (runs 034). Two power ratios of the Clampa
+and 30 checks passed (runs 034); the release sign-off of the same build
+ended with SIGNOFF PASS and 31 checks passed (runs 035). Two power ratios of the Clampa
 Implementation Specification stay missed and are listed in section 2.3, so
 the chip is not signed off against its specification. The pins, registers
 and timing are defined in the Clampa Interface Specification, and the Clampa

@@ -51,7 +51,8 @@ other net as special wiring brought 375 such nets down to 220, in a trial
 that is not part of the stage (runs 033).
 
 The whole sign-off of `clampa_spare` ends **SIGNOFF PASS** with 30 checks
-passed (runs 034). Timing closes in both modes at all three corners, with a worst
+passed (runs 034), and the release sign-off of the same build **SIGNOFF
+PASS** with 31 checks passed (runs 035). Timing closes in both modes at all three corners, with a worst
 setup slack of +0.616 ns and a worst hold slack of +0.127 ns (release 1.2:
 +0.606 and +0.130). The four scan chains hold 1,744 to 1,745 flops with 20
 spare flops each, the hand-off netlist is proved equal to the patched RTL
