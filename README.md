@@ -154,8 +154,8 @@ adder tree's sum), 48 in the symbol decoder (the DC gain and the per-bus
 level references) and 2 in the chip timing. The Clampa Verification Plan,
 section 6, lists them by register and says why each is hard to prove.
 
-The sign-off of release 1.1 left 191 of 22,031 points (runs 026), and that
-of release 1.2 185 of 22,037 (runs 030).
+The sign-off of release 1.1 left 191 of 22,031 points (runs 026), and those
+of releases 1.2 and 1.3 185 of 22,037 (runs 030 and 034).
 
 `make equiv-final` proves the hand-off netlist equal to the RTL with the
 equivalence checker, with every register compared in every cycle as well as
@@ -174,6 +174,12 @@ the sample capture's microsecond cycle counter, which runs from reset, and
 the test failed the copy at the fifth frame in each of three runs, two on
 the release 1.2 netlist (57 s and 55 s) and one on the release 1.1 netlist
 (60 s), on 4 threads (runs 030). Both run after sign-off in `make signoff`.
+
+On the final netlist of release 1.3, which holds 80 spare flops that the RTL
+lacks, `make equiv-final` leaves out only the flops that the spare plan
+lists, stops on any other register without a reference, and proves all
+6,899 real registers in 16 s on 8 threads; the fault test again fails its
+copy at the fifth frame (runs 034).
 
 ## Targets and results
 
