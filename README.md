@@ -92,7 +92,7 @@ It was made as a functional ECO on the release 1.1 layout, at commit
 and layout scripts are unchanged, and the change stands as patches in
 `eco/`, which make applies to a copy of the sources.
 
-`make signoff` rebuilds the release 1.1 database from its frozen sources and
+At commit 6eb1588, `make signoff` rebuilds the release 1.1 database from its frozen sources and
 checks it against digests that hold no time stamp (runs 028), derives the
 patch from the synthesized patched RTL and proves it against the frozen
 layout's netlist, applies it as a scripted stage on the routed database, and
