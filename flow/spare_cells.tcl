@@ -297,19 +297,17 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
 proc report_leaves {stage} {
   set report [open $::reports_dir/$stage.leaves.rpt w]
   puts $report "# spare clock leaves $stage, worst of the corners: leaf sinks max_slew_ns min_arrival_ns max_arrival_ns"
-  foreach corner {all} {
-    foreach leaf $::leaf_nets {
-      set slews {}
-      set arrivals {}
-      foreach iterm [loads_of $leaf] {
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        lappend slews [get_property $pin slew_max_rise]
-        lappend arrivals [get_property $pin arrival_max_rise]
-      }
-      puts $report [format "%-60s %2d %7.3f %7.3f %7.3f" [$leaf getName] [llength $slews] \
-                      [tcl::mathfunc::max {*}$slews] [tcl::mathfunc::min {*}$arrivals] \
-                      [tcl::mathfunc::max {*}$arrivals]]
+  foreach leaf $::leaf_nets {
+    set slews {}
+    set arrivals {}
+    foreach iterm [loads_of $leaf] {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend slews [get_property $pin slew_max_rise]
+      lappend arrivals [get_property $pin arrival_max_rise]
     }
+    puts $report [format "%-60s %2d %7.3f %7.3f %7.3f" [$leaf getName] [llength $slews] \
+                    [tcl::mathfunc::max {*}$slews] [tcl::mathfunc::min {*}$arrivals] \
+                    [tcl::mathfunc::max {*}$arrivals]]
   }
   puts $report "# end"
   close $report
@@ -634,21 +632,26 @@ proc hold_frozen {state} {
 # out of a spare flop gets a delay cell where hold is short. The margin is
 # wider than the flow's, because sign-off's parasitics read up to 40 ps less
 # hold on these links than the stage's own.
+proc worst_slack {pin delay corners} {
+  set worst ""
+  foreach corner $corners {
+    foreach path [find_timing_paths -to [get_pins $pin] -path_delay $delay -corner $corner] {
+      set slack [get_property $path slack]
+      if {$worst == "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 set hold_pads 0
 proc pad_scan_links {mode} {
   set padded 0
   foreach iterm $::chain_pins {
     set inst [$iterm getInst]
     set name [$inst getName]/[[$iterm getMTerm] getName]
-    set worst ""
-    foreach corner {slow fast} {
-      foreach path [find_timing_paths -to [get_pins $name] -path_delay min -corner $corner] {
-        set slack [get_property $path slack]
-        if {$worst == "" || $slack < $worst} {
-          set worst $slack
-        }
-      }
-    }
+    set worst [worst_slack $name min {slow fast}]
     if {$worst != "" && $worst < $::env(SPARE_HOLD_MARGIN)} {
       $inst setDoNotTouch 0
       insert_buffer -buffer_cell $::env(SPARE_HOLD_CELL) -load_pins [get_pins $name] \
@@ -728,13 +731,7 @@ proc report_links {stage} {
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set line [format "%-60s" $name]
     foreach {delay corner} {max slow max fast min slow min fast} {
-      set worst ""
-      foreach path [find_timing_paths -to [get_pins $name] -path_delay $delay -corner $corner] {
-        set slack [get_property $path slack]
-        if {$worst == "" || $slack < $worst} {
-          set worst $slack
-        }
-      }
+      set worst [worst_slack $name $delay $corner]
       if {$worst == ""} {
         append line "       -"
       } else {
@@ -747,20 +744,25 @@ proc report_links {stage} {
   close $report
 }
 
-# Delay cells again where the routed links are short of the hold margin
-extract_parasitics -for_timing {*}$extract_args
-remove_fillers
-global_route -start_incremental
-hold_frozen 1
-set padded [pad_until_met func]
-detailed_placement
-hold_frozen 0
-global_route -end_incremental
-filler_placement $::env(FILL_CELLS)
-global_connect
-if {$padded} {
-  detailed_route -output_drc $::reports_dir/8_1_spare_cells.drc.rpt {*}$route_args -verbose 1
+# Delay cells again where the routed links are short of the hold margin,
+# routed with the rest of the layout held
+proc pad_routed_links {mode} {
+  remove_fillers
+  global_route -start_incremental
+  hold_frozen 1
+  set padded [pad_until_met $mode]
+  detailed_placement
+  hold_frozen 0
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  if {$padded} {
+    detailed_route -output_drc $::reports_dir/8_1_spare_cells.drc.rpt {*}$::route_args -verbose 1
+  }
 }
+
+extract_parasitics -for_timing {*}$extract_args
+pad_routed_links func
 
 extract_parasitics -for_timing {*}$extract_args
 report_links 8_1_spare_func
@@ -774,18 +776,7 @@ report_leaves 8_1_spare_func
 set_mode shift
 read_constraints 8_1_spare_shift $::env(SHIFT_SDC_FILES)
 extract_parasitics -for_timing {*}$extract_args
-remove_fillers
-global_route -start_incremental
-hold_frozen 1
-set padded [pad_until_met shift]
-detailed_placement
-hold_frozen 0
-global_route -end_incremental
-filler_placement $::env(FILL_CELLS)
-global_connect
-if {$padded} {
-  detailed_route -output_drc $::reports_dir/8_1_spare_cells.drc.rpt {*}$route_args -verbose 1
-}
+pad_routed_links shift
 extract_parasitics -for_timing {*}$extract_args
 report_links 8_1_spare_shift
 
