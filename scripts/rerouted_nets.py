@@ -5,37 +5,27 @@
 
 import argparse
 import hashlib
-import re
-import sys
 
+from def_nets import DefError, Section, fail, read_names
 
-def fail(message):
-    print(f"rerouted_nets: cannot run: {message}")
-    sys.exit(2)
+TOOL = "rerouted_nets"
 
 
 def net_wiring(path):
-    """Digest of each regular net's pins and wiring, by net name."""
+    """Digest of each regular net's wiring, by net name."""
     try:
         text = open(path).read()
     except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    match = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS", text, re.M | re.S)
-    if not match:
-        fail(f"{path}: no NETS section")
+        fail(TOOL, f"cannot read {path}: {error.strerror}")
+    try:
+        section = Section(text, "NETS")
+    except DefError as error:
+        fail(TOOL, f"{path}: {error}")
     nets = {}
-    for entry in match.group(2).split(";\n"):
-        entry = entry.strip()
-        if not entry:
-            continue
-        if not entry.startswith("- "):
-            fail(f"{path}: unparsed net entry: {entry[:80]}")
-        name = entry.split()[1]
+    for name, entry in section.entries.items():
         routed = entry.find("+ ROUTED")
         wiring = " ".join(entry[routed:].split()) if routed >= 0 else ""
         nets[name] = hashlib.sha256(wiring.encode()).hexdigest()
-    if len(nets) != int(match.group(1)):
-        fail(f"{path}: {len(nets)} nets read, the section gives {match.group(1)}")
     return nets
 
 
@@ -50,15 +40,13 @@ def main():
     start = net_wiring(args.start)
     final = net_wiring(args.def_file)
     try:
-        routed = {line.strip() for line in open(args.routed) if line.strip()}
-    except OSError as error:
-        fail(f"cannot read {args.routed}: {error.strerror}")
-    if not routed:
-        fail(f"{args.routed} names no net")
+        routed = set(read_names(args.routed))
+    except DefError as error:
+        fail(TOOL, str(error))
     missing = [name for name in routed if name not in final and name.replace("[", "\\[").replace("]", "\\]")
                not in final]
     if missing:
-        fail(f"{len(missing)} routed nets are not in {args.def_file}: {', '.join(sorted(missing)[:3])}")
+        fail(TOOL, f"{len(missing)} routed nets are not in {args.def_file}: {', '.join(sorted(missing)[:3])}")
 
     escaped = {name.replace("[", "\\[").replace("]", "\\]") for name in routed} | routed
     changed = sorted(name for name in start if name in final and start[name] != final[name])
