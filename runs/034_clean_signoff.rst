@@ -34,7 +34,10 @@ square on Activ for the layer digests, a stuck-at cell for BIST and the
 faulted netlist of ``make test-equiv-final``. The only failure is the
 workload power check, on the two ratios, as in releases 1.1 and 1.2
 (``tb/pending``). The spare stage's DEF was the same as that of layout 5 of
-runs 033, built before in the working tree.
+runs 033, built before in the working tree. After this run the stage script
+was restructured (commit b353eb4, one worst-slack query and one routed
+padding round shared), and a rerun of the stage gave the same final DEF,
+scan chains and stage reports.
 
 1 Sign-off
 ==========
