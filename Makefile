@@ -138,6 +138,7 @@ include flow/eco.mk
 include flow/spare.mk
 include scripts/spare.mk
 include scripts/hold.mk
+include flow/metal.mk
 
 # ----------------------------------------------------------------------------
 # Checks, picture and equivalence
