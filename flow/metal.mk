@@ -23,6 +23,34 @@ metal-sources: $(METAL_DESIGN)
 metal-synth: $(METAL_DESIGN)
 	$(MAKE) --no-print-directory synth ECO_SUBMAKE=1 BUILD_DIR=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)"
 
-.PHONY: metal-sources metal-synth
+# The stage on the routed release 1.3 database, on spare cells alone
+METAL_PATCH  = metal/parity_clear.eco
+METAL_STAMP  = $(METAL_DIR)/stamps/8_3_metal_change.hash
+METAL_ODB    = $(METAL_DIR)/results/8_3_metal_change.odb
+
+$(METAL_STAMP): FORCE flow/metal_change.tcl flow/common.tcl $(METAL_PATCH) $(METAL_START)/6_final.odb \
+                $(SDC_FILES) $(SHIFT_SDC_FILES)
+	$(call stamp,flow/metal_change.tcl flow/common.tcl $(METAL_PATCH) $(METAL_START)/6_final.odb \
+	  $(SDC_FILES) $(SHIFT_SDC_FILES),$(LAYOUT_SETTINGS))
+
+$(METAL_ODB): $(METAL_STAMP)
+	@mkdir -p $(METAL_DIR)/results $(METAL_DIR)/reports $(METAL_DIR)/logs
+	RESULTS_DIR=$(METAL_DIR)/results REPORTS_DIR=$(METAL_DIR)/reports METAL_PATCH=$(METAL_PATCH) \
+	  START_RESULTS=$(METAL_START) $(PNR_CMD) flow/metal_change.tcl 2>&1 | tee $(METAL_DIR)/logs/8_3_metal_change.log
+	@test -s $@
+
+metal-change: $(METAL_ODB)
+
+# GDS and hand-off views by the frozen design's rules. The chains are those
+# of release 1.3, and the equivalence runs take the synthesis hints of
+# release 1.2, whose netlist the layout still carries.
+metal-gds: $(METAL_ODB) $(METAL_DESIGN)
+	rm -rf $(METAL_DIR)/results/1_synth_hints
+	cp -r $(SPARE_DIR)/results/1_synth_hints $(METAL_DIR)/results/
+	cp $(METAL_START)/scan_chains.txt $(METAL_DIR)/results/scan_chains.txt
+	$(MAKE) --no-print-directory gds handoff ECO_SUBMAKE=1 BUILD_DIR=$(METAL_DIR) FINAL_ODB=$(METAL_ODB) \
+	  RTL_FILES="$(METAL_RTL_FILES)"
+
+.PHONY: metal-sources metal-synth metal-change metal-gds
 
 endif
