@@ -105,6 +105,8 @@ spare cells                     48 clusters, 896 cells; 1,185 added with        
 nets                            857 routed by the stage, 400 others rewired     77 and 78        runs 034
 setup slack, worst              +0.616 ns (func, slow_1p08V_125C)               +0.606 ns        runs 034
 hold slack, worst               +0.127 ns (both modes, fast_1p32V_m40C)         +0.130 ns        runs 034
+synthesized cells               30,806 of release 1.2's patched RTL, which      the same         runs 034
+                                release 1.3 keeps, 6,899 registers
 utilization                     59.1% of the core                               58.2%            runs 034
 full-load power                 10.524 mW, 0.294 mW of it in spare cells        10.202 mW        runs 034
 partial-load power              5.250 mW, 49.9% of full load (49.6% without     5.052 mW, 49.5%  runs 034
@@ -130,6 +132,12 @@ DRC and LVS                     no marker counted (738 inside the pad cells     
 clock tree, ``clk``             2,214 cells, 16 levels, 1.71 to 3.08 ns         2,178 cells,     runs 034
                                                                                 1.70 to 2.89 ns
 ==============================  ==============================================  ===============  ========
+
+The synthesized cells in these notes are sign-off's count of the
+synthesized netlist. The synthesis report counts every instance of the same
+netlist, pads and macros included, and gives 25 more: 30,831 for release
+1.2's patched RTL and 30,772 for the RTL of release 1.1, in builds whose
+final DEFs equal those of runs 030 and 026.
 
 2.3 Open items
 --------------

@@ -514,8 +514,8 @@ The RTL is frozen with ``FILTER_TAPS`` = 18, 30,469 synthesized instances and
 the outline of 6.3. Later RTL changes need a reason from a report, a review
 finding or a failing test. The sample path change for power (runs 016), the
 scheduler fixes (runs 017), the capture writer's clock (runs 020) and the
-core gate (runs 025) bring the count to 30,747 cells, inside the same
-outline.
+core gate (runs 025) bring the count to 30,772 instances (30,747 cells as
+sign-off counts them, runs 026), inside the same outline.
 
 6.5 Power grid
 --------------

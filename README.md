@@ -6,8 +6,9 @@ at 48 MS/s, tracks each bus's quiescent current and returns a compensation
 code, filters and decodes every sensor response in the windows of a
 periodic-mode slot schedule, and holds the frames with status and timestamp
 for the ECU's MCU, which reads them over SPI. The chip runs at 133 MHz, holds
-30,747 synthesized cells and seven SRAM macros, and has a 57-pad ring on
-a 2,725 x 1,749 um die.
+seven SRAM macros and has a 57-pad ring on a 2,725 x 1,749 um die. Its RTL,
+release 1.2's patched RTL, which release 1.3 keeps, synthesizes to 30,806
+cells as sign-off counts them (runs 034).
 
 ![Clampa routed layout](doc/images/clampa_layout.png)
 
@@ -189,7 +190,7 @@ the measured figure and the run that made it (records in `runs/`).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 7.5 ns at slow_1p08V_125C | setup +0.616 ns, hold +0.127 ns (worst of both modes and three corners) | sign-off, runs 034 |
-| Size | about 32,000 instances | 30,806 synthesized cells of the patched RTL, 6,899 registers, 18 taps; 44,378 placed cells with 1,185 spare cells and their buffers | sign-off, runs 034 |
+| Size | about 32,000 instances | 30,806 synthesized cells of release 1.2's patched RTL as sign-off counts them, 6,899 registers, 18 taps; 44,378 placed cells with 1,185 spare cells and their buffers | sign-off, runs 034 |
 | Outline | die at most 4,765,000 um2 | 2,725.00 x 1,748.60 um, 4,764,935 um2, kept by both ECOs | sign-off goals and frozen, runs 034 |
 | Core utilization | 53% | 52.8% at the floorplan, 59.1% on the final layout | `make signoff`, runs 034 |
 | Sample throughput | 48 MS/s, none lost | 50.0 MS/s, 0 lost | sign-off bench, `test=full_load`, runs 034 |
