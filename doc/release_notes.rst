@@ -25,7 +25,7 @@ spare cells and the limitations.
 ==========
 
 The hand-off is listed below. The views of release 1.3 are written to
-``build/clampa_spare/handoff/`` by the rebuild of section 6 and are not kept
+``build/clampa_spare/handoff/`` by the rebuild of section 7 and are not kept
 in the repository. The IR map, the spare-cell map and the layer digests are
 kept in the repository with the make targets that write them.
 
@@ -81,14 +81,27 @@ release 1.2 (Clampa Implementation Specification, section 9), as follows.
   flops.
 - The stage is scripted (``flow/spare_cells.tcl``) on the rebuilt release
   1.2 database, which make first checks against digests that now include the
-  scan chains (runs 032). Release 1.1 is rebuilt and checked as before.
+  scan chains (runs 032). Release 1.1 is rebuilt and checked against its
+  digests as before (runs 028).
 - The sign-off configuration ``clampa_spare`` reads release 1.2's patched
-  synthesis and bench, with a ``[frozen]`` table on the release 1.2 layout.
-  The bench gains three capture cases in ``spare/``: an arm one cycle before
-  an error frame completes, a trigger bus changed during the count, and an
-  error event in the cycle after the last counted sample.
+  synthesis and bench, with the same locked limits and a ``[frozen]`` table
+  on the release 1.2 layout. The bench gains three capture cases, which
+  stand in ``spare/`` as a patch on release 1.2's patched bench: an arm one
+  cycle before an error frame completes, a trigger bus changed during the
+  count, and an error event in the cycle after the last counted sample.
 - The spare-cell map and the layer digests are kept with the release
-  (section 1).
+  (section 1). The map tells a later ECO where each spare cell stands and
+  what it is connected to, and the digests let a later metal-only change
+  show that every layer below Metal1 is unchanged.
+
+The 48 clusters are marked on the final layout below.
+
+.. figure:: images/clampa_spare_cells.png
+   :width: 100%
+   :alt: Spare-cell clusters of release 1.3
+
+   The spare-cell clusters of release 1.3 over its final layout, drawn by
+   ``make spare-picture`` (runs 034).
 
 2.2 Figures
 -----------
@@ -99,16 +112,21 @@ The figures of release 1.3 are listed below with those of release 1.2.
 Figure                          Release 1.3                                     Release 1.2      Run
 ==============================  ==============================================  ===============  ========
 sign-off                        SIGNOFF PASS, 30 checks (``clampa_spare``)      30 checks        runs 034
-spare cells                     48 clusters, 896 cells; 1,185 added with        31 added         runs 034
-                                buffers and delay cells (goal at most 1,792),
-                                none moved, resized or removed
+spare cells                     48 clusters, 896 cells; 1,185 added with 97     31 added         runs 034
+                                buffers for the spare clocks, resets and scan
+                                enables, 189 delay cells on the new scan links
+                                and 3 repair buffers (goal at most 1,792); no
+                                start cell moved, resized or removed
 nets                            857 routed by the stage, 400 others rewired     77 and 78        runs 034
 setup slack, worst              +0.616 ns (func, slow_1p08V_125C)               +0.606 ns        runs 034
 hold slack, worst               +0.127 ns (both modes, fast_1p32V_m40C)         +0.130 ns        runs 034
 synthesized cells               30,806 of release 1.2's patched RTL, which      the same         runs 034
                                 release 1.3 keeps, 6,899 registers
-utilization                     59.1% of the core                               58.2%            runs 034
-full-load power                 10.524 mW, 0.294 mW of it in spare cells        10.202 mW        runs 034
+utilization                     59.1% of the core, 0.7 points of it spare       58.2%            runs 034
+                                cells
+full-load power                 10.524 mW, 0.294 mW (2.8%) of it in spare       10.202 mW        runs 034
+                                cells, most in their clock buffers and the
+                                clock pins of their flops
 partial-load power              5.250 mW, 49.9% of full load (49.6% without     5.052 mW, 49.5%  runs 034
                                 the spare cells; target 40%)
 idle power                      1.922 mW, 18.3% of full load (18.3% without     1.863 mW, 18.3%  runs 034
@@ -122,7 +140,8 @@ clocks                          slew 129.6 ps; ``smp_clk`` port registers       
 scan                            4 chains of 1,744 to 1,745 flops, 6,979         1,724 to 1,725   runs 034
                                 flops, no mismatch
 equivalence                     final netlist equal to the patched RTL at all   the same         runs 034
-                                6,899 registers, spare flops present
+                                6,899 real registers, the 80 spare flops
+                                present
 memory BIST, loop latency       every macro passes in 2,570 cycles; 3 to 4      the same         runs 034
                                 ``clk`` cycles
 coverage                        98.9% of lines, 98.3% of branches, 90% and      the same         runs 034
@@ -165,6 +184,18 @@ spare flops' power              each spare gate is tied open, so that sign-off f
 3 Release 1.2
 =============
 
+Release 1.2 is release 1.1 with one function added, capture triggered by a
+frame of the trigger bus that completes with an error status
+(``CAPTURE_CONTROL[3]``, Clampa Interface Specification, sections 6.2 and
+7.3). It was made as a functional ECO on the release 1.1 layout, at commit
+6eb1588 (runs 029 to 031). The whole sign-off of ``clampa_eco`` ended with
+SIGNOFF PASS and 30 checks passed (runs 030), and the release sign-off of
+the same build with SIGNOFF PASS and 31 checks passed (runs 031). Timing
+closes in both modes at all three corners. Neither release 1.2 nor release
+1.1 is signed off against its specification, because the workload power
+check fails on two ratios after four attempts while sign-off passes
+(sections 3.3 and 4.3).
+
 3.1 Changes since 1.1
 ---------------------
 
@@ -199,9 +230,14 @@ The figures of release 1.2 are listed below with those of release 1.1.
 Figure                          Release 1.2                                     Release 1.1      Run
 ==============================  ==============================================  ===============  ========
 sign-off                        SIGNOFF PASS, 30 checks (``clampa_eco``)        29 checks        runs 030
-ECO cells                       31 added (goal at most 60), 8 removed, none     -                runs 030
+ECO cells                       31 added (2 scan flops, 21 gates, 7 repair      -                runs 030
+                                buffers and a clock buffer; goal at most 60),
+                                8 frozen cells removed that the patch left
+                                without a load, 6 frozen pins rewired, none
                                 moved or resized
-nets                            77 routed by the ECO stage, 155 rerouted        -                runs 030
+nets                            77 routed by the ECO stage; sign-off counts     -                runs 030
+                                155 rerouted, because the router also moved
+                                wires of neighbouring nets
 setup slack, worst              +0.606 ns (func, slow_1p08V_125C)               +0.593 ns        runs 030
 hold slack, worst               +0.130 ns (both modes, fast_1p32V_m40C)         +0.130 ns        runs 030
 synthesized cells               30,806, of them 6,899 registers                 30,747, 6,897    runs 030
@@ -248,10 +284,13 @@ idle power ratio                18.3% against 15% (runs 030), as in release 1.1,
                                 power at idle.
 partial-load power ratio        49.5% against 40% (runs 030), as in release 1.1.
 equivalence fault test          fixed: ``make test-equiv-final`` got no answer in the
-                                first make signoff run of runs 030 with its old fault.
-                                With the fault moved to a counter that runs from reset,
-                                it failed the faulted netlist in three runs and in a
-                                second clean make signoff (runs 030).
+                                first make signoff run of runs 030, because the checker
+                                gave no answer for its fault, planted deep in the filter.
+                                With the fault moved to a counter that runs from reset, it failed
+                                the faulted netlist in three runs and in a second clean
+                                make signoff at commit fe67e52 (77 minutes, runs 030),
+                                which ended with SIGNOFF PASS and 31 checks, with only
+                                the workload power check failed, on the two ratios.
 rerouted nets                   the router moved wires of 78 neighbouring nets besides the
                                 77 that the ECO stage routed; holding them was not tried.
 ==============================  ==========================================================
@@ -419,7 +458,68 @@ in runs 017. The top routing layer is no longer an open item, because a
 layout measure now holds every signal and clock wire to Metal1 to Metal5
 (runs 020).
 
-6 Rebuild
+6 Equivalence with the RTL
+==========================
+
+Sign-off's ``rtl`` check compares the netlist with the RTL at every output
+and register. It passes in every run of release 1.0, but with a note that a
+part of its compare points is not proved and rests on 64 random runs of
+20,000 cycles. In the release sign-off of release 1.0 (runs 021) the note
+reads as below.
+
+.. code-block:: text
+
+   not a full proof: 187 of 22030 compare points rest on 20000 random cycles (u_core.u_chip_timing.change_size[1], u_core.u_chip_timing.g_bus[3].detected_q, u_core.u_filter_array.half_sum[10] and 184 more)
+
+The count depends on the netlist and on the run. All four sign-offs of the
+1.0 RTL (runs 020 and 021) left 187, though not always the same 187, and the
+sign-offs of the earlier RTL left 201 (runs 011) and 99 (runs 014). The
+points are registers loaded from wide arithmetic: 137 in the filter array
+(the upper 13 bits of each of the nine tap products and 20 bits of the
+adder tree's sum), 48 in the symbol decoder (the DC gain and the per-bus
+level references) and 2 in the chip timing. The Clampa Verification Plan,
+section 6.1, lists them by register and says why each is hard to prove. The
+counts of the later releases are listed below.
+
+=======  =============================  ========
+Release  Points left to random cycles   Run
+=======  =============================  ========
+1.1      191 of 22,031                  runs 026
+1.2      185 of 22,037                  runs 030
+1.3      185 of 22,037                  runs 034
+=======  =============================  ========
+
+``make equiv-final`` proves the hand-off netlist equal to the RTL with the
+equivalence checker, with every register compared in every cycle as well as
+the outputs and macro pins. Its runs are listed below.
+
+=======  ====================================  ==========================================  ========
+Release  Netlist and time                      Result                                      Run
+=======  ====================================  ==========================================  ========
+1.0      hand-off netlist, 22 s on 4 threads   pass, all 187 points among the registers    runs 023
+                                               proved
+1.1      hand-off netlist, 14 s on 8 threads   pass                                        runs 026
+1.2      ECO hand-off netlist against the      pass at all 6,899 registers                 runs 030
+         patched RTL, 14 s
+1.3      final netlist, with 80 spare flops    pass at all 6,899 real registers; only      runs 034
+         that the RTL lacks, 16 s on 8         the flops that the spare plan lists are
+         threads                               left out, and any other register without
+                                               a reference stops the run
+=======  ====================================  ==========================================  ========
+
+``make test-equiv-final`` shows the check failing on a copy of the hand-off
+netlist with one gate changed. Its fault first sat in a filter multiplier,
+where the checker needs a trace of about 9,900 steps from reset. It failed
+the copy in two runs on the release 1.1 netlist (524 s and 512 s) and got
+no answer in the make signoff runs of release 1.1 and of runs 030. The
+fault now sits in the sample capture's microsecond cycle counter, which runs
+from reset, and the test failed the copy at the fifth frame in each of three
+runs, two on the release 1.2 netlist (57 s and 55 s) and one on the release
+1.1 netlist (60 s), on 4 threads (runs 030). On the final netlist of release
+1.3 it again fails its copy at the fifth frame (runs 034). Both runs follow
+sign-off in ``make signoff``.
+
+7 Rebuild
 =========
 
 The release is rebuilt from a clean checkout with the command below. The
@@ -446,10 +546,12 @@ min. ``SIGNOFF_RECORD=--record`` adds the sign-off figures to
 check fails on both of them, and the command ends with a failure line that
 names the checks.
 
-Release 1.2 alone is rebuilt and signed off with ``make signoff-eco``, and
-release 1.1 with ``make signoff-frozen``, at this commit or at their own
+Each release can also be rebuilt from its own commit. Release 1.2 alone is
+rebuilt and signed off with ``make signoff-eco``, and release 1.1 with ``make signoff-frozen``, at this commit or at their own
 commits 6eb1588 and bcf4cdf, where ``make signoff`` does the same; their
 sources are frozen. Release 1.2's ``make signoff`` took 67 to 88 minutes
-(runs 030 and a later clean run of commit c83f7ac) and release 1.1's 75 minutes to 1 h 46 min (runs 026 and a later
-clean run). Release 1.0 is rebuilt with ``make signoff`` at its commit
-1e4d8df.
+on 8 threads (runs 030 and a later clean run of commit c83f7ac) and release
+1.1's 75 minutes to 1 h 46 min (runs 026 and a later clean run). Release 1.0
+is rebuilt with ``make signoff`` at its commit 1e4d8df. ``signoff run
+signoff/clampa_eco.toml`` or ``signoff/clampa.toml`` signs off a rebuilt
+database alone (runs 030).
