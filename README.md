@@ -111,52 +111,28 @@ are the kit's.
 
 ## Use
 
-The tools that the flow needs are listed in `tools/README.rst`, with their
-versions and the step that each runs. The sign-off command `signoff` is also
-required, and only its SIGNOFF PASS counts as signed off.
+The tools of the flow, their versions and the step that each runs are
+listed in Tools, sections 1 and 2 (`tools/`). The sign-off command `signoff`
+is also required, and only its SIGNOFF PASS counts as signed off. The main
+commands are listed below, and the Clampa Integration Notes, section 8, list
+every make target.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks (this is the test command) |
 | `make place` | synthesis, floorplan, power grid, placement and scan |
 | `make gds handoff` | clock trees, routing, GDS with seal ring and fill, hand-off views |
-| `make signoff` | release 1.3 from an empty build folder: the release 1.1 database and its rebuild check, the release 1.2 ECO and its rebuild check, the proofs on the patched RTL, the spare stage, its check, map, rerouted-net count, picture and layer digests, the whole sign-off of `clampa_spare` and, on the final layout, the layout measures, the clock tree report, the read-back of the hand-off views, the worst endpoints, the IR map, the pictures, `make checks`, BIST and the equivalence of the hand-off netlist (`SIGNOFF_RECORD=--record` records the figures, `SIGNOFF_RELEASE=--release` applies the release bars) |
+| `make signoff` | release 1.3 from an empty build folder, with the rebuilds of releases 1.1 and 1.2, the spare stage, the whole sign-off of `clampa_spare` and the project's checks on the final layout |
 | `make signoff-eco` | the same for release 1.2 alone, with the sign-off of `clampa_eco` |
 | `make signoff-frozen` | the same for release 1.1 alone, with the sign-off of `clampa` |
-| `make eco-gds` | the patched sources, their synthesis, the proved patch plan, the ECO stage on the release 1.1 database, and the ECO layout's GDS and hand-off views in `build/clampa_eco/` |
-| `make rebuild-check` | the release 1.1 final DEF, GDS with its header dates cleared and hand-off netlist against the digests of runs 026 (`make test-rebuild-check` shows it failing on a moved cell) |
-| `make eco-formal` | the four proofs and their bad cases on the patched RTL, and a writer without the frame term, which must fail |
-| `make spare-gds` | the spare plan, the spare stage on the release 1.2 database, and the final layout's GDS and hand-off views in `build/clampa_spare/` |
-| `make eco-rebuild-check` | the release 1.2 final DEF, GDS without dates, hand-off netlist and scan chains against the digests of runs 032 (`make test-eco-rebuild-check` shows it failing) |
-| `make spare-check` | the spare rules on the final layout: reach, flop-to-gate distance, wrapper gates, ties, inputs, chains and units (`make test-spare-check` shows it failing on three bad layouts) |
-| `make spare-map` | the spare-cell map of the final layout for a later ECO, `build/clampa_spare/results/spare_map.tsv` |
-| `make spare-rerouted` | the nets that the router rewired besides those the spare stage routed |
-| `make spare-layer-digest` | one digest for each layer of the final GDS (`make layer-digest-check LAYER_SCOPE=base LAYER_DIGEST=runs/034_release_1.3_layers.txt` checks a later GDS against those of release 1.3 below Metal1) |
-| `make hold-route` | the spare stage's nets routed with every other net held as special wiring, a trial apart from the stage (runs 033) |
-| `make eco-picture` | the ECO's added and removed cells over the frozen layout, into `doc/images/` |
-| `make final-checks` | `make checks` on the final layout of a finished build |
-| `make bench-overlap` | the windows run, which ends with the late windows at normal and bunched word spacing, in the four-state simulator |
-| `make formal-window-enable` | the proof that the registered level-1 request covers the window region (each `formal-` target and its `test-` target read the RTL from `FORMAL_RTL_DIR`, `rtl` by default) |
-| `make formal-capture-writer` | the proof that the capture writer's gate drops no register change |
-| `make formal-capture-mask` | the proof that the capture writer's sample inputs are held at zero while capture is not armed |
-| `make formal-core-gate` | the proof that the core gate is open whenever a gate below it is enabled, over the gates found below it in the design |
-| `make power-tree` | the workload power and power table after the clock tree, with parasitics estimated from the placement |
-| `make clock-tree-report` | cells, gates, levels and insertion of each clock tree of the final layout |
-| `make worst-endpoints` | the ten worst func setup endpoints at the slow corner with their path classes |
-| `make power-table` | the workload power of the last power check by unit and cell class |
-| `make power-record` | the run record of the last power check by register group, clock gate and sample path stage, with the clk trunk's sinks and the window gate's enable terms |
+| `make spare-gds` | the spare stage on the release 1.2 database and the final layout's GDS and hand-off views |
 | `make checks` | scan shift, reset, clock gating, SRAM enables, power and loop latency on a netlist |
+| `make final-checks` | `make checks` on the final layout of a finished build |
+| `make equiv-final` | the hand-off netlist against the RTL, every register, output and macro pin compared |
 | `make picture` | the layout pictures of the final layout, into `doc/images/` |
-| `make ir-map` | the static IR drop map at 1.25 x full load of the final layout, into `doc/images/` (`IR_POWER` names the per-instance power of full load, by default that of the whole sign-off) |
-| `make handoff-check` | reads every hand-off view back and holds each mode's worst slack at the slow corner, timed alone, to sign-off's (`HANDOFF_SIGNOFF` names the sign-off output folder) |
-| `make equiv-final` | the hand-off netlist against the RTL, every register, output and macro pin compared (`EQUIV_SIGNOFF_POINTS` names sign-off's list of points left to simulation, each of which must then be among them) |
-| `make test-equiv-final` | the same run on a copy of the hand-off netlist with one gate of the sample capture's microsecond cycle counter changed, chosen from the netlist alone among those shown to change the counter from reset, on 4 threads, which must fail and name a register of that counter |
-| `make check-bist` | the bench's BIST run on the hand-off netlist, with each macro's cycles and result |
 
 Build results go to `build/`. The hand-off views (the final GDS, LEF,
 Liberty at three corners, netlist, SPEF, and the SDC of the func and shift
 modes) are written to `build/clampa_spare/handoff/` for release 1.3,
 `build/clampa_eco/handoff/` for release 1.2 and `build/clampa/handoff/` for
-release 1.1. `make test-handoff-check` and
-`make test-check-bist` show both checks failing, on a bad set of views and
-on an SRAM model with one stuck-at cell.
+release 1.1.
