@@ -46,6 +46,12 @@ EQUIV_RUN        = tools/equiv.sh
 EQUIV_BUDGET    ?= 1800
 export EQUIV_BUDGET
 
+# An ECO plan's patched netlist against the synthesis of the patched RTL,
+# register by register
+EQUIV_PLAN_RUN     = tools/plan_equiv.sh
+PLAN_EQUIV_BUDGET ?= 1200
+export PLAN_EQUIV_BUDGET
+
 # Sign-off's list of the registers that its RTL check left to simulation,
 # such as build/signoff-full/rtl/points.txt. When it is given, a register
 # comparison passes only if every one of them was compared.
