@@ -84,6 +84,25 @@ test-eco-plan-proof: $(ECO_PLAN)
 	@grep -q "^eco_plan: FAIL: no plan proved equal .*response_data" $(CHECKS_DIR)/test-eco_plan.log || \
 	  { echo "eco_plan: the corrupted read path was not found"; exit 1; }
 
+# The frozen netlist with the plan applied, proved equal to the patched
+# synthesis register by register, and the same proof on the plan with the
+# corrupted read-path rewire, which must fail
+ECO_PLAN_NETLIST = $(ECO_DIR)/results/7_0_eco_plan.v
+ECO_PLAN_EQUIV   = $(ECO_DIR)/eco_plan_equiv
+
+eco-plan-equiv: $(ECO_PLAN)
+	python3 scripts/eco_patch_netlist.py --old $(FROZEN_DIR)/results/6_eco.v --plan $(ECO_PLAN) --out $(ECO_PLAN_NETLIST)
+	$(EQUIV_PLAN_RUN) $(ECO_PLAN_EQUIV) $(ECO_SYNTH) $(ECO_PLAN_NETLIST)
+
+test-eco-plan-equiv: $(ECO_PLAN)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/eco_patch_netlist.py --old $(FROZEN_DIR)/results/6_eco.v --plan $(ECO_PLAN) \
+	  --corrupt '$(ECO_CORRUPT)' --out $(CHECKS_DIR)/eco_corrupt.v
+	$(call expect_fail,plan_equiv,$(EQUIV_PLAN_RUN) $(CHECKS_DIR)/eco_corrupt_equiv $(ECO_SYNTH) \
+	  $(CHECKS_DIR)/eco_corrupt.v)
+	@grep -q '^plan_equiv: FAIL: differs at .*response_data' $(CHECKS_DIR)/test-plan_equiv.log || \
+	  { echo "plan_equiv: the corrupted read path was not found"; exit 1; }
+
 # The patch on the routed database of the frozen build. A new register
 # further than the reach from its clock leaf's driver gets a clock buffer.
 ECO_STAMP          = $(ECO_DIR)/stamps/7_1_eco_function.hash
@@ -190,7 +209,8 @@ ci-eco-function: $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/eco_function
 
 .PHONY: eco-sources eco-synth eco-plan eco-function eco-gds eco-picture test-eco-plan test-eco-sources ci-eco-function \
-        eco-formal test-eco-plan-proof eco-rebuild-check test-eco-rebuild-check eco-rebuild-digest
+        eco-formal test-eco-plan-proof eco-plan-equiv test-eco-plan-equiv eco-rebuild-check test-eco-rebuild-check \
+        eco-rebuild-digest
 
 endif
 
