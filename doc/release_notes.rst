@@ -83,9 +83,9 @@ release 1.2 (Clampa Implementation Specification, section 9), as follows.
   1.2 database, which make first checks against digests that now include the
   scan chains (runs 032). Release 1.1 is rebuilt and checked against its
   digests as before (runs 028).
-- The sign-off configuration ``clampa_spare`` reads release 1.2's patched
-  synthesis and bench, with the same locked limits and a ``[frozen]`` table
-  on the release 1.2 layout. The bench gains three capture cases, which
+- The sign-off configuration ``clampa_spare`` (``signoff/clampa_spare.toml``)
+  reads release 1.2's patched synthesis and bench, with the same locked
+  limits and a ``[frozen]`` table on the release 1.2 layout. The bench gains three capture cases, which
   stand in ``spare/`` as a patch on release 1.2's patched bench: an arm one
   cycle before an error frame completes, a trigger bus changed during the
   count, and an error event in the cycle after the last counted sample.

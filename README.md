@@ -6,8 +6,8 @@ at 48 MS/s, tracks each bus's quiescent current and returns a compensation
 code, filters and decodes every sensor response in the windows of a
 periodic-mode slot schedule, and holds the frames with status and timestamp
 for the ECU's MCU, which reads them over SPI. The chip runs at 133 MHz, holds
-seven SRAM macros and has a 57-pad ring on a 2,725 x 1,749 um die. Its RTL,
-release 1.2's patched RTL, which release 1.3 keeps, synthesizes to 30,806
+seven SRAM macros and has a 57-pad ring on a 2,725 x 1,749 um die. The RTL
+of release 1.3, which is release 1.2's patched RTL, synthesizes to 30,806
 cells as sign-off counts them (runs 034).
 
 ![Clampa routed layout](doc/images/clampa_layout.png)
