@@ -85,10 +85,11 @@ release 1.2 (Clampa Implementation Specification, section 9), as follows.
   digests as before (runs 028).
 - The sign-off configuration ``clampa_spare`` (``signoff/clampa_spare.toml``)
   reads release 1.2's patched synthesis and bench, with the same locked
-  limits and a ``[frozen]`` table on the release 1.2 layout. The bench gains three capture cases, which
-  stand in ``spare/`` as a patch on release 1.2's patched bench: an arm one
-  cycle before an error frame completes, a trigger bus changed during the
-  count, and an error event in the cycle after the last counted sample.
+  limits and a ``[frozen]`` table on the release 1.2 layout. The bench
+  gains three capture cases, which stand in ``spare/`` as a patch on
+  release 1.2's patched bench: an arm one cycle before an error frame
+  completes, a trigger bus changed during the count, and an error event in
+  the cycle after the last counted sample.
 - The spare-cell map and the layer digests are kept with the release
   (section 1). The map tells a later ECO where each spare cell stands and
   what it is connected to, and the digests let a later metal-only change
@@ -283,10 +284,10 @@ idle power ratio                18.3% against 15% (runs 030), as in release 1.1,
                                 four attempts of release 1.1. The ECO adds no measurable
                                 power at idle.
 partial-load power ratio        49.5% against 40% (runs 030), as in release 1.1.
-equivalence fault test          fixed: ``make test-equiv-final`` got no answer in the
-                                first make signoff run of runs 030, because the checker
-                                gave no answer for its fault, planted deep in the filter.
-                                With the fault moved to a counter that runs from reset, it failed
+equivalence fault test          fixed: ``make test-equiv-final`` failed in the first make
+                                signoff run of runs 030, because the checker gave no
+                                answer for its fault, planted deep in the filter. With the
+                                fault moved to a counter that runs from reset, it failed
                                 the faulted netlist in three runs and in a second clean
                                 make signoff at commit fe67e52 (77 minutes, runs 030),
                                 which ended with SIGNOFF PASS and 31 checks, with only
@@ -516,8 +517,8 @@ fault now sits in the sample capture's microsecond cycle counter, which runs
 from reset, and the test failed the copy at the fifth frame in each of three
 runs, two on the release 1.2 netlist (57 s and 55 s) and one on the release
 1.1 netlist (60 s), on 4 threads (runs 030). On the final netlist of release
-1.3 it again fails its copy at the fifth frame (runs 034). Both runs follow
-sign-off in ``make signoff``.
+1.3 it again fails its copy at the fifth frame (runs 034). Both targets run
+after sign-off in ``make signoff``.
 
 7 Rebuild
 =========
@@ -547,7 +548,8 @@ check fails on both of them, and the command ends with a failure line that
 names the checks.
 
 Each release can also be rebuilt from its own commit. Release 1.2 alone is
-rebuilt and signed off with ``make signoff-eco``, and release 1.1 with ``make signoff-frozen``, at this commit or at their own
+rebuilt and signed off with ``make signoff-eco``, and release 1.1 with
+``make signoff-frozen``, at this commit or at their own
 commits 6eb1588 and bcf4cdf, where ``make signoff`` does the same; their
 sources are frozen. Release 1.2's ``make signoff`` took 67 to 88 minutes
 on 8 threads (runs 030 and a later clean run of commit c83f7ac) and release
