@@ -23,23 +23,49 @@ metal-sources: $(METAL_DESIGN)
 metal-synth: $(METAL_DESIGN)
 	$(MAKE) --no-print-directory synth ECO_SUBMAKE=1 BUILD_DIR=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)"
 
-# The stage on the routed release 1.3 database, on spare cells alone
-METAL_PATCH  = metal/parity_clear.eco
-METAL_STAMP  = $(METAL_DIR)/stamps/8_3_metal_change.hash
-METAL_ODB    = $(METAL_DIR)/results/8_3_metal_change.odb
+# The stage on the routed release 1.3 database, on spare cells alone. Its
+# own route gives the count of nets that the router disturbs, and the final
+# wiring comes from the held-net route, which disturbs none.
+METAL_PATCH      = metal/parity_clear.eco
+METAL_STAMP      = $(METAL_DIR)/stamps/8_3_metal_change.hash
+METAL_CHANGE_ODB = $(METAL_DIR)/results/8_3_metal_change.odb
+METAL_HOLD_DIR   = $(METAL_DIR)/hold
+METAL_ROUTED_DEF = $(METAL_HOLD_DIR)/spliced.def
+METAL_ODB        = $(METAL_DIR)/results/8_4_metal_final.odb
+METAL_NETS       = $(METAL_DIR)/reports/8_3_metal_change.nets.txt
 
-$(METAL_STAMP): FORCE flow/metal_change.tcl flow/common.tcl $(METAL_PATCH) $(METAL_START)/6_final.odb \
-                $(SDC_FILES) $(SHIFT_SDC_FILES)
-	$(call stamp,flow/metal_change.tcl flow/common.tcl $(METAL_PATCH) $(METAL_START)/6_final.odb \
-	  $(SDC_FILES) $(SHIFT_SDC_FILES),$(LAYOUT_SETTINGS))
+$(METAL_STAMP): FORCE flow/metal_change.tcl flow/metal_paths.tcl flow/common.tcl $(METAL_PATCH) \
+                $(METAL_START)/6_final.odb $(SDC_FILES) $(SHIFT_SDC_FILES)
+	$(call stamp,flow/metal_change.tcl flow/metal_paths.tcl flow/common.tcl $(METAL_PATCH) \
+	  $(METAL_START)/6_final.odb $(SDC_FILES) $(SHIFT_SDC_FILES),$(LAYOUT_SETTINGS))
 
-$(METAL_ODB): $(METAL_STAMP)
+$(METAL_CHANGE_ODB): $(METAL_STAMP)
 	@mkdir -p $(METAL_DIR)/results $(METAL_DIR)/reports $(METAL_DIR)/logs
 	RESULTS_DIR=$(METAL_DIR)/results REPORTS_DIR=$(METAL_DIR)/reports METAL_PATCH=$(METAL_PATCH) \
 	  START_RESULTS=$(METAL_START) $(PNR_CMD) flow/metal_change.tcl 2>&1 | tee $(METAL_DIR)/logs/8_3_metal_change.log
 	@test -s $@
 
+$(METAL_ROUTED_DEF): $(METAL_CHANGE_ODB) scripts/hold.mk scripts/def_preroute.py scripts/def_hold_nets.py \
+                     scripts/def_hold_release.py scripts/def_splice.py flow/hold_route.tcl flow/hold_check.tcl
+	rm -rf $(METAL_HOLD_DIR)
+	$(MAKE) --no-print-directory hold-route HOLD_DIR=$(METAL_HOLD_DIR) HOLD_START_DEF=$(METAL_START)/6_final.def \
+	  HOLD_AFTER_DEF=$(METAL_DIR)/results/8_3_metal_change.def HOLD_ROUTED_NETS=$(METAL_NETS)
+	@test -s $@
+
+$(METAL_ODB): $(METAL_ROUTED_DEF) flow/metal_final.tcl flow/metal_paths.tcl
+	RESULTS_DIR=$(METAL_DIR)/results REPORTS_DIR=$(METAL_DIR)/reports METAL_PATCH=$(METAL_PATCH) \
+	  METAL_ROUTED_DEF=$(METAL_ROUTED_DEF) $(PNR_CMD) flow/metal_final.tcl 2>&1 | tee $(METAL_DIR)/logs/8_4_metal_final.log
+	@test -s $@
+
 metal-change: $(METAL_ODB)
+
+# Nets that the router rewired besides those that the stage routed, in the
+# stage's own route and in the held-net route
+metal-rerouted: $(METAL_ODB)
+	python3 scripts/rerouted_nets.py --start $(METAL_START)/6_final.def --def $(METAL_DIR)/results/8_3_metal_change.def \
+	  --routed $(METAL_NETS) --report $(METAL_DIR)/reports/8_3_rerouted_nets.rpt
+	python3 scripts/rerouted_nets.py --start $(METAL_START)/6_final.def --def $(METAL_DIR)/results/6_final.def \
+	  --routed $(METAL_NETS) --report $(METAL_DIR)/reports/8_4_rerouted_nets.rpt
 
 # GDS and hand-off views by the frozen design's rules. The chains are those
 # of release 1.3, and the equivalence runs take the synthesis hints of
@@ -51,6 +77,6 @@ metal-gds: $(METAL_ODB) $(METAL_DESIGN)
 	$(MAKE) --no-print-directory gds handoff ECO_SUBMAKE=1 BUILD_DIR=$(METAL_DIR) FINAL_ODB=$(METAL_ODB) \
 	  RTL_FILES="$(METAL_RTL_FILES)"
 
-.PHONY: metal-sources metal-synth metal-change metal-gds
+.PHONY: metal-sources metal-synth metal-change metal-rerouted metal-gds
 
 endif

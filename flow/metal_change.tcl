@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source $::env(PNR_HOOKS)
+source flow/metal_paths.tcl
 
 read_corner_libraries
 read_db $::env(START_RESULTS)/6_final.odb
@@ -127,41 +128,14 @@ puts "metal: $antenna_nets nets over their antenna ratio"
 # Timing of the changed paths
 # ============================================================================
 
-# Every new path ends at a moved pin: in both modes at the flow's corners
-proc report_paths {mode} {
-  set pins $::endpoints
-  set report [open $::reports_dir/8_3_metal_$mode.paths.rpt w]
-  puts $report "# metal change $mode: pin slow_setup fast_setup slow_hold fast_hold"
-  foreach pin [lsort -unique $pins] {
-    set line [format "%-64s" $pin]
-    foreach {delay corner} {max slow max fast min slow min fast} {
-      set worst ""
-      foreach path [find_timing_paths -to [get_pins $pin] -path_delay $delay -corner $corner] {
-        set slack [get_property $path slack]
-        if {$worst == "" || $slack < $worst} {
-          set worst $slack
-        }
-      }
-      if {$worst == ""} {
-        append line "       -"
-      } else {
-        append line [format " %7.3f" $worst]
-      }
-    }
-    puts $report $line
-  }
-  puts $report "# end"
-  close $report
-}
-
 extract_parasitics -for_timing {*}$extract_args
-report_paths func
+report_paths 8_3_metal_func $endpoints
 report_timing_setup 8_3_metal_func
 
 set_mode shift
 read_constraints 8_3_metal_shift $::env(SHIFT_SDC_FILES)
 extract_parasitics -for_timing {*}$extract_args
-report_paths shift
+report_paths 8_3_metal_shift $endpoints
 
 # ============================================================================
 # Figures and results
@@ -201,11 +175,6 @@ drt::check_drc -output_file $::reports_dir/8_3_metal_change.check_drc.rpt
 check_routed_wiring
 report_stage 8_3_metal_change
 save_stage 8_3_metal_change
-save_stage 6_final
-
-write_verilog -remove_cells [list $::env(IO_CORNER_CELL) {*}$::env(IO_FILLER_CELLS) \
-                               $::env(IO_BONDPAD_NAME) {*}$::env(FILL_CELLS)] \
-  $::results_dir/8_metal.v
 
 if {$added || $changed} {
   error "metal: $added cells added and $changed start cells changed"
