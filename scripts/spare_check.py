@@ -10,6 +10,7 @@ import time
 from collections import Counter, defaultdict
 
 from chip_netlist import CheckError
+from metal_patch import moved_pins, used_spares
 from spare_layout import (BUFFER, CLOCK_GATE, CLUSTER_CELLS, FLOPS, GATE, LINK, TIE_OUTPUTS, TREE_INPUTS,
                           Layout, assign_units, clusters_of, distance, read_chains, read_lefs, read_plan,
                           registers_of, unescape, unit_of)
@@ -30,6 +31,7 @@ def main():
     parser.add_argument("--clock-pad", required=True, help="pad instance of the core clock")
     parser.add_argument("--scan-enable-pad", required=True)
     parser.add_argument("--excluded-gates", nargs="*", default=[], help="wrapper gates that no spare gate may use")
+    parser.add_argument("--patch", help="metal patch whose spare cells are in use")
     args = parser.parse_args()
 
     start = time.monotonic()
@@ -71,6 +73,8 @@ def check(args):
     for pad in (args.clock_pad, args.scan_enable_pad):
         if pad not in layout.components:
             raise CheckError(f"{args.def_file}: pad {pad} missing")
+    used = used_spares(args.patch) if args.patch else {}
+    moved = moved_pins(args.patch) if args.patch else {}
 
     faults = []
     summary = []
@@ -79,13 +83,15 @@ def check(args):
     faults += contents(clusters, plan)
     reach_faults, worst = register_reach(clusters, registers, args.register_reach)
     faults += reach_faults
-    flop_faults, flop_rows = flop_distances(layout, clusters, args)
+    flop_faults, flop_rows = flop_distances(layout, clusters, args, used)
     faults += flop_faults
-    gate_faults, gate_rows = gate_clocks(layout, clusters, args)
+    gate_faults, gate_rows = gate_clocks(layout, clusters, args, used)
     faults += gate_faults
-    faults += ties(layout, clusters, owner)
-    faults += tree_inputs(layout, clusters, registers, args.scan_enable_pad)
-    chain_faults, chain_rows = chain_checks(layout, clusters, chains, planned_chains, args)
+    faults += ties(layout, clusters, owner, used)
+    faults += tree_inputs(layout, clusters, registers, args.scan_enable_pad, used)
+    if args.patch:
+        faults += used_cells(layout, clusters, owner, used, moved)
+    chain_faults, chain_rows = chain_checks(layout, clusters, chains, planned_chains, args, used)
     faults += chain_faults
     assign_units(clusters, registers, args.units, args.register_reach)
     served = defaultdict(list)
@@ -100,6 +106,9 @@ def check(args):
     buffers = Counter(component.master for cluster in clusters for component in cluster.extra.values())
     summary.append(f"spare_check: {len(clusters)} clusters, {sum(masters.values())} spare cells, "
                    f"{sum(buffers.values())} other cells named spare_cNN_*, {len(registers)} registers")
+    if args.patch:
+        summary.append(f"spare_check: {args.patch} uses {len(used)} spare cells and moves {len(moved)} other pins; "
+                       f"the rules for free spares hold for the other {sum(masters.values()) - len(used)}")
     summary.append("spare cells per master:")
     for master, count in sorted(masters.items()):
         summary.append(f"  {master:<20} {count:>5}")
@@ -176,8 +185,8 @@ def register_reach(clusters, registers, limit):
     return faults, worst
 
 
-def flop_distances(layout, clusters, args):
-    """Each spare flop near its gate, or clocked by a buffer beside the gate."""
+def flop_distances(layout, clusters, args, used):
+    """Each free spare flop near its gate, or clocked by a buffer beside the gate."""
     faults = []
     rows = defaultdict(dict)
     for cluster in clusters:
@@ -186,7 +195,7 @@ def flop_distances(layout, clusters, args):
             continue
         for suffix in FLOPS:
             flop = cluster.cells.get(suffix)
-            if flop is None:
+            if flop is None or flop.name in used:
                 continue
             reach = distance(layout.center(flop.name), layout.center(gate.name))
             rows[cluster.label][suffix] = f"{reach:.1f}"
@@ -217,14 +226,14 @@ def is_wrapper(layout, instance):
             and "clockgate$" not in instance)
 
 
-def gate_clocks(layout, clusters, args):
-    """Each spare gate clocked by a wrapper gate whose only root is the core clock pad."""
+def gate_clocks(layout, clusters, args, used):
+    """Each free spare gate clocked by a wrapper gate whose only root is the core clock pad."""
     faults = []
     rows = {}
     clock_root = {(args.clock_pad, "p2c")}
     for cluster in clusters:
         gate = cluster.cells.get(GATE)
-        if gate is None:
+        if gate is None or gate.name in used:
             continue
         net, driver, passed = layout.source(gate.name, "CLK")
         if driver is None:
@@ -246,8 +255,9 @@ def gate_clocks(layout, clusters, args):
     return faults, rows
 
 
-def ties(layout, clusters, owner):
-    """Tie nets that stay in their cluster, and tied inputs on a tie cell of the same cluster."""
+def ties(layout, clusters, owner, used):
+    """Tie nets that stay in their cluster, and the inputs of free spares on a tie cell of
+    the same cluster."""
     faults = []
     for cluster in clusters:
         for suffix, component in cluster.cells.items():
@@ -262,6 +272,8 @@ def ties(layout, clusters, owner):
                     where = f"cluster {owner[instance].label}" if instance in owner else "not a spare cell"
                     faults.append(f"tie net {net} of {component.name} has a load {instance} {pin} ({where})")
         for suffix, component in cluster.cells.items():
+            if component.name in used:
+                continue
             macro = layout.macros[component.master]
             for pin in macro.inputs():
                 net = layout.net_of.get((component.name, pin))
@@ -282,7 +294,7 @@ def ties(layout, clusters, owner):
     return faults
 
 
-def tree_inputs(layout, clusters, registers, scan_enable_pad):
+def tree_inputs(layout, clusters, registers, scan_enable_pad, used):
     """Scan enable from the scan-enable pad, reset from a root that resets registers."""
     faults = []
     reset_roots = set()
@@ -293,7 +305,7 @@ def tree_inputs(layout, clusters, registers, scan_enable_pad):
     for cluster in clusters:
         for suffix in (GATE,) + FLOPS:
             component = cluster.cells.get(suffix)
-            if component is None or (component.name, "SCE") not in layout.net_of:
+            if component is None or component.name in used or (component.name, "SCE") not in layout.net_of:
                 continue
             _, driver, passed = layout.source(component.name, "SCE", LINK)
             if driver != (scan_enable_pad, "p2c") or inversions(layout, passed) % 2:
@@ -308,12 +320,53 @@ def tree_inputs(layout, clusters, registers, scan_enable_pad):
     return faults
 
 
+def used_cells(layout, clusters, owner, used, moved):
+    """Inputs of used spares on driven nets, their unused inputs on ties of their own
+    cluster, their outputs with loads, and every connection as the patch gives it."""
+    faults = []
+    spares = {component.name: component for cluster in clusters for component in cluster.cells.values()}
+    for instance, pins in sorted(used.items()):
+        component = spares.get(instance)
+        if component is None:
+            faults.append(f"the patch uses {instance}, which is no spare cell of the layout")
+            continue
+        cluster = owner[instance]
+        macro = layout.macros[component.master]
+        for pin in macro.inputs():
+            net = layout.net_of.get((instance, pin))
+            if net is None:
+                faults.append(f"used spare {instance} input {pin} is unconnected")
+                continue
+            driver = layout.driver(net)
+            if driver is None:
+                faults.append(f"used spare {instance} input {pin} is on net {net} without a single driver")
+            elif layout.master(driver[0]) in TIE_OUTPUTS and owner.get(driver[0]) is not cluster:
+                faults.append(f"used spare {instance} input {pin} is on tie net {net} of {driver[0]}, "
+                              f"not on a tie cell of {cluster.label}")
+        for pin in macro.outputs():
+            net = layout.net_of.get((instance, pin))
+            if net is None:
+                faults.append(f"used spare {instance} output {pin} is unconnected")
+            elif not layout.loads(net):
+                faults.append(f"used spare {instance} output {pin} on net {net} drives no load")
+    given = {(instance, pin): net for instance, pins in used.items() for pin, net in pins.items()}
+    for (instance, pin), net in sorted({**given, **moved}.items()):
+        if instance not in layout.components:
+            if instance not in used:
+                faults.append(f"the patch moves {instance} {pin}, but {instance} is not in the layout")
+            continue
+        placed = layout.net_of.get((instance, pin))
+        if placed != net:
+            faults.append(f"{instance} {pin} is on net {placed or '(none)'} in the layout, the patch gives {net}")
+    return faults
+
+
 def inversions(layout, passed):
     return sum(1 for instance in passed if layout.master(instance).startswith("sg13g2_inv_"))
 
 
-def chain_checks(layout, clusters, chains, planned_chains, args):
-    """Chain lengths, spare flops per chain and the links beside every spare flop."""
+def chain_checks(layout, clusters, chains, planned_chains, args, used):
+    """Chain lengths, spare flops per chain and the links beside every free spare flop."""
     faults = []
     rows = []
     spare_flops = {cluster.cells[suffix].name for cluster in clusters for suffix in FLOPS if suffix in cluster.cells}
@@ -329,12 +382,14 @@ def chain_checks(layout, clusters, chains, planned_chains, args):
                 continue
             spares += 1
             placed[instance].append((chain, position))
+            if instance in used:
+                continue
             if position > 0:
                 _, driver, passed = layout.source(instance, "SCD", LINK)
                 if driver != (members[position - 1], "Q") or inversions(layout, passed) % 2:
                     faults.append(f"chain {chain} position {position}: {instance} SCD does not come from "
                                   f"{members[position - 1]} Q")
-            if position + 1 < len(members):
+            if position + 1 < len(members) and members[position + 1] not in used:
                 _, driver, passed = layout.source(members[position + 1], "SCD", LINK)
                 if driver != (instance, "Q") or inversions(layout, passed) % 2:
                     faults.append(f"chain {chain} position {position + 1}: {members[position + 1]} SCD does not "
