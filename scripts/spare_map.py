@@ -9,12 +9,13 @@ import sys
 from pathlib import Path
 
 from chip_netlist import CheckError
+from metal_patch import used_spares
 from spare_layout import (FLOPS, GATE, SPARE_NAME, TIE_OUTPUTS, TREE_INPUTS, Layout, assign_units, clusters_of,
                           read_chains, read_lefs, registers_of, unescape)
 
 COLUMNS = ["kind", "cluster", "unit", "instance", "master", "x_um", "y_um", "orient", "window_um", "plan", "ties",
            "clock_net", "clock_leaf", "wrapper_gate", "wrapper_enable", "open_full", "open_partial", "open_idle",
-           "reset_net", "scan_enable_net", "chain", "position"]
+           "reset_net", "scan_enable_net", "chain", "position", "use"]
 WORKLOADS = ("full", "partial", "idle")
 PLAN_ROW = re.compile(r"(\d+) (\w+) +\( *(-?[\d.]+) +(-?[\d.]+)\) +\( *(-?[\d.]+) +(-?[\d.]+)\) +"
                       r"\[(-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)\] +(.+)")
@@ -65,7 +66,7 @@ def net(layout, instance, pin):
     return layout.net_of.get((instance, pin), "-")
 
 
-def rows_of(layout, clusters, chains, fractions, windows):
+def rows_of(layout, clusters, chains, fractions, windows, used):
     positions = {instance: (chain, position) for chain, members in chains.items()
                  for position, instance in enumerate(members)}
     rows = []
@@ -94,6 +95,9 @@ def rows_of(layout, clusters, chains, fractions, windows):
             if output:
                 tied = [f"{output}={net(layout, component.name, output)}"]
             row["ties"] = " ".join(tied) or "-"
+            if suffix not in cluster.extra:
+                pins = used.get(component.name)
+                row["use"] = "used " + " ".join(f"{pin}={net}" for pin, net in pins.items()) if pins else "free"
             if suffix == GATE:
                 row["clock_net"] = net(layout, component.name, "CLK")
                 _, driver, passed = layout.source(component.name, "CLK")
@@ -131,6 +135,7 @@ def main():
     parser.add_argument("--register-reach", type=float, default=200.0, help="um")
     parser.add_argument("--open-fractions", help="power record with the open fraction of every gate")
     parser.add_argument("--plan-report", help="placement plan's report with the window of every cluster")
+    parser.add_argument("--patch", help="metal patch whose spare cells are in use")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -146,7 +151,12 @@ def main():
         assign_units(clusters, registers_of(layout), args.units, args.register_reach)
         fractions = open_fractions(args.open_fractions) if args.open_fractions else {}
         windows = plan_windows(args.plan_report) if args.plan_report else {}
-        rows = rows_of(layout, clusters, chains, fractions, windows)
+        used = used_spares(args.patch) if args.patch else {}
+        spares = {component.name for cluster in clusters for component in cluster.cells.values()}
+        unknown = sorted(set(used) - spares)
+        if unknown:
+            raise CheckError(f"{args.patch} uses {unknown[0]}, which is no spare cell of {args.def_file}")
+        rows = rows_of(layout, clusters, chains, fractions, windows, used)
     except CheckError as error:
         print(f"spare_map: cannot run: {error}")
         return 2
@@ -161,6 +171,8 @@ def main():
         f"# Open fractions of the wrapper gates per workload come from {source}, where a dash",
         "# means that no clock edge reached the gate. Names are as in the DEF, and '-' marks no value.",
     ]
+    if args.patch:
+        header.append(f"# A spare that {args.patch} uses is marked used with the pins and nets that the patch gives.")
     text = "\n".join(header + ["\t".join(COLUMNS)]
                      + ["\t".join(row.get(column, "-") for column in COLUMNS) for row in rows]) + "\n"
     output = Path(args.output)
@@ -168,7 +180,8 @@ def main():
     output.write_text(text)
     spares = sum(1 for row in rows if row["kind"] == "spare")
     missing = sorted({row["wrapper_gate"] for row in rows if row.get("wrapper_gate") and row.get("open_full") == "-"})
-    print(f"spare_map: {output}: {len(clusters)} clusters, {spares} spare cells, "
+    in_use = f" ({len(used)} used)" if args.patch else ""
+    print(f"spare_map: {output}: {len(clusters)} clusters, {spares} spare cells{in_use}, "
           f"{len(rows) - spares - len(clusters)} clock buffers")
     for wrapper in missing:
         print(f"spare_map: no open fraction for {wrapper}")
