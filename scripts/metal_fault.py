@@ -85,20 +85,25 @@ def main():
         print(f"metal_fault: input_floating.def: {instance} {pin} taken off net {net}")
 
         # An unused input on a tie of another cluster
-        own = cluster_label(instance)
-        drivers = {pin: layout.driver(context.moves[(instance, pin)]) for pin in macro.inputs()}
-        tied = [pin for pin, driver in drivers.items() if driver and layout.master(driver[0]) in TIE_OUTPUTS]
+        tied = []
+        for instance in sorted(context.used):
+            pins = context.macros[layout.components[instance].master].inputs()
+            drivers = {pin: layout.driver(context.moves[(instance, pin)]) for pin in pins}
+            tied += [(instance, pin) for pin, driver in drivers.items()
+                     if driver and layout.master(driver[0]) in TIE_OUTPUTS]
         if not tied:
-            raise CheckError(f"{instance} has no tied input")
+            raise CheckError(f"no used spare of {args.patch} has a tied input")
+        instance, pin = tied[0]
+        own = cluster_label(instance)
         other = next(net for net in sorted(layout.nets)
                      if re.fullmatch(r"spare_c\d+_(?:lo_\d+|hi)", net) and cluster_label(net) != own)
         foreign = Design(out / "patched.def")
-        move(foreign, context.moves[(instance, tied[0])], instance, tied[0], other)
+        move(foreign, context.moves[(instance, pin)], instance, pin, other)
         foreign.write(out / "tie_other.def")
-        (out / "tie_other.expect").write_text(f"spare_check: FAIL: used spare {instance} input {tied[0]} is on "
+        (out / "tie_other.expect").write_text(f"spare_check: FAIL: used spare {instance} input {pin} is on "
                                               f"tie net {other} of {layout.driver(other)[0]}, not on a tie cell "
                                               f"of {own}\n")
-        print(f"metal_fault: tie_other.def: {instance} {tied[0]} moved to {other}")
+        print(f"metal_fault: tie_other.def: {instance} {pin} moved to {other}")
     except (CheckError, DefError) as error:
         print(f"metal_fault: cannot run: {error}")
         return 2
