@@ -426,11 +426,13 @@ def listing(args, context):
     for label in sorted(clusters):
         lines.append(f"  {label:<8} {len(clusters[label]):>5}  {' '.join(sorted(clusters[label]))}")
 
+    width = max([len("instance")] + [len(row[0]) for row in rows])
+    net_width = max([len("net")] + [len(row[2]) for row in rows])
     lines += ["", "Wires of the used spares and moved pins (Manhattan distance between cell origins in um)",
-              f"  {'instance':<40} {'pin':<8} {'net':<36} {'kind':<6} {'um':>8}  far end"]
+              f"  {'instance':<{width}} {'pin':<8} {'net':<{net_width}} {'kind':<6} {'um':>8}  far end"]
     for instance, pin, net, end, kind, reach in rows:
         shown = f"{reach:.2f}" if reach is not None else "-"
-        lines.append(f"  {instance:<40} {pin:<8} {net:<36} {kind:<6} {shown:>8}  {end}")
+        lines.append(f"  {instance:<{width}} {pin:<8} {net:<{net_width}} {kind:<6} {shown:>8}  {end}")
 
     measured = [row for row in rows if row[5] is not None]
     longest = max(measured, key=lambda row: row[5]) if measured else None
