@@ -137,6 +137,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/spare.mk
 include scripts/spare.mk
+include scripts/metal.mk
 include scripts/hold.mk
 include flow/metal.mk
 
