@@ -72,8 +72,9 @@ endef
 # patch of the cases, text of the expected line
 metal_case = $(call expect_metal_line,$(METAL_RUN) check $(METAL_ARGS) --patch $(METAL_CASE)/$(1).eco,'FAIL: $(2)')
 
-# One nand2 of c12 driving a new net into one existing input passes, then
-# every bad patch fails with its own line. The release 1.3 netlist with the
+# One nand2 of c12 driving a new net into one existing input passes and
+# leaves every spare flop free, a patch using flop 0 of c12 leaves it out of
+# the free list, then every bad patch fails with its own line. The release 1.3 netlist with the
 # nand2 renamed, and with the moved input taken out, must stop the netlist.
 test-metal-patch:
 	@mkdir -p $(METAL_CASE_BAD)
@@ -84,6 +85,10 @@ test-metal-patch:
 	grep -q '^ *\.Y(metal_test_inverse));' $(METAL_CASE_BAD)/good.v
 	$(METAL_RUN) list $(METAL_ARGS) --patch $(METAL_CASE)/good.eco --output $(METAL_CASE_BAD)/good.rpt
 	$(METAL_RUN) free-flops $(METAL_ARGS) --patch $(METAL_CASE)/good.eco --output $(METAL_CASE_BAD)/free_flops.txt
+	test $$(grep -vc '^#' $(METAL_CASE_BAD)/free_flops.txt) = $$(grep -c ' sg13g2_sdfrbpq_' $(METAL_PLAN))
+	$(METAL_RUN) free-flops $(METAL_ARGS) --patch $(METAL_CASE)/flop.eco --output $(METAL_CASE_BAD)/free_flops_used.txt
+	! grep -q ' spare_c12_flop_0 ' $(METAL_CASE_BAD)/free_flops_used.txt
+	test $$(( $$(grep -vc '^#' $(METAL_CASE_BAD)/free_flops_used.txt) + 1 )) = $$(grep -c ' sg13g2_sdfrbpq_' $(METAL_PLAN))
 	$(call metal_case,input_floating,line 2: used spare spare_c12_nand2_0 does not list B)
 	$(call metal_case,tie_other,line 2: spare_c12_nand2_0 B is on tie net spare_c13_hi of spare_c13_tiehi)
 	$(call metal_case,unknown_pin,line 3: _46216_ (sg13g2_a21oi_1) has no pin C)
@@ -112,7 +117,7 @@ test-metal-patch:
 	  { cat $(METAL_CASE_LOG); echo "metal_patch: no cannot-run on a missing patch"; exit 1; }; fi
 
 # The test patch put into a copy of the release 1.3 DEF passes the spare
-# check; the copy with the nand2's first input floating, the copy with its
+# check and is marked used in the map; the copy with the nand2's first input floating, the copy with its
 # tie taken from another cluster and the unpatched DEF fail
 METAL_FAULT_DIR = $(CHECKS_DIR)/metal_spare_bad
 METAL_SPARE_RUN = python3 scripts/spare_check.py --chains $(SPARE_CHAINS) --plan $(SPARE_PLAN) $(SPARE_ARGS) \
@@ -122,6 +127,11 @@ METAL_FAULTS    = input_floating tie_other
 test-metal-spare-check:
 	python3 scripts/metal_fault.py $(METAL_ARGS) --patch $(METAL_CASE)/good.eco --out $(METAL_FAULT_DIR)
 	$(METAL_SPARE_RUN) --def $(METAL_FAULT_DIR)/patched.def
+	python3 scripts/spare_map.py --def $(METAL_FAULT_DIR)/patched.def --chains $(SPARE_CHAINS) --lefs $(ALL_LEFS) \
+	  --units $(SPARE_UNITS) --open-fractions $(SPARE_OPEN) --patch $(METAL_CASE)/good.eco \
+	  --output $(METAL_FAULT_DIR)/spare_map.tsv
+	awk -F'\t' '$$4 == "spare_c12_nand2_0" && $$NF == "used A=_02315_ B=spare_c12_hi Y=metal_test_inverse"' \
+	  $(METAL_FAULT_DIR)/spare_map.tsv | grep -q .
 	$(foreach fault,$(METAL_FAULTS),$(call expect_spare_line,$(METAL_SPARE_RUN) --def $(METAL_FAULT_DIR)/$(fault).def, \
 	  -f $(METAL_FAULT_DIR)/$(fault).expect))
 	$(call expect_spare_line,$(METAL_SPARE_RUN) --def $(METAL_START_DEF),'used spare spare_c12_nand2_0 output Y is unconnected')
