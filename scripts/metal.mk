@@ -76,6 +76,7 @@ metal_case = $(call expect_metal_line,$(METAL_RUN) check $(METAL_ARGS) --patch $
 # leaves every spare flop free, a patch using flop 0 of c12 leaves it out of
 # the free list, then every bad patch fails with its own line. The release 1.3 netlist with the
 # nand2 renamed, and with the moved input taken out, must stop the netlist.
+# A missing patch and a start DEF without nets cannot run.
 test-metal-patch:
 	@mkdir -p $(METAL_CASE_BAD)
 	$(METAL_RUN) check $(METAL_ARGS) --patch $(METAL_CASE)/good.eco
@@ -115,6 +116,12 @@ test-metal-patch:
 	  echo "metal_patch: passed a missing patch"; exit 1; else test $$? = 2 && \
 	  grep -q '^metal_patch: cannot run: .*patch missing' $(METAL_CASE_LOG) || \
 	  { cat $(METAL_CASE_LOG); echo "metal_patch: no cannot-run on a missing patch"; exit 1; }; fi
+	sed '/^NETS /,/^END NETS/d' $(METAL_START_DEF) > $(METAL_CASE_BAD)/no_nets.def
+	@if $(METAL_RUN) check --def $(METAL_CASE_BAD)/no_nets.def --plan $(METAL_PLAN) --lefs $(ALL_LEFS) \
+	  --patch $(METAL_CASE)/good.eco > $(METAL_CASE_LOG); then echo "metal_patch: passed a DEF without nets"; exit 1; \
+	  else test $$? = 2 && \
+	  grep -q '^metal_patch: cannot run: .*no NETS section' $(METAL_CASE_LOG) || \
+	  { cat $(METAL_CASE_LOG); echo "metal_patch: no cannot-run on a DEF without nets"; exit 1; }; fi
 
 # The test patch put into a copy of the release 1.3 DEF passes the spare
 # check and is marked used in the map; the copy with the nand2's first input floating, the copy with its
