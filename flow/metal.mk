@@ -9,7 +9,8 @@ METAL_SRC        = $(METAL_DIR)/src
 METAL_PATCHES    = $(sort $(wildcard metal/*.patch))
 METAL_DESIGN     = $(METAL_SRC)/design.json
 METAL_RTL_FILES  = $(addprefix $(METAL_SRC)/,$(RTL_FILES))
-METAL_SYNTH      = $(METAL_DIR)/results/1_synth.v
+METAL_SYNTH_DIR  = $(METAL_DIR)/synth
+METAL_SYNTH      = $(METAL_SYNTH_DIR)/results/1_synth.v
 METAL_START      = $(SPARE_DIR)/results
 
 # Release 1.3's sources with the parity count fix and REVISION
@@ -19,9 +20,36 @@ $(METAL_DESIGN): $(ECO_PATCHES) $(SPARE_PATCHES) $(METAL_PATCHES) design.json $(
 metal-sources: $(METAL_DESIGN)
 
 # Synthesis of the patched RTL by the frozen design's script, the reference
-# of the equivalence runs
+# of sign-off's equivalence. It has a folder of its own, because the layout's
+# results carry release 1.2's synthesis hints.
 metal-synth: $(METAL_DESIGN)
-	$(MAKE) --no-print-directory synth ECO_SUBMAKE=1 BUILD_DIR=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)"
+	$(MAKE) --no-print-directory synth ECO_SUBMAKE=1 BUILD_DIR=$(METAL_SYNTH_DIR) RTL_FILES="$(METAL_RTL_FILES)"
+
+# The patch on release 1.3's netlist against the patched RTL, register by
+# register, before any layout. Only the spare flops that the patch leaves
+# free have no reference. A copy of the patch with one connection moved must
+# fail at the counter bit that it feeds.
+METAL_PROOF_DIR = $(METAL_DIR)/patch_proof
+METAL_PROOF_RUN = RESULTS_DIR=$(METAL_PROOF_DIR) RTL_FILES="$(METAL_RTL_FILES)" \
+                  EQUIV_SPARES=$(abspath $(METAL_FREE_FLOPS)) $(EQUIV_RUN)
+METAL_BAD_MOVE  = s/^spare spare_c00_nor2_1 A=metal_count_dn2 B=metal_parity_clear_c00 /spare spare_c00_nor2_1 A=metal_count_dn2 B=metal_parity_change /
+
+metal-patch-proof: $(METAL_DESIGN) metal-patch-check metal-patch-netlist metal-free-flops
+	rm -rf $(METAL_PROOF_DIR)/1_synth_hints
+	@mkdir -p $(METAL_PROOF_DIR)
+	cp -r $(SPARE_DIR)/results/1_synth_hints $(METAL_PROOF_DIR)/
+	$(METAL_PROOF_RUN) $(METAL_PROOF_DIR)/run $(METAL_NETLIST) registers 2>&1 | tee $(METAL_DIR)/logs/8_2_patch_proof.log
+
+test-metal-patch-proof: CHECKS_DIR = $(METAL_DIR)/checks
+test-metal-patch-proof: metal-patch-proof
+	@mkdir -p $(CHECKS_DIR)
+	sed '$(METAL_BAD_MOVE)' $(METAL_PATCH) > $(CHECKS_DIR)/moved.eco
+	@! cmp -s $(METAL_PATCH) $(CHECKS_DIR)/moved.eco || { echo "metal proof: the bad patch equals the patch"; exit 1; }
+	$(METAL_RUN) apply --patch $(CHECKS_DIR)/moved.eco $(METAL_ARGS) --netlist $(METAL_START_NETLIST) \
+	  --output $(CHECKS_DIR)/moved.v
+	$(call expect_fail,equivalence,$(METAL_PROOF_RUN) $(CHECKS_DIR)/moved_proof $(CHECKS_DIR)/moved.v registers)
+	@grep -qF 'FAIL: register u_core.u_sample_fifo.parity_errors[2]' $(CHECKS_DIR)/test-equivalence.log || \
+	  { echo "metal proof: counter bit 2 was not named as differing"; exit 1; }
 
 # The stage on the routed release 1.3 database, on spare cells alone. Its
 # own route gives the count of nets that the router disturbs, and the final
@@ -77,6 +105,6 @@ metal-gds: $(METAL_ODB) $(METAL_DESIGN)
 	$(MAKE) --no-print-directory gds handoff ECO_SUBMAKE=1 BUILD_DIR=$(METAL_DIR) FINAL_ODB=$(METAL_ODB) \
 	  RTL_FILES="$(METAL_RTL_FILES)"
 
-.PHONY: metal-sources metal-synth metal-change metal-rerouted metal-gds
+.PHONY: metal-sources metal-synth metal-patch-proof test-metal-patch-proof metal-change metal-rerouted metal-gds
 
 endif

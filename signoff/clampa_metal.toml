@@ -8,7 +8,7 @@ design  = "build/clampa_metal/src/design.json"
 
 # The patched RTL's synthesis, and the layout with the spare cells rewired
 [files]
-synth = "build/clampa_metal/results/1_synth.v"
+synth = "build/clampa_metal/synth/results/1_synth.v"
 def   = "build/clampa_metal/results/6_final.def"
 gds   = "build/clampa_metal/results/6_final.gds"
 
