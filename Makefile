@@ -311,7 +311,7 @@ SPARE_CHECKS         = rebuild-check test-rebuild-check eco-rebuild-check test-e
                        eco-formal spare-check test-spare-check spare-map spare-rerouted test-spare-rerouted spare-picture \
                        spare-layer-digest test-spare-layer-digest
 
-signoff:
+signoff-spare:
 	rm -rf $(BUILD_DIR) $(ECO_DIR) $(SPARE_DIR)
 	$(MAKE) --no-print-directory gds handoff
 	$(MAKE) --no-print-directory eco-gds
@@ -321,6 +321,33 @@ signoff:
 	  signoff run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) --out $(SPARE_SIGNOFF_OUT) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || \
 	    failed="$$failed signoff"; \
 	  for step in $(SIGNOFF_AFTER); do $(SPARE_MAKE) $$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# Release 1.4: releases 1.1, 1.2 and 1.3 rebuilt and checked against their
+# digests, the patch proved before layout, the metal change on the release
+# 1.3 layout, its whole sign-off and the own checks on the final layout
+METAL_SIGNOFF_CONFIG = signoff/clampa_metal.toml
+METAL_SIGNOFF_OUT   ?= build/signoff-metal
+METAL_MAKE           = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(METAL_DIR) FINAL_ODB=$(METAL_ODB) \
+                       RTL_FILES="$(METAL_RTL_FILES)" SIGNOFF_CONFIG=$(METAL_SIGNOFF_CONFIG) \
+                       SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) EQUIV_SPARES=$(abspath $(METAL_FREE_FLOPS))
+METAL_BEFORE         = rebuild-check test-rebuild-check eco-rebuild-check test-eco-rebuild-check \
+                       spare-rebuild-check test-spare-rebuild-check metal-synth metal-patch-proof test-metal-patch-proof
+METAL_CHECKS         = metal-patch-list metal-spare-check test-metal-spare-check metal-spare-map metal-rerouted \
+                       metal-layer-check test-metal-layer-digest metal-layer-digest metal-picture
+
+signoff:
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(SPARE_DIR) $(METAL_DIR)
+	$(MAKE) --no-print-directory gds handoff
+	$(MAKE) --no-print-directory eco-gds
+	$(MAKE) --no-print-directory spare-gds
+	@failed=""; \
+	  for step in $(METAL_BEFORE); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  $(MAKE) --no-print-directory metal-gds || failed="$$failed metal-gds"; \
+	  for step in $(METAL_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  signoff run $(METAL_SIGNOFF_CONFIG) -j $(THREADS) --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || \
+	    failed="$$failed signoff"; \
+	  for step in $(SIGNOFF_AFTER); do $(METAL_MAKE) $$step || failed="$$failed $$step"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # The own checks alone, on the final layout
@@ -376,5 +403,5 @@ clean-layout:
 FORCE:
 
 .PHONY: ci-function ci-early FORCE synth floorplan place cts route gds handoff picture ci equiv check-reports \
-        check-floorplan test-check-floorplan clean-layout signoff signoff-eco signoff-frozen signoff-quick final-checks measure-layout \
+        check-floorplan test-check-floorplan clean-layout signoff signoff-spare signoff-eco signoff-frozen signoff-quick final-checks measure-layout \
         test-measure-layout power-tree sample-path-wires equiv-final test-equiv-final

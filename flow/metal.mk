@@ -105,6 +105,27 @@ metal-gds: $(METAL_ODB) $(METAL_DESIGN)
 	$(MAKE) --no-print-directory gds handoff ECO_SUBMAKE=1 BUILD_DIR=$(METAL_DIR) FINAL_ODB=$(METAL_ODB) \
 	  RTL_FILES="$(METAL_RTL_FILES)"
 
-.PHONY: metal-sources metal-synth metal-patch-proof test-metal-patch-proof metal-change metal-rerouted metal-gds
+# Layer digests of the final GDS against release 1.3's, which list the masks
+# that changed and fail on any base layer; the release 1.4 digests; and the
+# digest test on this GDS
+METAL_LAYERS     = $(METAL_DIR)/results/layer_digest.txt
+METAL_LAYER_BASE = runs/034_release_1.3_layers.txt
+
+metal-layer-check:
+	$(MAKE) --no-print-directory layer-digest-check ECO_SUBMAKE=1 BUILD_DIR=$(METAL_DIR) LAYER_DIGEST=$(METAL_LAYER_BASE) \
+	  LAYER_SCOPE=base 2>&1 | tee $(METAL_DIR)/reports/8_5_layers.rpt; exit $${PIPESTATUS[0]}
+
+metal-layer-digest:
+	$(MAKE) --no-print-directory layer-digest ECO_SUBMAKE=1 BUILD_DIR=$(METAL_DIR) LAYER_DIGEST=$(METAL_LAYERS) \
+	  LAYER_SOURCE="final GDS of release 1.4, commit $$(git rev-parse --short HEAD)"
+
+test-metal-layer-digest:
+	$(MAKE) --no-print-directory test-layer-digest ECO_SUBMAKE=1 BUILD_DIR=$(METAL_DIR)
+
+# The function checks of release 1.4's sources, beside the earlier ones in CI
+ci-metal-function: $(METAL_DESIGN)
+	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/metal_function
+
+.PHONY: metal-layer-check metal-layer-digest test-metal-layer-digest ci-metal-function metal-sources metal-synth metal-patch-proof test-metal-patch-proof metal-change metal-rerouted metal-gds
 
 endif
