@@ -92,12 +92,47 @@ spare-layer-digest:
 test-spare-layer-digest:
 	$(MAKE) --no-print-directory test-layer-digest ECO_SUBMAKE=1 BUILD_DIR=$(SPARE_DIR)
 
+# Rebuild check of the release 1.3 layout, which the metal-only change of
+# release 1.4 starts from
+SPARE_DIGEST      = runs/036_release_1.3_digest.txt
+SPARE_FINAL_DEF   = $(SPARE_DIR)/results/6_final.def
+SPARE_FINAL_GDS   = $(SPARE_DIR)/results/6_final.gds
+SPARE_CHAINS      = $(SPARE_DIR)/results/scan_chains.txt
+SPARE_NETLIST     = $(SPARE_DIR)/handoff/$(DESIGN_NAME).v
+SPARE_REBUILD_BAD = $(SPARE_DIR)/checks/rebuild_bad
+SPARE_VIEWS       = --def $(SPARE_FINAL_DEF) --gds $(SPARE_FINAL_GDS) --netlist $(SPARE_NETLIST) \
+                    --chains $(SPARE_CHAINS) --threads $(THREADS)
+
+spare-rebuild-check:
+	python3 scripts/rebuild_digest.py $(SPARE_VIEWS) --check $(SPARE_DIGEST)
+
+# A re-dated GDS must pass, a moved spare cell and two swapped flops must not
+test-spare-rebuild-check: CHECKS_DIR = $(SPARE_DIR)/checks
+test-spare-rebuild-check:
+	python3 scripts/rebuild_fault.py --def $(SPARE_FINAL_DEF) --gds $(SPARE_FINAL_GDS) --chains $(SPARE_CHAINS) \
+	  --cell 'spare_' --out $(SPARE_REBUILD_BAD)
+	python3 scripts/rebuild_digest.py --def $(SPARE_FINAL_DEF) --gds $(SPARE_REBUILD_BAD)/redated.gds \
+	  --netlist $(SPARE_NETLIST) --chains $(SPARE_CHAINS) --threads $(THREADS) --check $(SPARE_DIGEST)
+	$(call expect_fail,rebuild_digest,python3 scripts/rebuild_digest.py --def $(SPARE_REBUILD_BAD)/moved.def \
+	  --gds $(SPARE_FINAL_GDS) --netlist $(SPARE_NETLIST) --chains $(SPARE_REBUILD_BAD)/swapped_chains.txt \
+	  --threads $(THREADS) --check $(SPARE_DIGEST))
+	@grep -q '^rebuild_digest: FAIL: def, chains differ' $(CHECKS_DIR)/test-rebuild_digest.log || \
+	  { echo "rebuild_digest: the moved spare cell and the swapped flops were not both found"; exit 1; }
+
+# Writes the digests from the clean build of the release 1.3 commit, given
+# as SPARE_DIR
+spare-rebuild-digest:
+	test "$(THREADS)" = "$(FROZEN_THREADS)"
+	python3 scripts/rebuild_digest.py $(SPARE_VIEWS) --write $(SPARE_DIGEST) \
+	  --source "clean build of commit 6703ba0, runs 034"
+
 # The spare cells marked on the whole die
 spare-picture:
 	$(PYTHON_EXE) scripts/spare_picture.py --start $(SPARE_START)/6_final.def --def $(SPARE_DIR)/results/6_final.def \
 	  --lef $(ALL_LEFS) --fill $(FILL_CELLS) --picture $(PICTURE_DIR)/$(DESIGN_NAME)_spare_cells.png
 
 .PHONY: ci-spare-function spare-sources spare-plan spare-cells spare-gds spare-picture spare-rerouted test-spare-rerouted \
-        spare-layer-digest test-spare-layer-digest
+        spare-layer-digest test-spare-layer-digest \
+        spare-rebuild-check test-spare-rebuild-check spare-rebuild-digest
 
 endif

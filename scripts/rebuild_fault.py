@@ -10,17 +10,19 @@ import sys
 from pathlib import Path
 
 
-def moved_def(source, target):
-    """The DEF with its first placed standard cell one site to the right."""
+def moved_def(source, target, cell):
+    """The DEF with its first placed standard cell whose name starts with
+    the given text one site to the right."""
     lines = Path(source).read_text().splitlines(keepends=True)
-    placed = re.compile(r"^(\s*- \S+ sg13g2_\S+ .*\+ PLACED \( )(\d+) (\d+ \) \w+ ;.*)$", re.S)
+    placed = re.compile(r"^(\s*- (\S+) sg13g2_\S+ .*\+ PLACED \( )(\d+) (\d+ \) \w+ ;.*)$", re.S)
     for number, line in enumerate(lines):
         match = placed.match(line)
-        if match:
-            lines[number] = f"{match.group(1)}{int(match.group(2)) + 480} {match.group(3)}"
+        if match and match.group(2).startswith(cell):
+            lines[number] = f"{match.group(1)}{int(match.group(3)) + 480} {match.group(4)}"
             Path(target).write_text("".join(lines))
-            return line.split()[1]
-    sys.exit(f"rebuild_fault: no placed standard cell in {source}")
+            return match.group(2)
+    named = f" named {cell}*" if cell else ""
+    sys.exit(f"rebuild_fault: no placed standard cell{named} in {source}")
 
 
 def swapped_chains(source, target):
@@ -65,12 +67,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--chains")
+    parser.add_argument("--cell", default="", help="start of the name of the cell to move")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    cell = moved_def(args.def_file, out / "moved.def")
+    cell = moved_def(args.def_file, out / "moved.def", args.cell)
     headers = redated_gds(args.gds, out / "redated.gds")
     print(f"rebuild_fault: moved {cell} by one site, redated {headers} GDS headers")
     if args.chains:
