@@ -59,4 +59,5 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 37    spare nets around held wires    route        -        -        -         -          -      -           ``033_held_route``
 38    clean build 1.3, SIGNOFF PASS   sign-off     +0.616   0.000    +0.127    -          0      1,253,477   ``034_clean_signoff``
 39    release sign-off of that build  sign-off     +0.616   0.000    +0.127    -          0      1,253,477   ``035_release``
+40    release 1.3 rebuilt to digests  rebuild      -        -        -         -          -      -           ``036_release_1.3_digest``
 ====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================
