@@ -228,6 +228,36 @@ class Drawing:
             raise LayoutError(f"no picture written to {path}")
 
 
+class Legend:
+    """Swatches and their titles in columns, on a strip below a picture's area."""
+
+    def __init__(self, entries, area, label_size):
+        self.entries = entries
+        self.area = area
+        self.label_size = label_size
+        self.line = 1.8 * label_size
+        longest = max(len(title) for _, _, title in entries)
+        self.columns = max(1, min(len(entries), int((area[2] - area[0]) // (longest * CHARACTER_WIDTH * label_size
+                                                                           + 2.5 * self.line))))
+        rows = -(-len(entries) // self.columns)
+        self.box = (area[0], area[1] - (rows + 1) * self.line, area[2], area[1])
+        self.canvas = (area[0], self.box[1], area[2], area[3])
+
+    def add_styles(self, drawing):
+        """The strip and swatch styles, made where the legend is to lie in the drawing order."""
+        self.strip = drawing.style("legend", fill="#ffffff", frame="#ffffff")
+        self.swatches = {name: drawing.style(name, fill=fill, frame="#404040") for name, fill, _ in self.entries}
+
+    def draw(self, drawing, text_style):
+        drawing.box(self.strip, self.box)
+        column_width = (self.area[2] - self.area[0]) / self.columns
+        for index, (name, _, title) in enumerate(self.entries):
+            x = self.area[0] + (index % self.columns) * column_width + self.line
+            y = self.area[1] - self.line * (1 + index // self.columns)
+            drawing.box(self.swatches[name], (x, y - 0.35 * self.line, x + self.line, y + 0.35 * self.line))
+            drawing.text(text_style, title, x + 1.4 * self.line, y, self.label_size, align="left")
+
+
 def colour(text):
     return int(text.lstrip("#"), 16)
 

@@ -10,8 +10,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from layout_draw import (CHARACTER_WIDTH, Drawing, LayoutError, add_png_text, outline, read_def,  # noqa: E402
-                         read_lef_macros)
+from layout_draw import (CHARACTER_WIDTH, Drawing, Legend, LayoutError, add_png_text, outline,  # noqa: E402
+                         read_def, read_lef_macros)
 
 # Colours of the units, in the order of the units given
 UNIT_COLOURS = ["#e6194b", "#3cb44b", "#ffe119", "#4363d8", "#f58231", "#911eb4", "#42d4f4", "#f032e6",
@@ -187,24 +187,15 @@ def pad_title(name, master):
 def draw(chip, units, path, area, width, label_pixels, pad_names):
     scale = (area[2] - area[0]) / width
     label_size = label_pixels * scale
-    legend = legend_entries(units)
-    line = 1.8 * label_size
-    longest = max(len(title) for _, _, title in legend)
-    columns = max(1, int((area[2] - area[0]) // (longest * CHARACTER_WIDTH * label_size + 2.5 * line)))
-    legend_rows = -(-len(legend) // columns)
-    legend_area = (area[0], area[1] - (legend_rows + 1) * line, area[2], area[1])
-    canvas = (area[0], legend_area[1], area[2], area[3])
+    legend = Legend(legend_entries(units), area, label_size)
 
     drawing = Drawing()
     die_style = drawing.style("die", fill="#ffffff", frame="#606060")
     core_style = drawing.style("core", fill="#f0f0f0")
-    cell_styles = {label: drawing.style(label, fill=colour) for label, colour, _ in legend}
+    cell_styles = {label: drawing.style(label, fill=colour) for label, colour, _ in legend.entries}
     region_style = drawing.style("regions", frame="#000000", width=2)
-    macro_style = drawing.style("macros", fill="#fafafa", frame="#202020", width=2)
-    io_style = drawing.style("io cells", fill="#d6d6d6", frame="#8a8a8a")
-    bond_style = drawing.style("bond pads", fill="#c9b27c", frame="#8a7440")
-    legend_style = drawing.style("legend", fill="#ffffff", frame="#ffffff")
-    swatch_styles = {label: drawing.style(label, fill=colour, frame="#404040") for label, colour, _ in legend}
+    part_styles = macro_pad_styles(drawing)
+    legend.add_styles(drawing)
     text_style = drawing.style("texts", frame="#000000", text=True)
 
     drawing.box(die_style, chip["die"])
@@ -216,9 +207,22 @@ def draw(chip, units, path, area, width, label_pixels, pad_names):
     for box in chip["regions"]:
         drawing.box(region_style, box)
 
+    draw_macros_and_pads(drawing, chip, part_styles, text_style, label_size, pad_names)
+    legend.draw(drawing, text_style)
+    drawing.save(path, legend.canvas, width)
+
+
+def macro_pad_styles(drawing):
+    """Styles of the macros, pad cells and bond pads, made where they are to lie in the drawing order."""
+    return {"macros": drawing.style("macros", fill="#fafafa", frame="#202020", width=2),
+            "io cells": drawing.style("io cells", fill="#d6d6d6", frame="#8a8a8a"),
+            "bond pads": drawing.style("bond pads", fill="#c9b27c", frame="#8a7440")}
+
+
+def draw_macros_and_pads(drawing, chip, styles, text_style, label_size, pad_names=False):
     for macro in chip["macros"]:
         box = macro["box"]
-        drawing.box(macro_style, box)
+        drawing.box(styles["macros"], box)
         size = name_size(macro["name"], box, 1.4 * label_size)
         if size >= 0.7 * label_size:
             put_name(drawing, text_style, macro["name"], box, size)
@@ -227,21 +231,11 @@ def draw(chip, units, path, area, width, label_pixels, pad_names):
     named = [pad for pad in chip["io_cells"] if pad_names and pad["name"]]
     pad_size = min([name_size(pad["name"], pad["box"], 1.2 * label_size) for pad in named] or [0])
     for pad in chip["io_cells"]:
-        drawing.box(io_style, pad["box"])
+        drawing.box(styles["io cells"], pad["box"])
         if pad in named and pad_size >= 0.6 * label_size:
             put_name(drawing, text_style, pad["name"], pad["box"], pad_size)
     for box in chip["bond_pads"]:
-        drawing.box(bond_style, box)
-
-    drawing.box(legend_style, legend_area)
-    column_width = (area[2] - area[0]) / columns
-    for index, (name, _, title) in enumerate(legend):
-        x = area[0] + (index % columns) * column_width + line
-        y = area[1] - line * (1 + index // columns)
-        drawing.box(swatch_styles[name], (x, y - 0.35 * line, x + line, y + 0.35 * line))
-        drawing.text(text_style, title, x + 1.4 * line, y, label_size, align="left")
-
-    drawing.save(path, canvas, width)
+        drawing.box(styles["bond pads"], box)
 
 
 def name_size(name, box, largest):
