@@ -105,6 +105,41 @@ metal-gds: $(METAL_ODB) $(METAL_DESIGN)
 	$(MAKE) --no-print-directory gds handoff ECO_SUBMAKE=1 BUILD_DIR=$(METAL_DIR) FINAL_ODB=$(METAL_ODB) \
 	  RTL_FILES="$(METAL_RTL_FILES)"
 
-.PHONY: metal-sources metal-synth metal-patch-proof test-metal-patch-proof metal-change metal-rerouted metal-gds
+# The nets of the patch by layer over the whole die and in a close-up, with
+# the used spare cells, the moved inputs and the free clusters
+METAL_PICTURE_RUN = $(PYTHON_EXE) scripts/metal_picture.py --start $(METAL_START)/6_final.def \
+                    --def $(METAL_DIR)/results/6_final.def --tech-lef $(TECH_LEF) --lef $(ALL_LEFS) --fill $(FILL_CELLS)
+
+metal-picture:
+	$(METAL_PICTURE_RUN) --patch $(METAL_PATCH) --picture $(PICTURE_DIR)/$(DESIGN_NAME)_metal_patch.png
+
+# A copy of the patch with one new net renamed names a net that the DEF
+# lacks, and the test patch with an unknown instance names a cell that it
+# lacks. Neither may draw a picture.
+METAL_PICTURE_BAD = $(CHECKS_DIR)/metal_picture_bad.png
+METAL_PICTURE_LOG = $(CHECKS_DIR)/test-metal_picture.log
+
+# patch, text of the line that the stop must print
+define expect_metal_picture_stop
+	@rm -f $(METAL_PICTURE_BAD)
+	@if $(METAL_PICTURE_RUN) --patch $(1) --picture $(METAL_PICTURE_BAD) > $(METAL_PICTURE_LOG) 2>&1; then \
+	  cat $(METAL_PICTURE_LOG); echo "metal_picture: drew $(1)"; exit 1; else test $$? = 2 && \
+	  grep -qF 'metal_picture: cannot run: $(2)' $(METAL_PICTURE_LOG) && test ! -e $(METAL_PICTURE_BAD) || \
+	  { cat $(METAL_PICTURE_LOG); echo "metal_picture: no cannot-run on $(1)"; exit 1; }; fi
+	@cat $(METAL_PICTURE_LOG)
+
+endef
+
+test-metal-picture: CHECKS_DIR = $(METAL_DIR)/checks
+test-metal-picture:
+	@mkdir -p $(CHECKS_DIR)
+	sed 's/\bmetal_count_d2\b/metal_count_two/g' $(METAL_PATCH) > $(CHECKS_DIR)/renamed_net.eco
+	@test $$(grep -c '\bmetal_count_two\b' $(CHECKS_DIR)/renamed_net.eco) = 2 || \
+	  { echo "metal_picture: the copy does not rename the net's driver and load"; exit 1; }
+	$(call expect_metal_picture_stop,$(CHECKS_DIR)/renamed_net.eco,net metal_count_two of the patch is not in)
+	$(call expect_metal_picture_stop,$(METAL_CASE)/unknown_instance.eco,instance _99999_ of the patch is not in)
+
+.PHONY: metal-sources metal-synth metal-patch-proof test-metal-patch-proof metal-change metal-rerouted metal-gds \
+        metal-picture test-metal-picture
 
 endif
