@@ -334,7 +334,7 @@ METAL_MAKE           = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(ME
 METAL_BEFORE         = rebuild-check test-rebuild-check eco-rebuild-check test-eco-rebuild-check \
                        spare-rebuild-check test-spare-rebuild-check metal-synth metal-patch-proof test-metal-patch-proof
 METAL_CHECKS         = metal-patch-list metal-spare-check test-metal-spare-check metal-spare-map metal-rerouted \
-                       metal-layer-check test-metal-layer-digest metal-layer-digest metal-picture
+                       metal-layer-check test-metal-layer-digest metal-layer-digest metal-picture test-metal-picture
 
 signoff:
 	rm -rf $(BUILD_DIR) $(ECO_DIR) $(SPARE_DIR) $(METAL_DIR)
