@@ -897,3 +897,150 @@ Area                    14,922 um2 of spare cells and 4,171 um2 of their buffers
                         delay cells, 0.7 and 0.2 points of utilization, which goes
                         from 58.2% to 59.1% of the core
 ======================  ============================================================
+
+10 Release 1.4 parity count fix
+===============================
+
+Release 1.4 fixes the parity-error interrupt and makes ``PARITY_ERRORS``
+clearable, with a ``REVISION`` register, as a change in metal and via masks
+alone on the routed layout of release 1.3. It rewires 53 of release 1.3's
+spare cells, adds, moves, resizes and removes no cell, and keeps every layer
+below Metal1. The function is defined in the Clampa Interface
+Specification, sections 6.2 and 6.3. Release 1.4 is signed off on its own
+(``signoff/clampa_metal.toml``). The sources, patches and scripts of
+releases 1.1 to 1.3 stay as they are, and make rebuilds their databases and
+checks each against its recorded digests first.
+
+10.1 Function
+-------------
+
+Three changes are made, all in the sample FIFO's error counts and the
+register bank's host decode.
+
+- The event flags behind ``IRQ_STATUS`` bits 8 and 9 take the error change
+  itself, where releases 1.0 to 1.3 took the counter's step. A saturated
+  counter therefore no longer stops the interrupt.
+- A write of any value to ``PARITY_ERRORS`` (0x0F) clears it, from the
+  register bank's write decode in the same cycle, with no new register. A
+  parity error changing in that cycle leaves a count of 1 and sets bit 9.
+  The counters, the seen flops and the event flags are clocked by the
+  ``u_error_count_gate`` wrapper, whose enable opened only for an error
+  change or a pending event, so the clear is added to that enable as well.
+  ``FIFO_OVERFLOWS`` stays cleared by reset only.
+- ``REVISION`` (0x64) reads 0x0000_0031: bits 7:4 give the base-layer
+  release (3, the masks of release 1.3) and bits 3:0 the metal revision
+  (1). Up to release 1.3 the address is unmapped and reads 0. The value is
+  ORed into the read data beside the address decode, so only its three ones
+  cost gates, and the term holds the host request, in whose cycle every
+  register read answers.
+
+The RTL, model and bench changes are patches of their own (``metal/*.patch``),
+applied after ``eco/*.patch`` and ``spare/*.patch``. The patched RTL is
+synthesized by the release 1.1 script, and that netlist is the reference of
+sign-off's ``equiv``.
+
+10.2 Patch
+----------
+
+The layout change is a gate-level patch, ``metal/parity_clear.eco``, that
+names every used spare by instance with each of its pins' nets, and every
+input of an existing cell that moves to a new net. New nets are named
+``metal_*``. An input that a used spare does not need stays on its own
+cluster's tie net. The patch uses the spare masters listed below, and no
+spare flop or spare clock gate.
+
+==================  ======  ======
+Master              Used    Placed
+==================  ======  ======
+sg13g2_nand2_2      9       96
+sg13g2_nor2_2       11      96
+sg13g2_inv_4        11      96
+sg13g2_mux2_2       6       48
+sg13g2_a21oi_2      5       48
+sg13g2_o21ai_1      4       48
+sg13g2_xor2_1       4       48
+sg13g2_buf_4        3       48
+sg13g2_sdfrbpq_1    0       80
+sg13g2_slgcp_1      0       48
+Total               53      656
+==================  ======  ======
+
+The clusters used and their share of the fix are listed below. Only c00 and
+c28 lie within 200 um of the counters. The clusters north of the capture
+ring macros (c09, c18) were tried for counter bits first, and their wires
+had to pass the gap between capture rings 1 and 2, up to 1 mm a bit, so the
+far bits go to c12 and c17, south of the macro row, at 230 to 340 um.
+
+=========  =====  ============================================================
+Cluster    Cells  Function
+=========  =====  ============================================================
+c00        11     counter bits 0 to 4 (bit 0 takes the parity change when
+                  cleared), the parity change into its event flag, a clear
+                  buffer
+c12        10     write decode of 0x0F, the count gate's enable term, counter
+                  bits 5 to 7, the overflow change into its event flag
+c28        10     counter bits 8 to 12, a clear buffer
+c17        6      counter bits 13 to 15, a clear buffer
+c09        8      ``REVISION`` address decode, from the address registers
+                  beside the cluster
+c08        8      ``REVISION`` read term into response data bits 0, 4 and 5
+=========  =====  ============================================================
+
+Each counter bit is cleared by one cell (mux2 with a tie-low input) or by a
+gate with an inverter (inv_4 and nor2_2, xor2_1 as inverter and a21oi_2,
+nand2_2 as inverter and o21ai_1), so a cluster clears five bits at most.
+Each ``REVISION`` bit enters the last gate of its read data bit at that
+o21ai's B1 input, which arrives about 3 ns before the read mux's input, so
+the read path keeps its slack. No decode net of the read path takes a new
+load. ``make metal-patch-list`` writes the list with every wire's length.
+The longest new wire runs 559 um from the clear's inverter in c12 to the
+clear buffer of c17, cell to cell.
+
+10.3 Proof and checks before layout
+-----------------------------------
+
+``make metal-patch-check`` reads the patch against the release 1.3 layout
+and stops on any unknown instance or pin, a used spare with a pin left out,
+a tie net of another cluster, a new net without a driver or with two, a
+fanout over 8 or an unparsed line. ``make metal-patch-proof`` applies the
+patch to release 1.3's netlist and proves it against the patched RTL,
+register by register, with only the spare flops that stay free left
+without a reference. ``make test-metal-patch-proof`` moves one input of the
+counter's bit 2 to another new net, and the proof must fail at that bit.
+
+10.4 Metal stage
+----------------
+
+``flow/metal_change.tcl`` reads the routed database of release 1.3, makes
+the patch's connections, removes the wiring of every net that gains or
+loses a pin (118 nets, 53 of them new) and routes them. That route is kept
+as the count of nets that the router disturbs when left free: it rewired 97
+others. The final wiring comes from the held-net route (``scripts/hold.mk``),
+in which every other net is held as special wiring, and which rewired none.
+``flow/metal_final.tcl`` reads that result, checks its rules, wiring and
+antennas, times every new path in both modes at the flow's corners and
+writes the final database and netlist. No cell is added for repair and no
+delay cell is used. Metal fill, the seal ring, the GDS and the hand-off
+views are then written by the rules of release 1.1. The base-layer fill is
+drawn from the cell outlines, the seal ring and the frame, so it comes out
+the same.
+
+10.5 Targets
+------------
+
+The targets of release 1.4 are listed below. The first three stand in its
+sign-off configuration beside the specification's limits.
+
+======================  ============================================================
+Item                    Target
+======================  ============================================================
+Cells added, moved      0 and 0
+Frozen                  ports, pins, pin order, outline, placement and base layers
+                        of the release 1.3 layout, with no exception
+Equivalence             ``equiv``, ``rtl`` and ``make equiv-final`` with the used and
+                        free spares present
+Layers                  every base layer equal to release 1.3's digests; the metal
+                        and via masks that changed listed
+``smp_clk`` port skew   no worse than release 1.3's 0.588 ns
+Every other figure      as release 1.3
+======================  ============================================================
