@@ -139,6 +139,7 @@ include flow/spare.mk
 include scripts/spare.mk
 include scripts/metal.mk
 include scripts/hold.mk
+include scripts/trace.mk
 include flow/metal.mk
 
 # ----------------------------------------------------------------------------
@@ -391,7 +392,8 @@ CI_CHECKS = ci-function check-reports check-floorplan test-check-floorplan equiv
             test-checks test-measure-layout test-ir-map test-handoff-check bench-overlap \
             formal-window-enable test-formal-window-enable formal-capture-writer test-formal-capture-writer \
             formal-capture-mask test-formal-capture-mask formal-core-gate test-formal-core-gate \
-            ci-eco-function test-eco-plan test-eco-sources ci-spare-function test-spare-check-cases test-def-hold
+            ci-eco-function test-eco-plan test-eco-sources ci-spare-function test-spare-check-cases test-def-hold \
+            test-path-trace
 
 ci: place
 	@failed=""; for check in $(CI_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
