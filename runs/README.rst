@@ -61,4 +61,5 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 39    release sign-off of that build  sign-off     +0.616   0.000    +0.127    -          0      1,253,477   ``035_release``
 40    ECO plan, equivalence checker   equivalence  -        -        -         -          -      -           ``036_eco_plan_equivalence``
 41    release 1.3 rebuilt to digests  rebuild      -        -        -         -          -      -           ``036_release_1.3_digest``
+42    worst paths traced, 1.2 to 1.4  timing       -        -        -         -          -      -           ``037_worst_paths``
 ====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================
