@@ -306,8 +306,8 @@ count or interrupt bit.
 
 Registers are 32 bits wide at word addresses 0x0000 to 0x00FF. Unused bits
 read 0 and ignore writes. Unmapped addresses read 0 and ignore writes.
-Access types: RO read-only, RW read-write, W1C write 1 to clear, W1S write 1
-to start (reads 0).
+Access types: RO read-only, RW read-write, W1C write 1 to clear, WC any write
+clears, W1S write 1 to start (reads 0).
 
 6.2 Register map
 ----------------
@@ -341,8 +341,11 @@ Address      Name                Type  Reset      Fields
                                                   [18] refused
 0x0D         SAMPLE_COUNT        RO    0          samples read into the filter
                                                   pipeline, all channels
-0x0E         FIFO_OVERFLOWS      RO    0          words lost to a full FIFO
-0x0F         PARITY_ERRORS       RO    0          words dropped for parity
+0x0E         FIFO_OVERFLOWS      RO    0          [15:0] words lost to a full
+                                                  FIFO, saturating
+0x0F         PARITY_ERRORS       WC    0          [15:0] words dropped for
+                                                  parity, saturating (WC from
+                                                  release 1.4)
 0x10-0x17    FRAME_WRITE_PTR b   RO    0          [6:0] frames written, mod 128
 0x18-0x1F    FRAME_READ_PTR b    RW    0          [6:0] frames read, mod 128
 0x20-0x27    BUS_STATUS b        RO    0          [0] window open, [1] pre-roll,
@@ -358,6 +361,9 @@ Address      Name                Type  Reset      Fields
 0x50-0x63    FILTER_COEFF i      RW    0000_0010  [7:0] signed coefficient of
                                                   tap i (taps beyond
                                                   ``FILTER_TAPS`` read 0)
+0x64         REVISION            RO    0000_0031  [7:4] base-layer release,
+                                                  [3:0] metal revision
+                                                  (from release 1.4)
 ===========  ==================  ====  =========  ===============================
 
 ``b`` is the bus number 0 to 7 and ``v`` the symbol value. Fields hold the
@@ -369,6 +375,19 @@ completed BIST run. ``BUS_STATUS.buffer full`` is set while a bus holds 64
 unread frames, and the dropped count then rises by one for every frame that
 could not be written. Writing any value to ``BUS_STATUS b`` clears its dropped
 count. A drop in the cycle of that write leaves a count of 1.
+
+``FIFO_OVERFLOWS`` and ``PARITY_ERRORS`` count in the ``clk`` domain and
+saturate at 65,535. A lost or dropped word is counted in one ``clk`` cycle E.
+Its count reads the new value from cycle E + 1, and ``IRQ_STATUS`` bit 8 or 9
+reads 1 from cycle E + 2, whether the count moved or was saturated. A write
+of any value to ``PARITY_ERRORS`` clears it in the cycle in which the write
+reaches the register bank, and the count reads 0 from the next cycle. A word
+counted in the cycle of the clear leaves a count of 1 and sets bit 9. No
+other address, and no read, changes the count. ``FIFO_OVERFLOWS`` is cleared
+by reset alone, and writes to it are ignored.
+
+In ``REVISION`` the base-layer release is 3, the layers below metal of
+release 1.3, and the metal revision is 1.
 
 6.3 Interrupt
 -------------
@@ -389,7 +408,8 @@ Bit    Set when
 =====  ==========================================================
 
 A bit that is set by hardware in the cycle that an SPI write clears it stays
-set.
+set. Bits 8 and 9 are set for every word lost or dropped, also while its
+count is saturated (section 6.2).
 
 7 Memory map
 ============
