@@ -363,7 +363,8 @@ CI_CHECKS = ci-function check-reports check-floorplan test-check-floorplan equiv
             test-checks test-measure-layout test-ir-map test-handoff-check bench-overlap \
             formal-window-enable test-formal-window-enable formal-capture-writer test-formal-capture-writer \
             formal-capture-mask test-formal-capture-mask formal-core-gate test-formal-core-gate \
-            ci-eco-function test-eco-plan test-eco-sources ci-spare-function test-spare-check-cases test-def-hold
+            ci-eco-function test-eco-plan test-eco-sources ci-spare-function test-spare-check-cases test-def-hold \
+            ci-metal-function unit-error-count metal-bench-parity
 
 ci: place
 	@failed=""; for check in $(CI_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \

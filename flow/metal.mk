@@ -18,6 +18,12 @@ $(METAL_DESIGN): $(ECO_PATCHES) $(SPARE_PATCHES) $(METAL_PATCHES) design.json $(
 
 metal-sources: $(METAL_DESIGN)
 
+# The function checks of release 1.4's sources, beside the earlier ones in CI
+METAL_SIGNOFF_CONFIG = signoff/clampa_metal.toml
+
+ci-metal-function: $(METAL_DESIGN)
+	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/metal_function
+
 # Synthesis of the patched RTL by the frozen design's script, the reference
 # of the equivalence runs
 metal-synth: $(METAL_DESIGN)
@@ -50,6 +56,6 @@ metal-bench-parity: $(METAL_DESIGN)
 	python3 scripts/bench_run.py $(METAL_BENCH_ARGS) --test errors
 	python3 scripts/bench_run.py $(METAL_BENCH_ARGS) --test spi
 
-.PHONY: metal-sources metal-synth unit-error-count metal-bench-parity
+.PHONY: ci-metal-function metal-sources metal-synth unit-error-count metal-bench-parity
 
 endif
