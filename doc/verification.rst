@@ -138,7 +138,8 @@ Run                Checks                                                       
                    and read-only bits; every ``FRAME_READ_PTR`` written and
                    read back; bursts, a partial last word, a cut address;
                    unknown commands ignored with ``spi_miso`` released; parity
-                   count, W1C and ``irq``
+                   count, W1C and ``irq``; with the release 1.4 patch,
+                   ``REVISION`` and its neighbours (7.2)
 ``windows``        bus 0 alone, capture disarmed and no SPI through its first      R3, C1
                    window; statuses 0 to 4 (a response at the window's first
                    chip, a frame cut after four symbols, wrong CRC, invalid
@@ -148,7 +149,8 @@ Run                Checks                                                       
                    for a sync; a bad-parity sync and words dropped and counted;
                    then, after a reset, late windows on bus 0 (2.1)
 ``errors``         generated cases ``errors`` and ``filter_timing``: every frame   R3
-                   and code, parity count
+                   and code, parity count; with the release 1.4 patch, the
+                   parity count clear and saturation (7.2)
 ``capture``        a ramp on every bus; trigger while not armed ignored; reads     R7
                    while armed 0; software trigger and window trigger stop after
                    ``CAPTURE_POST`` samples; ring read in order from
@@ -778,13 +780,176 @@ sign-off ``equiv``, ``rtl``        the final netlist with its spare flops agains
                                    final netlist
 =================================  ============================================================
 
+7.2 Release 1.4 metal change
+----------------------------
+
+Release 1.4 clears ``PARITY_ERRORS`` on a write, sets ``IRQ_STATUS`` bits 8
+and 9 for every lost or dropped word also while its count is saturated, and
+adds ``REVISION`` (Clampa Interface Specification, sections 6.2 and 6.3). The
+bench of release 1.4 is release 1.3's patched bench with
+``metal/parity_clear_bench.patch``, which applies after the patches of
+releases 1.2 and 1.3. Its cases run at the end of the errors run and inside
+the spi run, so the bench keeps its twelve runs, and the register dump of the
+spi run now reads 0x00 to 0x65.
+
+The count is not preloaded. Sign-off's bench check fails a bench that reaches
+inside the design, and its gate-level runs use the same bench on netlists
+that have no RTL register to deposit into. The errors run therefore reaches
+saturation at the pins, from a reset, with one bad word in every ``smp_clk``
+cycle. That is 1,318 us of the 1,731 us of simulated time that the cases add
+to the run.
+
+The cases of the errors run are listed below. They follow a reset, on a
+stream of idle words in which the run places single words with odd parity,
+each launched so that its crossing into the ``clk`` domain lies at least
+1 ns from a ``clk`` rise. Every value is read over SPI.
+
+============================  ==============================================================  =========
+Case                          Checks                                                          Simulated
+============================  ==============================================================  =========
+calibration                   delay from a write's last bit to ``irq`` and from a word's      28 us
+                              crossing to ``irq``, both 4 cycles; two errors counted
+clear, no error in flight     count 2 cleared by a write of FFFF_FFFF and count 1 by a write  45 us
+                              of 0: ``PARITY_ERRORS`` 0, ``IRQ_STATUS`` 0, ``irq`` low
+writes elsewhere              count 2; a write of ``FIFO_OVERFLOWS``, after which both        111 us
+                              counts read 0 and 2; a burst to 0x0D and 0x0E; writes of 0x10,
+                              0x1F, 0x4F, 0x8F, 0x010F, 0x100F, 0x200F, 0x300F, 0x800F and
+                              ``IRQ_STATUS``: ``PARITY_ERRORS`` 2 and ``IRQ_STATUS`` 0
+burst to 0x0F                 a two-word write from 0x0E: both counts 0                       19 us
+clear at an error             counts 2, 3 and 3, cleared by writes that reach the register    104 us
+                              bank one cycle before, in and one cycle after the cycle in
+                              which a bad word is counted: ``PARITY_ERRORS`` 1, 1 and 0,
+                              ``IRQ_STATUS`` bit 9 in each
+saturation from reset         a reset, then 65,534 bad words in consecutive lines:            1,318 us
+                              ``PARITY_ERRORS`` 65,534
+errors after saturation       three bad words, each after a W1C of bit 9: ``irq`` rises,      61 us
+                              ``IRQ_STATUS`` bit 9, ``PARITY_ERRORS`` 65,535
+clear of the saturated count  a write of 5A5A with no error in flight: ``PARITY_ERRORS`` 0,   39 us
+                              ``IRQ_STATUS`` 0; the next bad word counts 1 and sets bit 9
+============================  ==============================================================  =========
+
+The spi run reads ``REVISION`` (0x31) in its register dump and again after
+writes of FFFF_FFFF to 0x63, 0x64 and 0x65. A burst read of 0x62 to 0x65
+returns 0x31 in its third word alone, 0x65 and 0x0164 read 0 with the
+unmapped addresses, and slot entry 0x1064, written 0, reads 0. These checks
+add 47 us to the run.
+
+The cycle in which a word is counted and the cycle in which a write reaches
+the register bank cannot be seen at the pins, so the run places both by
+``irq``, as the capture run places its timed writes (section 2.2). A word
+counted in cycle E sets ``IRQ_STATUS`` bit 9 from cycle E + 2, so with bit 9
+enabled ``irq`` rises at the end of cycle E + 2. A write of ``IRQ_ENABLE``
+takes effect in the cycle in which it reaches the register bank, and
+``irq`` rises two cycles after that cycle starts. The run measures both
+delays once, counting a word's from the ``clk`` rise after the ``smp_clk``
+rise at which its error toggles, two ``smp_clk`` rises after its capture
+edge. Each timed clear then has its last bit half a cycle before a ``clk``
+rise, and the run reads the offset reached from the word's own ``irq``
+edge. It fails when that edge is not at the cycle that the delay gives, and
+unless offsets -1, 0 and +1 were all reached.
+
+The times below were measured by sign-off's bench check with four jobs. The
+first row is release 1.3's patched bench on the release 1.4 sources, whose spi
+run fails at address 0x64. The second check ran at a load average of about
+8 against 5, which also slowed the unchanged runs, so the simulated time is
+the figure to compare.
+
+=========================  ===============  ===============  ============  ===========  ============
+Bench                      ``errors`` run   Simulated        ``spi`` run   Twelve runs  Bench check
+=========================  ===============  ===============  ============  ===========  ============
+release 1.3 patch          1.48 s           700 us           3.79 s        25.0 s       46 s
+release 1.4 patch          6.90 s           2,431 us         4.05 s        32.2 s       53 s
+=========================  ===============  ===============  ============  ===========  ============
+
+At the errors run's speed of about 350 us of simulated time a second, the
+saturation from reset takes about 3.7 s and the other cases about 1.2 s,
+while the spi run's checks take about 0.1 s. The twelve runs stay below the
+bench's budget of 40 s.
+
+``make metal-bench-parity`` runs the patched errors and spi runs in the
+four-state simulator, where both pass (10 s and 3 s) with every assertion
+message of the RTL before the first reset. The sample driver, the SPI master
+and the code monitor now set the 1 ns / 1 ps time scale themselves, so that
+the kit's cell models no longer pass theirs on to them in that simulator and
+the ``smp_clk`` period stays 20.002 ns, which the timed clears need.
+
+Words lost to a full FIFO cannot be caused at the pins. ``make
+unit-error-count`` drives the patched sample FIFO and register bank alone,
+with the FIFO's read side held so that every word after the first eight is
+lost, and a parity error with each word. Both counts reach 65,534 and 65,535
+from reset, and three more words each set ``IRQ_STATUS`` bits 8 and 9 with
+both counts at 65,535. Writes of ``FIFO_OVERFLOWS`` leave its count at 100
+and at 65,535. Writes to the other 255 register addresses and to 0x010F, 0x0F0F and
+0xFF0F leave the parity count. Clears are placed at the cycle level one cycle
+before, in and one cycle after a change, at 65,535 and at 5, and leave 1, 1
+and 0, and a clear reads 0 in the next cycle. In every cycle each event
+flag must follow its count's change of the cycle before, and the flags must
+match the words lost and dropped (65,538 and 196,630). The bench runs
+3,940 us of simulated time in 7 s.
+
+Each fault listed below was made in a copy of the release 1.4 RTL, and the
+patched errors and spi runs were run on it in the four-state simulator,
+with the unit bench where the fault lies in its units. The release 1.3 RTL
+gave the same counts in the sign-off simulator. The twelve runs and the unit
+bench pass on the release 1.4 RTL.
+
+==================  ==========================================================  ======  ===  ==========
+Fault               Change                                                      errors  spi  Unit bench
+==================  ==========================================================  ======  ===  ==========
+release 1.3 RTL     no clear, event flags on a step, no ``REVISION``            21      3    refused
+event on a step     event flags from the count's step, as in release 1.3        4       0    18
+no clear            the register bank never decodes the clear                   16      0    20
+clear wins          a clear in the cycle of a change leaves 0                   2       0    5
+step wins           a change in the cycle of a clear is added to the old count  2       0    4
+no gate term        the counter's clock gate opens without the clear term       13      0    6
+low nibble          the clear decodes index bits 3:0 alone                      1       0    not run
+0x0E clears         a write to 0x0E also clears ``PARITY_ERRORS``               3       0    not run
+both cleared        a write to 0x0E or 0x0F clears both counts                  3       0    15
+``REVISION`` alias  ``REVISION`` read without the register region               0       2    not run
+no saturation       the parity count wraps                                      2       0    4
+==================  ==========================================================  ======  ===  ==========
+
+The unit bench does not build on the release 1.3 RTL, whose units have no
+clear port. With the event flags on a step, the errors run misses ``irq`` and
+bit 9 after the 65,536th and the 65,537th word, and the unit bench misses
+bits 8 and 9 after saturation and the flags of 10 changes. With no gate term
+the clear still acts when a change or its event flag opens the gate, so the
+clears in and after the change cycle pass and all others fail. A write to
+0x0E that clears ``FIFO_OVERFLOWS`` as well cannot be told at the pins, where
+that count stays 0, and only the unit bench sees it.
+
+Sign-off's coverage and mutants checks on the release 1.4 sources
+(``--only coverage,mutants``) give the figures of release 1.3 (runs 034), as
+the table below shows. None of the 14 lines and 10 branches left lies in the
+release 1.4 change. Among them are the overflow paths of the sample FIFO,
+which the unit bench reaches instead.
+
+=========================  ===========  ===========
+Figure                     Release 1.3  Release 1.4
+=========================  ===========  ===========
+lines covered              98.9 %       98.9 %
+branches covered           98.3 %       98.3 %
+mutants caught, all drawn  90 %         90 %
+mutants caught, control    90 %         90 %
+=========================  ===========  ===========
+
+The five survivors of the default draw are those that section 8.1 gives for
+the draw from the release 1.2 RTL, and no mutant of that draw lies in the
+logic of the release 1.4 patch. Nor does any of a second draw for review
+(``--seed 2``), which caught 22 of 30 and 16 of 20. Its survivors lie in the
+logic of release 1.1 (the scan pads and the scan input path, the filter
+output, a delay line, the chip timing, the window enable, the code clock
+buffer, the ``BUS_STATUS`` write decode and the slot scheduler), and were not
+looked into further, nor was that draw run on the release 1.3 sources.
+
 8 Not covered
 =============
 
 The bench does not cover the cases below. Each is either not reachable at the
 pins under legal traffic or is checked elsewhere.
 
-- a word lost to a full sample FIFO, which legal traffic never causes
+- a word lost to a full sample FIFO, which legal traffic never causes; the
+  error-count unit bench covers it for release 1.4 (7.2)
 - a status bit set by hardware in the cycle of its W1C write, an SPI access
   meeting a scheduler read of the slot table, and a code that changes twice
   before it is sent, which the pins cannot place in one cycle
