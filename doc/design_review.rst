@@ -20,8 +20,11 @@ frame error trigger that worked cases through the RTL before the patch was
 written, and T1 from the release 1.2 capture tests. S1 to S5 come from a
 reading of the release 1.3 spare-cell plan, and V1 to V9 from a review that
 worked cases through the spare stage's scripts, with figures from the release
-1.2 layout, before they were written. Each row names the bench run, sign-off
-item or project check that covers it.
+1.2 layout, before they were written. M1 to M5 come from a reading of the
+first draft of the release 1.4 metal-only change against the sample FIFO and
+register bank RTL, the release 1.1 power record, the release 1.3 spare map
+and the kit's Liberty. Each row names the bench run, sign-off item or
+project check that covers it.
 
 1 Findings
 ==========
@@ -582,3 +585,58 @@ The findings are listed below.
        buffers and gates alone.
      - ``make spare-check`` (link rule), sign-off ``crossings`` and shift
        ``slack``
+   * - M1
+     - A clear with no error in flight gets no clock edge. The counters, the
+       seen flops and the event flags are clocked by the
+       ``u_error_count_gate`` wrapper, whose enable is the error changes and
+       events alone (open 0.0% of cycles in every workload). With
+       ``PARITY_ERRORS`` at 0xFFFF and the fault gone, a write leaves 0xFFFF.
+     - high
+     - The wrapper's enable takes the write term of 0x0F, and it is timed as
+       a clock-gate enable.
+     - patched bench ``test=errors``: clears from 2 and from 0xFFFF with no
+       error in flight; sign-off slack on
+       ``u_error_count_gate.u_cell/GATE`` (+1.19 ns in the stage's timing)
+   * - M2
+     - A clear registered in a spare flop never loads or never returns to 0:
+       c40's spare gate hangs below the filter and window gates, closed for
+       a register access at idle, and c12's and c09's gates open only in the
+       request cycle, so the flop would hold the counter clear.
+     - medium
+     - The clear is combinational from the write decode, with no new
+       register. A spare flop used later must get an edge for its load and
+       its return, shown by the proof against the RTL.
+     - patched bench ``test=errors``: clears one cycle before, in and after
+       an error; ``make metal-patch-proof``; sign-off ``equiv``
+   * - M3
+     - The register-level equivalence leaves out every flop of the spare plan
+       by name, so a used spare flop would be exempt and its RTL register
+       never compared.
+     - medium
+     - Only the spare flops that the patch leaves free are left out
+       (``make metal-free-flops``), and any other register without a
+       reference stops the run.
+     - ``make equiv-final`` on the release 1.4 netlist and
+       ``make test-equiv-final``; the patch uses no spare flop
+   * - M4
+     - Clearing both counters needs 32 gated bits, at most five a cluster,
+       about 100 to 115 cells from nine or ten clusters, while only c00,
+       c12, c15 and c28 lie within 200 um of the counters' leaves.
+     - medium
+     - Only ``PARITY_ERRORS`` is cleared. The patch is written out by master
+       and cluster with its count before layout, spares beyond 200 um are
+       used with their wires timed, and ``REVISION`` costs only its ones.
+     - ``make metal-patch-list`` (53 cells from six clusters, 42 clusters
+       left free); the regenerated spare map
+   * - M5
+     - The event flags take the counter's step, so a saturated counter sets
+       no interrupt bit 8 or 9 for later errors, against the Clampa
+       Interface Specification, section 6.3, and a clear in the cycle of an
+       error would count it but raise no interrupt. This is a defect of
+       releases 1.0 to 1.3.
+     - low in use, listed as a defect
+     - Each event flag takes the error change itself. The saturation and the
+       clear are specified, and the release notes list the defect.
+     - patched bench ``test=errors``: 65,534 errors from reset, then three
+       more that each set bit 9; ``make unit-error-count``: bit 8 after
+       65,535 lost words with the read side held

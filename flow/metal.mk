@@ -36,7 +36,7 @@ METAL_BAD_MOVE  = s/^spare spare_c00_nor2_1 A=metal_count_dn2 B=metal_parity_cle
 
 metal-patch-proof: $(METAL_DESIGN) metal-patch-check metal-patch-netlist metal-free-flops
 	rm -rf $(METAL_PROOF_DIR)/1_synth_hints
-	@mkdir -p $(METAL_PROOF_DIR)
+	@mkdir -p $(METAL_PROOF_DIR) $(METAL_DIR)/logs
 	cp -r $(SPARE_DIR)/results/1_synth_hints $(METAL_PROOF_DIR)/
 	$(METAL_PROOF_RUN) $(METAL_PROOF_DIR)/run $(METAL_NETLIST) registers 2>&1 | tee $(METAL_DIR)/logs/8_2_patch_proof.log
 
