@@ -596,7 +596,7 @@ The findings are listed below.
        a clock-gate enable.
      - patched bench ``test=errors``: clears from 2 and from 0xFFFF with no
        error in flight; sign-off slack on
-       ``u_error_count_gate.u_cell/GATE`` (+1.19 ns in the stage's timing)
+       ``u_error_count_gate.u_cell/GATE`` (+2.335 ns setup at the slow corner in the stage's timing)
    * - M2
      - A clear registered in a spare flop never loads or never returns to 0:
        c40's spare gate hangs below the filter and window gates, closed for
