@@ -62,4 +62,5 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 40    ECO plan, equivalence checker   equivalence  -        -        -         -          -      -           ``036_eco_plan_equivalence``
 41    release 1.3 rebuilt to digests  rebuild      -        -        -         -          -      -           ``036_release_1.3_digest``
 42    worst paths traced, 1.2 to 1.4  timing       -        -        -         -          -      -           ``037_worst_paths``
+43    metal change, layouts 1 to 3    ECO          +0.603   0.000    +0.127    -          -      -           ``038_metal_layout``
 ====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================
