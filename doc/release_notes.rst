@@ -6,15 +6,16 @@
 Clampa Release Notes
 =====================
 
-Release 1.3 hands over Clampa, the eight-channel DSI3 bus master receiver in
+Release 1.4 hands over Clampa, the eight-channel DSI3 bus master receiver in
 IHP SG13G2 at 133 MHz, as a routed, filled and seal-ringed chip of
-2,725.00 x 1,748.60 um with its views for chip integration. It adds 48
-clusters of spare cells to the release 1.2 layout as an all-layer ECO, so
-that a later logic fix can be made in metal and via masks alone, and keeps
-every function, pin, timing budget and register of release 1.2. It is the
-clean build of commit 6703ba0, whose whole sign-off ended with SIGNOFF PASS
-and 30 checks passed (runs 034); the release sign-off of the same build
-ended with SIGNOFF PASS and 31 checks passed (runs 035). Two power ratios of the Clampa
+2,725.00 x 1,748.60 um with its views for chip integration. It fixes the
+parity-error interrupt after saturation, makes ``PARITY_ERRORS`` clearable
+by a write and adds the ``REVISION`` register, as a change in metal and via
+masks alone on the release 1.3 layout: 53 spare cells are rewired and every
+layer below Metal1 is unchanged. It is the clean build of commit RECORD_COMMIT,
+whose whole sign-off ended with SIGNOFF PASS and RECORD_CHECKS checks passed (runs
+039); the release sign-off of the same build ended with SIGNOFF PASS and
+RELEASE_CHECKS checks passed (runs 040). Two power ratios of the Clampa
 Implementation Specification stay missed and are listed in section 2.3, so
 the chip is not signed off against its specification. The pins, registers
 and timing are defined in the Clampa Interface Specification, and the Clampa
@@ -24,8 +25,8 @@ spare cells and the limitations.
 1 Contents
 ==========
 
-The hand-off is listed below. The views of release 1.3 are written to
-``build/clampa_spare/handoff/`` by the rebuild of section 7 and are not kept
+The hand-off is listed below. The views of release 1.4 are written to
+``build/clampa_metal/handoff/`` by the rebuild of section 8 and are not kept
 in the repository. The IR map, the spare-cell map and the layer digests are
 kept in the repository with the make targets that write them.
 
@@ -44,7 +45,7 @@ parasitics            ``clampa.spef``                               extracted fr
 constraints, func     ``clampa_func.sdc``                           the functional constraints with the
                                                                     clocks propagated
 constraints, shift    ``clampa_shift.sdc``                          the scan shift constraints
-power figures         ``build/clampa_spare/checks/power/``          full-load, partial-load and idle power
+power figures         ``build/clampa_metal/checks/power/``          full-load, partial-load and idle power
                                                                     of the routed netlist with parasitics
 IR map                ``doc/images/clampa_ir_map.png``              static drop of each rail at 1.25 times
                       (``make ir-map``)                             full load, drawn from the final layout
@@ -52,19 +53,156 @@ BIST simulation       ``make check-bist``                           the bench's 
                                                                     netlist, with each macro's result
 scan simulation       ``make check-scan-shift``                     shift through all four chains on the
                                                                     final netlist
-spare-cell map        ``runs/034_spare_map.tsv``                    every spare cell with its cluster, place,
-                      (``make spare-map``)                          ties, clock, reset, scan enable and chain
-layer digests         ``runs/034_release_1.3_layers.txt``           one digest for each GDS layer, to show a
-                      (``make spare-layer-digest``)                 later metal-only change
+spare-cell map        ``runs/039_spare_map.tsv``                    every spare cell with its cluster, place,
+                      (``make metal-spare-map``)                    ties, clock, reset, scan enable, chain and
+                                                                    use (used with its nets, or free)
+layer digests         ``runs/039_release_1.4_layers.txt``           one digest for each GDS layer, to show a
+                      (``make metal-layer-digest``)                 later metal-only change
+changed masks         ``runs/039_release_1.4_masks.txt``            the layers of release 1.4 against those
+                      (``make metal-layer-check``)                  of release 1.3
 ====================  ============================================  ==========================================
 
 ``make final-checks`` runs the scan simulation and the power check on the
 final netlist with the other checks of the project.
 
-2 Release 1.3
+2 Release 1.4
 =============
 
-2.1 Changes since 1.2
+2.1 Changes since 1.3
+---------------------
+
+Release 1.4 changes the function of the sample FIFO's error counts and
+adds one register (Clampa Interface Specification, sections 6.2 and 6.3;
+Clampa Implementation Specification, section 10), as follows.
+
+- Every sample word lost to a full FIFO or dropped for parity sets its
+  ``IRQ_STATUS`` bit (8 or 9), whether its count is saturated or not. This
+  fixes the defect of section 2.4.
+- A write of any value to ``PARITY_ERRORS`` (0x0F) clears it in the cycle of
+  its decode. A dropped word in that cycle leaves a count of 1 and sets bit
+  9. ``FIFO_OVERFLOWS`` stays cleared by reset only, and a write to it is
+  ignored.
+- ``REVISION`` (0x64, read-only) reads 0x0000_0031, the base-layer release 3
+  in bits 7:4 and the metal revision 1 in bits 3:0. Earlier releases read 0
+  there.
+- The change is made in metal and via masks alone. A gate-level patch
+  (``metal/parity_clear.eco``) rewires 53 spare gates of six clusters of
+  release 1.3, and the metal stage (``flow/metal_change.tcl``,
+  ``flow/metal_final.tcl``) routes the 118 nets that it touches with every
+  other net held, on the rebuilt release 1.3 database. No cell is added,
+  moved, resized or removed, and no delay cell is used.
+- The RTL, model and bench changes stand in ``metal/`` as patches on top of
+  those of releases 1.2 and 1.3. The patch is proved against the patched
+  RTL before layout (``make metal-patch-proof``).
+- The sign-off configuration ``clampa_metal`` (``signoff/clampa_metal.toml``)
+  reads the patched RTL's synthesis and bench, with a ``[frozen]`` table on
+  the release 1.3 layout that keeps ports, pins, pin order, outline,
+  placement and base layers, and goals of 0 cells added and 0 moved.
+- Release 1.3 is now rebuilt and checked against digests of its DEF,
+  date-cleared GDS, hand-off netlist and scan chains (runs 036), like
+  releases 1.1 and 1.2.
+- The spare-cell map is regenerated from the final layout and marks each
+  spare used, with its new nets, or free. The layer digests of release 1.4
+  and the list of changed masks are kept with the release (section 1).
+
+The patch is shown on the final layout below.
+
+.. figure:: images/clampa_metal_patch.png
+   :width: 100%
+   :alt: Metal patch of release 1.4
+
+   The used spare cells, the moved inputs and the wiring of every net that
+   the patch touched, over the whole die and in a close-up, drawn by ``make
+   metal-picture`` (runs 039).
+
+2.2 Figures
+-----------
+
+The figures of release 1.4 are listed below with those of release 1.3.
+
+==============================  ==============================================  ===============  ========
+Figure                          Release 1.4                                     Release 1.3      Run
+==============================  ==============================================  ===============  ========
+sign-off                        SIGNOFF PASS, RECORD_CHECKS checks (``clampa_metal``)      30 checks        runs 039
+cells                           0 added, moved, resized or removed; 53 spare    1,185 added      runs 039
+                                gates of c00, c08, c09, c12, c17 and c28
+                                rewired, no spare flop or spare gate used
+nets                            118 routed (53 new), 0 others rewired; the      857 and 400      runs 039
+                                router alone rewired 97 (runs 038)
+masks                           Metal2 to Metal5 and Via1 to Via4 changed;      -                runs 039
+                                the 10 base layers, Metal1, TopVia1, TopVia2,
+                                TopMetal1 and TopMetal2 unchanged
+setup slack, worst              +0.603 ns (func, slow_1p08V_125C)               +0.616 ns        runs 039
+hold slack, worst               +0.127 ns (func, fast_1p32V_m40C)               +0.127 ns        runs 039
+new paths                       +1.284 ns setup and +0.247 ns hold at worst,    -                runs 039
+                                the stage's own timing
+synthesized cells               30,829 of release 1.4's patched RTL             30,806           runs 039
+full-load power                 10.527 mW, 0.294 mW (2.8%) of it in spare       10.524 mW        runs 039
+                                cells, used and free
+partial-load power              5.252 mW, 49.9% of full load (49.6% without     5.250 mW, 49.9%  runs 039
+                                the spare cells; target 40%)
+idle power                      1.923 mW, 18.3% of full load (18.3% without     1.922 mW, 18.3%  runs 039
+                                the spare cells; target 15%)
+static IR drop                  0.079% (0.953 mV) at full load, limit 1.6%,     0.079%, 0.100%   runs 039
+                                and IR_125 at 1.25 x full load, limit 2%
+clocks                          ``smp_clk`` port registers within 0.588 ns of   0.588 ns         runs 039
+                                their mean at the fast corner (0.600 allowed)
+scan                            4 chains of 1,744 to 1,745 flops, 6,979         the same         runs 039
+                                flops, no mismatch
+equivalence                     final netlist equal to the patched RTL at all   the same         runs 039
+                                6,899 registers, the 80 free spare flops
+                                present
+memory BIST, loop latency       every macro passes in 2,570 cycles; 3 to 4      the same         runs 039
+                                ``clk`` cycles
+coverage                        98.9% of lines, 98.3% of branches, 90% and      the same         runs 039
+                                90% of mutants caught
+DRC and LVS                     no marker counted (738 inside the pad cells     the same         runs 039
+                                noted), LVS 26 of 26
+==============================  ==============================================  ===============  ========
+
+2.3 Open items
+--------------
+
+The open items are listed below. The two ratios stand in ``tb/pending``
+with their figures and causes.
+
+==============================  ==========================================================
+Item                            Figure and cause
+==============================  ==========================================================
+idle power ratio                18.3% against 15% (runs 039), as in releases 1.1 to 1.3.
+partial-load power ratio        49.9% against 40% (runs 039), 49.6% without the spare
+                                cells.
+spare flops' power              each spare gate is tied open, so that sign-off finds no
+                                unclocked register, and the spare flops and their clock
+                                buffers draw 0.24 mW at full load. This is kept.
+spare cells left                843 of 896, among them all 80 spare flops and 42 whole
+                                clusters (Clampa Integration Notes, section 5.3).
+worst setup                     13 ps below release 1.3, from coupling of the patch's
+                                ``REVISION`` decode and write-strobe wires onto the MBIST
+                                gate's path; no net of that path was rewired (runs 037).
+worst hold                      3 ps below release 1.2 since release 1.3, from coupling of
+                                the spare clock net ``spare_c33_clk`` onto a capture
+                                branch of the delay lines' clock (runs 037). Release 1.4
+                                leaves it as it is.
+==============================  ==========================================================
+
+2.4 Defect of releases 1.0 to 1.3
+---------------------------------
+
+In releases 1.0 to 1.3 the event flags behind ``IRQ_STATUS`` bits 8 and 9
+take the counter's step, not the error. Once ``FIFO_OVERFLOWS`` or
+``PARITY_ERRORS`` has saturated at 65,535, later lost or dropped words set
+no bit, against the Clampa Interface Specification, section 6.3, and
+``PARITY_ERRORS`` can be cleared only by the chip reset. A persistent link
+fault with every word of bad parity saturates the count in about 1.4 ms.
+Software for those parts must poll both counts and must not rely on the
+interrupt once a count nears saturation (Clampa Integration Notes, section
+4.3). Release 1.4 fixes both.
+
+3 Release 1.3
+=============
+
+3.1 Changes since 1.2
 ---------------------
 
 Release 1.3 changes no function. It adds spare cells to the routed layout of
@@ -104,7 +242,7 @@ The 48 clusters are marked on the final layout below.
    The spare-cell clusters of release 1.3 over its final layout, drawn by
    ``make spare-picture`` (runs 034).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures of release 1.3 are listed below with those of release 1.2.
@@ -159,7 +297,7 @@ netlist, pads and macros included, and gives 25 more: 30,831 for release
 1.2's patched RTL and 30,772 for the RTL of release 1.1, in builds whose
 final DEFs equal those of runs 030 and 026.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The open items are listed below. The two ratios stand in ``tb/pending``
@@ -182,7 +320,7 @@ spare flops' power              each spare gate is tied open, so that sign-off f
                                 buffers draw 0.24 mW at full load.
 ==============================  ==========================================================
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 is release 1.1 with one function added, capture triggered by a
@@ -195,9 +333,9 @@ the same build with SIGNOFF PASS and 31 checks passed (runs 031). Timing
 closes in both modes at all three corners. Neither release 1.2 nor release
 1.1 is signed off against its specification, because the workload power
 check fails on two ratios after four attempts while sign-off passes
-(sections 3.3 and 4.3).
+(sections 4.3 and 5.3).
 
-3.1 Changes since 1.1
+4.1 Changes since 1.1
 ---------------------
 
 ``CAPTURE_CONTROL[3]`` (trigger on error, reset 0) triggers the capture when
@@ -222,7 +360,7 @@ Specification, section 8).
 - The ECO has a sign-off configuration of its own, ``clampa_eco``, with the
   same locked limits, a ``[frozen]`` table and its own goals.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The figures of release 1.2 are listed below with those of release 1.1.
@@ -271,7 +409,7 @@ workloads of the Clampa Implementation Specification, section 5.2, on the
 routed netlist with its SPEF. The pads and macros are given in the Clampa
 Integration Notes, section 6.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The open items are listed below. Each stands in ``tb/pending`` with its
@@ -296,10 +434,10 @@ rerouted nets                   the router moved wires of 78 neighbouring nets b
                                 77 that the ECO stage routed; holding them was not tried.
 ==============================  ==========================================================
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Changes since 1.0
+5.1 Changes since 1.0
 ---------------------
 
 The RTL, the clock gating and the layout scripts changed to lower the power
@@ -325,7 +463,7 @@ at idle and at partial load (runs 025). The changes are listed below.
 The pins, the registers, the reset and test sequences and the timing budgets
 at the pins are unchanged, and so is the testbench with its vectors.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The figures of release 1.1 are listed below with those of release 1.0.
@@ -368,7 +506,7 @@ workloads of the Clampa Implementation Specification, section 5.2, on the
 routed netlist with its SPEF. The pads and macros are given in the Clampa
 Integration Notes, section 6.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The open items of release 1.1 are listed below. Each stands in ``tb/pending`` with its
@@ -391,10 +529,10 @@ partial-load power ratio        49.5% against 40% (runs 026), after the same fou
                                 for every sample and the window gate for every ring write.
 ==============================  ==========================================================
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Figures
+6.1 Figures
 -----------
 
 The figures of release 1.0 are listed below, each with the run that made
@@ -433,7 +571,7 @@ workloads of the Clampa Implementation Specification, section 5.2, on the
 routed netlist with its SPEF. The pads and macros are given in the Clampa
 Integration Notes, section 6.
 
-5.2 Open items
+6.2 Open items
 --------------
 
 The open items of release 1.0 are listed below.
@@ -459,7 +597,7 @@ in runs 017. The top routing layer is no longer an open item, because a
 layout measure now holds every signal and clock wire to Metal1 to Metal5
 (runs 020).
 
-6 Equivalence with the RTL
+7 Equivalence with the RTL
 ==========================
 
 Sign-off's ``rtl`` check compares the netlist with the RTL at every output
@@ -488,6 +626,7 @@ Release  Points left to random cycles   Run
 1.1      191 of 22,031                  runs 026
 1.2      185 of 22,037                  runs 030
 1.3      185 of 22,037                  runs 034
+1.4      RTL_POINTS of 22,037                  runs 039
 =======  =============================  ========
 
 ``make equiv-final`` proves the hand-off netlist equal to the RTL with the
@@ -506,6 +645,9 @@ Release  Netlist and time                      Result                           
          that the RTL lacks, 16 s on 8         the flops that the spare plan lists are
          threads                               left out, and any other register without
                                                a reference stops the run
+1.4      final netlist, with 53 spare gates    pass at all 6,899 registers; only the       runs 039
+         rewired and 80 free spare flops,      spare flops that the patch leaves free
+         EQUIV_TIME on 8 threads               are left out
 =======  ====================================  ==========================================  ========
 
 ``make test-equiv-final`` shows the check failing on a copy of the hand-off
@@ -516,11 +658,12 @@ no answer in the make signoff runs of release 1.1 and of runs 030. The
 fault now sits in the sample capture's microsecond cycle counter, which runs
 from reset, and the test failed the copy at the fifth frame in each of three
 runs, two on the release 1.2 netlist (57 s and 55 s) and one on the release
-1.1 netlist (60 s), on 4 threads (runs 030). On the final netlist of release
-1.3 it again fails its copy at the fifth frame (runs 034). Both targets run
+1.1 netlist (60 s), on 4 threads (runs 030). On the final netlists of
+releases 1.3 and 1.4 it again fails its copy at the fifth frame (runs 034
+and 039). Both targets run
 after sign-off in ``make signoff``.
 
-7 Rebuild
+8 Rebuild
 =========
 
 The release is rebuilt from a clean checkout with the command below. The
@@ -534,26 +677,31 @@ files.
    make signoff
 
 The command empties the build folders and builds release 1.1 on 8 threads
-(``THREADS``) to its GDS and hand-off views, which ``make rebuild-check``
-compares with the digests of runs 028. It then applies the release 1.2 ECO,
-builds its GDS and hand-off views in ``build/clampa_eco/``, which ``make
-eco-rebuild-check`` compares with the digests of runs 032, adds the spare
-cells and builds the final GDS and hand-off views in
-``build/clampa_spare/``. It runs the proofs on the patched RTL, the spare
-checks, the whole sign-off of ``clampa_spare``, and the layout measures and
-the project's own checks on the final layout. In runs 034 it took 2 h 03
-min. ``SIGNOFF_RECORD=--record`` adds the sign-off figures to
+(``THREADS``) to its GDS and hand-off views, then the release 1.2 ECO in
+``build/clampa_eco/`` and the release 1.3 spare cells in
+``build/clampa_spare/``. ``make rebuild-check``, ``make eco-rebuild-check``
+and ``make spare-rebuild-check`` compare the three with the digests of runs
+028, 032 and 036, and each check's fault test must fail on a changed copy.
+The command then synthesizes release 1.4's patched RTL, proves the patch
+before layout, applies the metal change and builds the final GDS and
+hand-off views in ``build/clampa_metal/``. It runs the spare and layer
+checks, the whole sign-off of ``clampa_metal``, and the layout measures and
+the project's own checks on the final layout. In runs 039 it took
+RECORD_TIME, and a clean run of release 1.3's command took 1 h 48 min to 2 h 03
+min (runs 034 and a later clean run of commit 1a62bbf).
+``SIGNOFF_RECORD=--record`` adds the sign-off figures to
 ``runs/signoff.csv``. While the power ratios are missed, the workload power
 check fails on both of them, and the command ends with a failure line that
 names the checks.
 
-Each release can also be rebuilt from its own commit. Release 1.2 alone is
-rebuilt and signed off with ``make signoff-eco``, and release 1.1 with
-``make signoff-frozen``, at this commit or at their own
-commits 6eb1588 and bcf4cdf, where ``make signoff`` does the same; their
-sources are frozen. Release 1.2's ``make signoff`` took 67 to 88 minutes
-on 8 threads (runs 030 and a later clean run of commit c83f7ac) and release
-1.1's 75 minutes to 1 h 46 min (runs 026 and a later clean run). Release 1.0
-is rebuilt with ``make signoff`` at its commit 1e4d8df. ``signoff run
-signoff/clampa_eco.toml`` or ``signoff/clampa.toml`` signs off a rebuilt
+Each release can also be rebuilt from its own commit. Release 1.3 alone is
+rebuilt and signed off with ``make signoff-spare``, release 1.2 with ``make
+signoff-eco`` and release 1.1 with ``make signoff-frozen``, at this commit or
+at their own commits 6703ba0, 6eb1588 and bcf4cdf, where ``make signoff``
+does the same; their sources are frozen. Release 1.2's ``make signoff`` took
+67 to 88 minutes on 8 threads (runs 030 and a later clean run of commit
+c83f7ac) and release 1.1's 75 minutes to 1 h 46 min (runs 026 and a later
+clean run). Release 1.0 is rebuilt with ``make signoff`` at its commit
+1e4d8df. ``signoff run`` with ``signoff/clampa_spare.toml``,
+``signoff/clampa_eco.toml`` or ``signoff/clampa.toml`` signs off a rebuilt
 database alone (runs 030).
