@@ -8,8 +8,7 @@ periodic-mode slot schedule, and holds the frames with status and timestamp
 for the ECU's MCU, which reads them over SPI. The chip runs at 133 MHz, holds
 seven SRAM macros and has a 57-pad ring on a 2,725 x 1,749 um die. The RTL
 of release 1.4 synthesizes to 30,829 cells as sign-off counts them (runs
-039); the layout carries release 1.2's synthesis of 30,806 cells, with the
-spare cells of release 1.3 and their rewiring in release 1.4.
+039).
 
 ![Clampa routed layout](doc/images/clampa_layout.png)
 
