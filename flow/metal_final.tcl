@@ -9,13 +9,6 @@ source flow/metal_paths.tcl
 # The held route's result comes as a DEF, in which every net that the
 # change did not route keeps its release 1.3 wiring
 read_corner_libraries
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-read_lef $::env(IO_LEF)
-read_lef $::env(BONDPAD_LEF)
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
 read_def $::env(METAL_ROUTED_DEF)
 set ::clock_tree_built 1
 read_constraints 8_4_metal_final
