@@ -12,8 +12,8 @@ IHP SG13G2 at 133 MHz, as a routed, filled and seal-ringed chip of
 parity-error interrupt after saturation, makes ``PARITY_ERRORS`` clearable
 by a write and adds the ``REVISION`` register, as a change in metal and via
 masks alone on the release 1.3 layout: 53 spare cells are rewired and every
-layer below Metal1 is unchanged. It is the clean build of commit RECORD_COMMIT,
-whose whole sign-off ended with SIGNOFF PASS and RECORD_CHECKS checks passed (runs
+layer below Metal1 is unchanged. It is the clean build of commit 3f28184,
+whose whole sign-off ended with SIGNOFF PASS and 30 checks passed (runs
 039); the release sign-off of the same build ended with SIGNOFF PASS and
 RELEASE_CHECKS checks passed (runs 040). Two power ratios of the Clampa
 Implementation Specification stay missed and are listed in section 2.3, so
@@ -123,7 +123,7 @@ The figures of release 1.4 are listed below with those of release 1.3.
 ==============================  ==============================================  ===============  ========
 Figure                          Release 1.4                                     Release 1.3      Run
 ==============================  ==============================================  ===============  ========
-sign-off                        SIGNOFF PASS, RECORD_CHECKS checks (``clampa_metal``)      30 checks        runs 039
+sign-off                        SIGNOFF PASS, 30 checks (``clampa_metal``)      30 checks        runs 039
 cells                           0 added, moved, resized or removed; 53 spare    1,185 added      runs 039
                                 gates of c00, c08, c09, c12, c17 and c28
                                 rewired, no spare flop or spare gate used
@@ -144,7 +144,8 @@ partial-load power              5.252 mW, 49.9% of full load (49.6% without     
 idle power                      1.923 mW, 18.3% of full load (18.3% without     1.922 mW, 18.3%  runs 039
                                 the spare cells; target 15%)
 static IR drop                  0.079% (0.953 mV) at full load, limit 1.6%,     0.079%, 0.100%   runs 039
-                                and IR_125 at 1.25 x full load, limit 2%
+                                and 0.100% (1.20 mV) at 1.25 x full load,
+                                limit 2%
 clocks                          ``smp_clk`` port registers within 0.588 ns of   0.588 ns         runs 039
                                 their mean at the fast corner (0.600 allowed)
 scan                            4 chains of 1,744 to 1,745 flops, 6,979         the same         runs 039
@@ -626,7 +627,7 @@ Release  Points left to random cycles   Run
 1.1      191 of 22,031                  runs 026
 1.2      185 of 22,037                  runs 030
 1.3      185 of 22,037                  runs 034
-1.4      RTL_POINTS of 22,037                  runs 039
+1.4      180 of 22,037                  runs 039
 =======  =============================  ========
 
 ``make equiv-final`` proves the hand-off netlist equal to the RTL with the
@@ -647,7 +648,7 @@ Release  Netlist and time                      Result                           
                                                a reference stops the run
 1.4      final netlist, with 53 spare gates    pass at all 6,899 registers; only the       runs 039
          rewired and 80 free spare flops,      spare flops that the patch leaves free
-         EQUIV_TIME on 8 threads               are left out
+         54 s on 8 threads                     are left out
 =======  ====================================  ==========================================  ========
 
 ``make test-equiv-final`` shows the check failing on a copy of the hand-off
@@ -660,8 +661,7 @@ from reset, and the test failed the copy at the fifth frame in each of three
 runs, two on the release 1.2 netlist (57 s and 55 s) and one on the release
 1.1 netlist (60 s), on 4 threads (runs 030). On the final netlists of
 releases 1.3 and 1.4 it again fails its copy at the fifth frame (runs 034
-and 039). Both targets run
-after sign-off in ``make signoff``.
+and 039). Both targets run after sign-off in ``make signoff``.
 
 8 Rebuild
 =========
@@ -687,7 +687,7 @@ before layout, applies the metal change and builds the final GDS and
 hand-off views in ``build/clampa_metal/``. It runs the spare and layer
 checks, the whole sign-off of ``clampa_metal``, and the layout measures and
 the project's own checks on the final layout. In runs 039 it took
-RECORD_TIME, and a clean run of release 1.3's command took 1 h 48 min to 2 h 03
+2 h 22 min, and a clean run of release 1.3's command took 1 h 48 min to 2 h 03
 min (runs 034 and a later clean run of commit 1a62bbf).
 ``SIGNOFF_RECORD=--record`` adds the sign-off figures to
 ``runs/signoff.csv``. While the power ratios are missed, the workload power

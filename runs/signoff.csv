@@ -37,6 +37,25 @@ clampa_eco,setup_slack_ns,0.60601
 clampa_eco,synth_cells,30806
 clampa_eco,timed_endpoints,44738
 clampa_eco,wire_length_um,2.70632e+06
+clampa_metal,bench_bist_cycles,2570
+clampa_metal,bench_loop_latency_cycles,9
+clampa_metal,bench_samples_lost,0
+clampa_metal,bench_throughput_msps,50.018
+clampa_metal,bench_workload_end_ns,591862
+clampa_metal,bench_workload_start_ns,271830
+clampa_metal,cell_area_um2,819673
+clampa_metal,core_area_um2,1.85162e+06
+clampa_metal,die_area_um2,4.76494e+06
+clampa_metal,excepted_endpoints,15272
+clampa_metal,exceptions,24
+clampa_metal,hold_slack_ns,0.127285
+clampa_metal,max_delays_ns,45
+clampa_metal,period_ns,7.5
+clampa_metal,power_mw,17.3458
+clampa_metal,setup_slack_ns,0.603097
+clampa_metal,synth_cells,30829
+clampa_metal,timed_endpoints,45058
+clampa_metal,wire_length_um,2.75809e+06
 clampa_spare,bench_bist_cycles,2570
 clampa_spare,bench_loop_latency_cycles,9
 clampa_spare,bench_samples_lost,0

@@ -30,8 +30,8 @@ word now sets its `IRQ_STATUS` bit, saturated count or not, which releases
 patch rewires 53 spare gates of six of release 1.3's clusters, adds, moves
 or resizes no cell, routes the 118 nets that it touches with every other
 net held, and leaves every layer below Metal1 as it was. The release is
-the clean build of commit RECORD_COMMIT (runs 038 and 039). Its whole sign-off, of
-`clampa_metal`, ends **SIGNOFF PASS** with RECORD_CHECKS checks passed (runs 039),
+the clean build of commit 3f28184 (runs 038 and 039). Its whole sign-off, of
+`clampa_metal`, ends **SIGNOFF PASS** with 30 checks passed (runs 039),
 and the release sign-off of the same build **SIGNOFF PASS** with RELEASE_CHECKS
 checks passed (runs 040). Timing closes in both modes at all three corners.
 The Clampa Release Notes give the changes and figures of release 1.4 in
@@ -48,14 +48,14 @@ and partial-load power 49.9% against 40% (release 1.4, runs 039; release
 causes, and the chip is handed off with them.
 
 The project's own checks also stand where sign-off proves less. Sign-off's
-`rtl` check leaves RTL_POINTS of its 22,037 compare points to 20,000 random cycles
+`rtl` check leaves 180 of its 22,037 compare points to 20,000 random cycles
 (runs 039). `make metal-patch-proof` proves the patch equal to the patched
 RTL before layout, and `make equiv-final` proves the final netlist equal to
 it at all 6,899 registers, 15 outputs and 1,336 macro pins, with the used
 and free spare cells present (runs 039). The Clampa Release Notes, section
 7, give these runs for every release.
 
-Release 1.4 is rebuilt by `make signoff`, which took RECORD_TIME on 8 threads
+Release 1.4 is rebuilt by `make signoff`, which took 2 h 22 min on 8 threads
 (runs 039) and which first rebuilds releases 1.1, 1.2 and 1.3 and checks
 each against its digests.
 
@@ -72,7 +72,7 @@ the measured figure and the run that made it (records in `runs/`).
 | Core utilization | 53% | 52.8% at the floorplan, 59.1% on the final layout | `make signoff`, runs 039 |
 | Sample throughput | 48 MS/s, none lost | 50.0 MS/s, 0 lost | sign-off bench, `test=full_load`, runs 039 |
 | Loop latency | 8 clk cycles | 3 to 4 cycles on the final netlist | `make checks`, runs 039 |
-| Static IR drop | 2% at 1.25 x full load | IR_125_README at 1.25 x full load, worst of both rails | `make ir-map`, runs 039 |
+| Static IR drop | 2% at 1.25 x full load | 0.100% (1.20 mV) at 1.25 x full load, worst of both rails | `make ir-map`, runs 039 |
 | Idle power | 15% of full load | **18.3%** (1.923 of 10.527 mW, spare cells included; 18.3% without them), missed after four attempts | `make checks`, runs 039 |
 | Partial-load power | 40% of full load | **49.9%** (5.252 mW; 49.6% without the spare cells), missed after four attempts | `make checks`, runs 039 |
 | Clock gating | 90% of flops, two levels | 97.0% of flops behind a gate, 90.4% behind two or more, four levels | `make checks`, runs 039 |
