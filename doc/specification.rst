@@ -1044,3 +1044,42 @@ Layers                  every base layer equal to release 1.3's digests; the met
 ``smp_clk`` port skew   no worse than release 1.3's 0.588 ns
 Every other figure      as release 1.3
 ======================  ============================================================
+
+10.6 Results
+------------
+
+The figures of release 1.4 are listed below against its targets. They are
+those of the clean build of runs 039, and the figures of sections 1 to 9
+remain those of the earlier releases unless this table gives others.
+
+======================  ============================================================
+Item                    Result
+======================  ============================================================
+Cells added, moved      0 and 0; none resized or removed
+Spare cells used        53 gates of clusters c00, c08, c09, c12, c17 and c28; no spare
+                        flop or spare gate; 843 spare cells and 42 whole clusters
+                        left
+Frozen                  ports, pins, pin order, outline, placement and base layers
+                        unchanged
+Nets                    118 routed, 53 of them new; 0 others rewired (97 by the
+                        router alone, runs 038)
+Layers                  10 of 10 base layers equal to release 1.3's; Metal2 to Metal5
+                        and Via1 to Via4 changed; Metal1 and the top metals unchanged
+Timing                  setup +0.603 ns, hold +0.127 ns, worst of both modes and three
+                        corners (release 1.3: +0.616 and +0.127); the new paths
+                        +1.284 ns setup and +0.247 ns hold in the stage's timing
+Clocks                  slew 129.9 ps, port registers of ``smp_clk`` within 0.588 ns
+                        of their mean at the fast corner, as in release 1.3
+Equivalence             ``equiv`` and ``rtl`` pass (180 of 22,037 points on random
+                        cycles); ``make equiv-final`` at all 6,899 registers with the
+                        80 free spare flops left out
+IR drop                 0.100% at 1.25 times full load
+DRC, LVS, antennas      no marker counted, 26 of 26, pass
+BIST, scan, latency     pass on the final netlist: BIST in 2,570 cycles, scan shift
+                        through 4 chains of 1,744 to 1,745 flops, loop latency 3 to 4
+                        cycles, SRAM enables, four-state reset
+Power                   10.527, 5.252 and 1.923 mW at full load, partial load and
+                        idle (49.9% and 18.3%, both missed as before), of which the
+                        spare cells, used and free, draw 0.294, 0.179 and 0.054 mW;
+                        49.6% and 18.3% without them
+======================  ============================================================
