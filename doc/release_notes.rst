@@ -15,7 +15,7 @@ masks alone on the release 1.3 layout: 53 spare cells are rewired and every
 layer below Metal1 is unchanged. It is the clean build of commit 3f28184,
 whose whole sign-off ended with SIGNOFF PASS and 30 checks passed (runs
 039); the release sign-off of the same build ended with SIGNOFF PASS and
-RELEASE_CHECKS checks passed (runs 040). Two power ratios of the Clampa
+31 checks passed (runs 040). Two power ratios of the Clampa
 Implementation Specification stay missed and are listed in section 2.3, so
 the chip is not signed off against its specification. The pins, registers
 and timing are defined in the Clampa Interface Specification, and the Clampa

@@ -64,4 +64,5 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 42    worst paths traced, 1.2 to 1.4  timing       -        -        -         -          -      -           ``037_worst_paths``
 43    metal change, layouts 1 to 3    ECO          +0.603   0.000    +0.127    -          -      -           ``038_metal_layout``
 44    clean build 1.4, SIGNOFF PASS   sign-off     +0.603   0.000    +0.127    -          0      1,253,477   ``039_clean_signoff``
+45    release sign-off of that build  sign-off     +0.603   0.000    +0.127    -          0      1,253,477   ``040_release``
 ====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================

@@ -32,7 +32,7 @@ or resizes no cell, routes the 118 nets that it touches with every other
 net held, and leaves every layer below Metal1 as it was. The release is
 the clean build of commit 3f28184 (runs 038 and 039). Its whole sign-off, of
 `clampa_metal`, ends **SIGNOFF PASS** with 30 checks passed (runs 039),
-and the release sign-off of the same build **SIGNOFF PASS** with RELEASE_CHECKS
+and the release sign-off of the same build **SIGNOFF PASS** with 31
 checks passed (runs 040). Timing closes in both modes at all three corners.
 The Clampa Release Notes give the changes and figures of release 1.4 in
 section 2, those of releases 1.3 to 1.0 in sections 3 to 6, and the
