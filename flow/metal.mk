@@ -180,14 +180,11 @@ unit-error-count: $(METAL_DESIGN)
 
 # The errors and spi runs of the patched bench in the four-state simulator,
 # whose logs also hold the RTL's assertions
-METAL_BENCH_ARGS = --rtl $(METAL_RTL_FILES) --models $(CELL_MODELS) --defines $(CELL_DEFINES) \
-                   --bench $(addprefix $(METAL_SRC)/,$(BENCH_FILES)) --bench-library $(METAL_SRC)/$(BENCH_LIBRARY) \
-                   --bench-top $(BENCH_TOP) --simulator "$(SIM_RUN)" --work $(METAL_DIR)/bench_runs
-
 metal-bench-parity: $(METAL_DESIGN)
-	python3 scripts/bench_run.py $(METAL_BENCH_ARGS) --test errors
-	python3 scripts/bench_run.py $(METAL_BENCH_ARGS) --test spi
-
+	for test in errors spi; do \
+	  $(MAKE) --no-print-directory bench-test ECO_SUBMAKE=1 CHECKS_DIR=$(METAL_DIR)/checks RTL_FILES="$(METAL_RTL_FILES)" \
+	    BENCH_FILES="$(addprefix $(METAL_SRC)/,$(BENCH_FILES))" BENCH_LIBRARY=$(METAL_SRC)/$(BENCH_LIBRARY) \
+	    BENCH_TEST=$$test || exit 1; done
 
 .PHONY: metal-sources metal-synth metal-patch-proof test-metal-patch-proof metal-change metal-rerouted metal-gds \
         metal-layer-check metal-layer-digest test-metal-layer-digest ci-metal-function metal-picture test-metal-picture \

@@ -204,8 +204,10 @@ BENCH_RUN_ARGS  = --rtl $(RTL_FILES) --models $(CELL_MODELS) --defines $(CELL_DE
                   --bench-library $(BENCH_LIBRARY) --bench-top $(BENCH_TOP) --simulator "$(SIM_RUN)" \
                   --work $(CHECKS_DIR)/bench_runs
 
-bench-overlap:
-	python3 scripts/bench_run.py $(BENCH_RUN_ARGS) --test windows
+bench-overlap: BENCH_TEST = windows
+
+bench-overlap bench-test:
+	python3 scripts/bench_run.py $(BENCH_RUN_ARGS) --test $(BENCH_TEST)
 
 # ----------------------------------------------------------------------------
 # Formal proofs
@@ -308,7 +310,7 @@ test-checks:
 	@failed=""; for check in $(TEST_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "test-checks: failed:$$failed"; exit 1; fi; echo "test-checks: all passed"
 
-.PHONY: checks test-checks check-loop-latency-rtl bench-overlap formal-window-enable test-formal-window-enable \
+.PHONY: checks test-checks check-loop-latency-rtl bench-overlap bench-test formal-window-enable test-formal-window-enable \
         formal-capture-writer test-formal-capture-writer formal-capture-mask test-formal-capture-mask \
         formal-core-gate test-formal-core-gate power-table \
         power-record $(CHECKS) $(TEST_CHECKS)
