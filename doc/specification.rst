@@ -990,11 +990,11 @@ Each counter bit is cleared by one cell (mux2 with a tie-low input) or by a
 gate with an inverter (inv_4 and nor2_2, xor2_1 as inverter and a21oi_2,
 nand2_2 as inverter and o21ai_1), so a cluster clears five bits at most.
 Each ``REVISION`` bit enters the last gate of its read data bit at that
-o21ai's B1 input, which arrives about 3 ns before the read mux's input, so
-the read path keeps its slack. No decode net of the read path takes a new
+o21ai's B1 input, which has about 2 ns more slack than the read mux's
+input (runs 038), so the read path keeps its slack. No decode net of the read path takes a new
 load. ``make metal-patch-list`` writes the list with every wire's length.
 The longest new wire runs 559 um from the clear's inverter in c12 to the
-clear buffer of c17, cell to cell.
+clear buffer of c17, cell to cell (runs 039).
 
 10.3 Proof and checks before layout
 -----------------------------------

@@ -56,7 +56,10 @@ took 380 um of new wire to c18 and rose to 2.32 ns of slew, and counter bit
 and bit 10 kept +0.084 ns. In layout 2, counter bits 7 to 10 reached c18
 only through the gap between capture rings 1 and 2, 690 to 1,000 um a net,
 and response data bit 4 took an xor2_1 and an a21oi_2 behind its last gate,
-on the read path, which has about 1.1 ns of slack. In layout 3 every
+on the read path. In the flow's own timing of the release 1.3 layout, the
+read mux's input (A2) of the last o21ai of bits 0, 4 and 5 has +1.28, +1.10
+and +1.00 ns of setup slack at the slow corner, and its B1 input +2.98,
++3.02 and +3.44 ns, so layout 3 enters the term at B1. In layout 3 every
 counter bit lies within 100 to 340 um of its cluster south of the macro
 row, no decode net of the read path takes a load, and the read path keeps
 its own gates. The router alone rewired 97 other nets, and the held route
