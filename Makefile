@@ -141,6 +141,7 @@ include scripts/metal.mk
 include scripts/hold.mk
 include scripts/trace.mk
 include flow/metal.mk
+include flow/grade.mk
 
 # ----------------------------------------------------------------------------
 # Checks, picture and equivalence

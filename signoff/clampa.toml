@@ -2,7 +2,7 @@
 # clampa.toml : sign-off configuration of the Clampa chip
 # ============================================================================
 
-include = ["signoff/clampa.limits.toml", "signoff/clampa_setup.toml"]
+include = ["signoff/clampa.limits.toml", "signoff/clampa_setup.toml", "signoff/clampa_modes.toml"]
 design  = "design.json"
 
 [files]

@@ -2,7 +2,7 @@
 # clampa_eco.toml : sign-off configuration of the release 1.2 ECO
 # ============================================================================
 
-include = ["signoff/clampa.limits.toml", "signoff/clampa_setup.toml"]
+include = ["signoff/clampa.limits.toml", "signoff/clampa_setup.toml", "signoff/clampa_modes.toml"]
 name    = "clampa_eco"
 design  = "build/clampa_eco/src/design.json"
 

@@ -2,7 +2,7 @@
 # clampa_metal.toml : sign-off configuration of the release 1.4 metal change
 # ============================================================================
 
-include = ["signoff/clampa.limits.toml", "signoff/clampa_setup.toml"]
+include = ["signoff/clampa.limits.toml", "signoff/clampa_setup.toml", "signoff/clampa_modes.toml"]
 name    = "clampa_metal"
 design  = "build/clampa_metal/src/design.json"
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# clampa_setup.toml : sign-off set-up shared by release 1.1 and its ECO
+# clampa_setup.toml : sign-off set-up shared by every release and grade
 # ============================================================================
 
 # The layout is read from its DEF, which needs the pad views beside the cells
@@ -15,16 +15,8 @@ netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"
            "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
 
 # ============================================================================
-# Modes and corners
+# Corners and macros
 # ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/clampa_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/clampa_shift.sdc"]
 
 # The pad ring is timed by the kit's I/O library at each core corner
 [[corner]]
@@ -49,17 +41,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Timing
 # ============================================================================
 
-# Scan pins. In func mode the scan inputs are timed on clk with a quarter of
-# the period, as in shift mode, so that the chain heads keep a hold check.
+# Scan pins in shift mode
 [[timing.port]]
 name      = ["scan_in"]
 modes     = ["shift"]
 input_ns  = [0.0, 10.0]
-
-[[timing.port]]
-name      = ["scan_in"]
-modes     = ["func"]
-input_ns  = [0.0, 1.875]
 
 [[timing.port]]
 name      = ["scan_out"]

@@ -2,7 +2,7 @@
 # clampa_spare.toml : sign-off configuration of the release 1.3 spare cells
 # ============================================================================
 
-include = ["signoff/clampa.limits.toml", "signoff/clampa_setup.toml"]
+include = ["signoff/clampa.limits.toml", "signoff/clampa_setup.toml", "signoff/clampa_modes.toml"]
 name    = "clampa_spare"
 design  = "build/clampa_spare/src/design.json"
 

@@ -1,0 +1,74 @@
+# ============================================================================
+# grade.mk : the 150 MHz grade, laid out anew from release 1.4's function
+# ============================================================================
+
+ifndef ECO_SUBMAKE
+
+GRADE_NAME      = $(DESIGN_NAME)_150
+GRADE_DIR       = build/$(GRADE_NAME)
+GRADE_FUNC_SDC  = constraints/clampa_150_func.sdc
+GRADE_PERIOD    = 6.667
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# Release 1.4's sources as make builds them, with the grade's constraints,
+# bench period and timing changes applied last
+GRADE_SRC       = $(GRADE_DIR)/src
+GRADE_PATCHES   = $(sort $(wildcard grade/*.patch))
+GRADE_DESIGN    = $(GRADE_SRC)/design.json
+GRADE_RTL_FILES = $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+
+$(GRADE_DESIGN): $(ECO_PATCHES) $(SPARE_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES) design.json $(RTL_FILES) \
+                 scripts/eco_sources.py
+	python3 scripts/eco_sources.py --patches $(ECO_PATCHES) $(SPARE_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES) \
+	  --out $(GRADE_SRC)
+
+grade-sources: $(GRADE_DESIGN)
+
+# ----------------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------------
+
+# The release 1.1 flow in a folder of its own, at the grade's period
+GRADE_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
+             SDC_FILES=$(GRADE_FUNC_SDC) CORE_CLOCK_PERIOD=$(GRADE_PERIOD)
+
+grade-%: $(GRADE_DESIGN)
+	$(GRADE_MAKE) $*
+
+# ----------------------------------------------------------------------------
+# Census of the release 1.4 layout at the grade's period
+# ----------------------------------------------------------------------------
+
+# The final layout of release 1.4 with sign-off's extraction of it, timed
+# under the grade's constraints at each corner and mode
+CENSUS_DIR      = $(GRADE_DIR)/census
+CENSUS_SIGNOFF ?= $(METAL_SIGNOFF_OUT)
+CENSUS_CORNERS  = slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
+CENSUS_PATHS    = 20
+
+# Sign-off times the cells with the flow platform's copy of the kit's
+# Liberty, which read the worst func path 0.2 ns faster than the kit's own
+# views that the flow repairs with
+CENSUS_LIBS     = SC_LIB_SLOW=$(KIT_FLOW)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  SC_LIB_TYP=$(KIT_FLOW)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  SC_LIB_FAST=$(KIT_FLOW)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+census:
+	@mkdir -p $(CENSUS_DIR)
+	@for item in $(CENSUS_CORNERS); do corner=$${item%%=*}; spef=$(CENSUS_SIGNOFF)/parasitics/$${item#*=}.spef; \
+	  for mode in func shift; do \
+	    if [ $$mode = func ]; then sdc=$(GRADE_FUNC_SDC); else sdc=$(SHIFT_SDC_FILES); fi; \
+	    report=$(CENSUS_DIR)/census_$${mode}_$$corner.rpt; \
+	    $(CENSUS_LIBS) CORNER=$$corner MODE=$$mode CENSUS_ODB=$(METAL_DIR)/results/6_final.odb CENSUS_SPEF=$$spef \
+	      CENSUS_SDC=$$sdc CENSUS_PATHS=$(CENSUS_PATHS) CENSUS_REPORT=$$report \
+	      $(PNR_CMD) scripts/census.tcl > $(CENSUS_DIR)/census_$${mode}_$$corner.log 2>&1 & \
+	  done; done; wait
+	@for report in $(CENSUS_DIR)/census_*.rpt; do \
+	  grep -q '^# end' $$report || { echo "census: $$report unfinished"; exit 1; }; head -3 $$report; done
+
+.PHONY: census grade-sources
+
+endif
