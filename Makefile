@@ -51,7 +51,7 @@ define stamp
 endef
 
 SYNTH_SETTINGS  = $(call settings_of,%) $(SYNTH_VERSION) $(RTL_FILES) $(SDC_FILES)
-LAYOUT_SETTINGS = $(call settings_of,%) $(PNR_VERSION) $(PNR_SETTINGS) $(SDC_FILES)
+LAYOUT_SETTINGS = $(call settings_of,%) $(PNR_VERSION) $(PNR_SETTINGS) $(SDC_FILES) $(STAGE_SETTINGS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -71,6 +71,12 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/1_synth.hash
 # Floorplan, scan swap, power grid, placement and scan stitch
 # ----------------------------------------------------------------------------
 
+# Settings that only a level other than release 1.1 sets, such as the
+# grade's spare clusters, which stand between global placement and scan
+# stitch there
+STAGE_SETTINGS ?=
+STITCH_START   ?= 3_1_global_place
+
 # stage name, script, previous result
 define layout_stage
 $(STAMP_DIR)/$(1).hash: FORCE flow/$(2).tcl flow/common.tcl $(3) $(SDC_FILES) $(SHIFT_SDC_FILES)
@@ -86,7 +92,8 @@ $(eval $(call layout_stage,2_1_floorplan,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,2_2_scan_swap,scan_swap,$(RESULTS_DIR)/2_1_floorplan.odb))
 $(eval $(call layout_stage,2_3_power_grid,power_grid,$(RESULTS_DIR)/2_2_scan_swap.odb))
 $(eval $(call layout_stage,3_1_global_place,place,$(RESULTS_DIR)/2_3_power_grid.odb))
-$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(RESULTS_DIR)/3_1_global_place.odb))
+$(eval $(call layout_stage,3_1_spare_clusters,spare_clusters,$(RESULTS_DIR)/3_1_global_place.odb))
+$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(RESULTS_DIR)/$(STITCH_START).odb))
 $(eval $(call layout_stage,3_3_detail_place,detail_place,$(RESULTS_DIR)/3_2_scan_stitch.odb))
 $(eval $(call layout_stage,4_1_cts,cts,$(RESULTS_DIR)/3_3_detail_place.odb))
 $(eval $(call layout_stage,4_2_shift_hold,shift_hold,$(RESULTS_DIR)/4_1_cts.odb))
