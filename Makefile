@@ -345,7 +345,7 @@ METAL_BEFORE         = rebuild-check test-rebuild-check eco-rebuild-check test-e
 METAL_CHECKS         = metal-patch-list metal-spare-check test-metal-spare-check metal-spare-map metal-rerouted \
                        metal-layer-check test-metal-layer-digest metal-layer-digest metal-picture test-metal-picture
 
-signoff:
+signoff-metal:
 	rm -rf $(BUILD_DIR) $(ECO_DIR) $(SPARE_DIR) $(METAL_DIR)
 	$(MAKE) --no-print-directory gds handoff
 	$(MAKE) --no-print-directory eco-gds
@@ -357,6 +357,21 @@ signoff:
 	  signoff run $(METAL_SIGNOFF_CONFIG) -j $(THREADS) --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || \
 	    failed="$$failed signoff"; \
 	  for step in $(SIGNOFF_AFTER); do $(METAL_MAKE) $$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# Both products from a clean checkout, side by side: release 1.4 with the
+# rebuilds of releases 1.1 to 1.3 at THREADS, and the 150 MHz grade at
+# GRADE_THREADS. Each writes its own log beside its build folder.
+SIGNOFF_LOGS = build/logs
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	  $(MAKE) --no-print-directory signoff-metal > $(SIGNOFF_LOGS)/signoff-metal.log 2>&1 & metal=$$!; \
+	  $(MAKE) --no-print-directory signoff-150 > $(SIGNOFF_LOGS)/signoff-150.log 2>&1 & grade=$$!; \
+	  wait $$metal || failed="$$failed signoff-metal"; \
+	  wait $$grade || failed="$$failed signoff-150"; \
+	  tail -3 $(SIGNOFF_LOGS)/signoff-metal.log $(SIGNOFF_LOGS)/signoff-150.log; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # The own checks alone, on the final layout
@@ -413,5 +428,5 @@ clean-layout:
 FORCE:
 
 .PHONY: ci-function ci-early FORCE synth floorplan place cts route gds handoff picture ci equiv check-reports \
-        check-floorplan test-check-floorplan clean-layout signoff signoff-spare signoff-eco signoff-frozen signoff-quick final-checks measure-layout \
+        check-floorplan test-check-floorplan clean-layout signoff signoff-metal signoff-spare signoff-eco signoff-frozen signoff-quick final-checks measure-layout \
         test-measure-layout power-tree sample-path-wires equiv-final test-equiv-final

@@ -31,12 +31,62 @@ grade-sources: $(GRADE_DESIGN)
 # Flow
 # ----------------------------------------------------------------------------
 
-# The release 1.1 flow in a folder of its own, at the grade's period
-GRADE_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
-             SDC_FILES=$(GRADE_FUNC_SDC) CORE_CLOCK_PERIOD=$(GRADE_PERIOD)
+# The release 1.1 flow in a folder of its own, at the grade's period, with
+# its threads pinned so that a rebuild repeats its layout
+GRADE_THREADS  ?= 7
+GRADE_MAKE      = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
+                  SDC_FILES=$(GRADE_FUNC_SDC) CORE_CLOCK_PERIOD=$(GRADE_PERIOD) THREADS=$(GRADE_THREADS)
+
+# The checks and sign-off of the grade's own results. The bench runs at
+# 6.666 ns, because 6.667 ns halves to 3.3335 ns, which the simulator's 1 ps
+# grid rounds, so that the bench's clock ran at 6.668 ns and its own edge
+# arithmetic drifted 1 ps a cycle.
+GRADE_SIGNOFF_CONFIG = signoff/clampa_150.toml
+GRADE_SIGNOFF_OUT   ?= build/signoff-150
+GRADE_BENCH_PERIOD   = 6.666
+GRADE_CHECK_MAKE     = $(GRADE_MAKE) SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) \
+                       BENCH_PERIOD=$(GRADE_BENCH_PERIOD) PICTURE_NAME=$(GRADE_NAME) \
+                       CHECKS_DIR=$(GRADE_DIR)/checks CI_OUT=$(CI_OUT)/grade
 
 grade-%: $(GRADE_DESIGN)
-	$(GRADE_MAKE) $*
+	$(GRADE_CHECK_MAKE) $*
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The grade alone, from an empty build folder: its layout and views, its
+# whole sign-off and the project's checks of release 1.4 on its final layout
+GRADE_CHECKS ?=
+
+signoff-150:
+	rm -rf $(GRADE_DIR)
+	$(MAKE) --no-print-directory grade-sources
+	$(GRADE_MAKE) gds handoff
+	@failed=""; \
+	  for step in $(GRADE_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  signoff run $(GRADE_SIGNOFF_CONFIG) -j $(GRADE_THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_RECORD) \
+	    $(SIGNOFF_RELEASE) || failed="$$failed signoff"; \
+	  for step in $(SIGNOFF_AFTER); do $(GRADE_CHECK_MAKE) $$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "signoff-150: failed:$$failed"; exit 1; fi
+
+# Slack, clocks and electrical rules of the grade's final layout, between runs
+signoff-150-quick:
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only slack,electrical,constrained,clocks -j $(GRADE_THREADS) \
+	  --out build/signoff-150-quick
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The grade's function checks, its flow through global placement with the
+# checks that CI holds there, its early sign-off and the netlist proof
+GRADE_CI_CHECKS = ci-function check-reports check-floorplan equiv ci-early
+
+ci-grade: $(GRADE_DESIGN)
+	$(GRADE_CHECK_MAKE) place
+	@failed=""; for check in $(GRADE_CI_CHECKS); do $(GRADE_CHECK_MAKE) $$check || failed="$$failed grade-$$check"; \
+	  done; if [ -n "$$failed" ]; then echo "ci-grade: failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Census of the release 1.4 layout at the grade's period
@@ -69,6 +119,6 @@ census:
 	@for report in $(CENSUS_DIR)/census_*.rpt; do \
 	  grep -q '^# end' $$report || { echo "census: $$report unfinished"; exit 1; }; head -3 $$report; done
 
-.PHONY: census grade-sources
+.PHONY: census grade-sources signoff-150 signoff-150-quick ci-grade
 
 endif

@@ -117,7 +117,7 @@ worst-endpoints:
 
 BIST_NETLIST   ?= $(HANDOFF_NETLIST)
 BIST_ARGS       = --defines $(CELL_DEFINES) --bench $(BENCH_FILES) --bench-library $(BENCH_LIBRARY) \
-                  --bench-top $(BENCH_TOP) --dut $(BENCH_TOP).dut --simulator "$(SIM_RUN)"
+                  --bench-top $(BENCH_TOP) --dut $(BENCH_TOP).dut --simulator "$(SIM_RUN)" --plusargs $(BENCH_PLUSARGS)
 
 check-bist:
 	python3 scripts/memory_bist.py --netlist $(BIST_NETLIST) --models $(CELL_MODELS) $(BIST_ARGS) \

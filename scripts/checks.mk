@@ -40,6 +40,11 @@ BENCH_TOP      := $(call bench_field,top)
 WORKLOADS       = full_load partial_load idle
 IDLE_WORKLOAD   = idle
 
+# The bench's clk period, which a grade sets to the nearest period that the
+# simulator's 1 ps grid holds in two equal halves
+BENCH_PERIOD   ?= $(CORE_CLOCK_PERIOD)
+BENCH_PLUSARGS  = +period_ns=$(BENCH_PERIOD)
+
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
@@ -60,7 +65,7 @@ test-check-scan-shift:
 # ----------------------------------------------------------------------------
 
 RESET_X_ARGS    = --models $(CELL_MODELS) --defines $(CELL_DEFINES) --bench tests/chip/reset_x_tb.sv \
-                  --period-ns $(CORE_CLOCK_PERIOD) --simulator "$(SIM_RUN)"
+                  --period-ns $(BENCH_PERIOD) --simulator "$(SIM_RUN)"
 
 check-reset-x:
 	python3 scripts/reset_x.py --netlist $(CHECK_NETLIST) --work $(CHECKS_DIR)/reset_x $(RESET_X_ARGS)
@@ -73,7 +78,7 @@ test-check-reset-x:
 # SRAM enables
 # ----------------------------------------------------------------------------
 
-SRAM_ARGS       = --workloads $(WORKLOADS) --idle $(IDLE_WORKLOAD) --dut $(BENCH_TOP).dut
+SRAM_ARGS       = --workloads $(WORKLOADS) --idle $(IDLE_WORKLOAD) --dut $(BENCH_TOP).dut --plusargs $(BENCH_PLUSARGS)
 
 check-sram-enables:
 	python3 scripts/sram_enables.py --netlist $(CHECK_NETLIST) $(SRAM_ARGS) \
@@ -96,8 +101,8 @@ POWER_CMD       = $(POWER_EXE) -no_splash -threads $(SIM_THREADS) -exit
 # figures that the sign-off's power check also reads
 POWER_WINDOW    = workload_start_ns workload_end_ns
 
-POWER_ARGS      = --workloads $(WORKLOADS) --window $(POWER_WINDOW) --period-ns $(CORE_CLOCK_PERIOD) \
-                  --idle-target 15 --partial-target 40 --idle-budget 12 --max-cycles 50000
+POWER_ARGS      = --workloads $(WORKLOADS) --window $(POWER_WINDOW) --period-ns $(BENCH_PERIOD) \
+                  --plusargs $(BENCH_PLUSARGS) --idle-target 15 --partial-target 40 --idle-budget 12 --max-cycles 50000
 
 check-power:
 	python3 scripts/workload_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef "$(CHECK_SPEF)" \
@@ -153,7 +158,7 @@ POWER_RECORD        ?= $(CHECKS_DIR)/power/power_record.rst
 POWER_RECORD_RUN    ?=
 POWER_RECORD_LAYOUT ?=
 POWER_RECORD_ARGS    = --liberty $(CHECK_LIBS) --constants test_mode=0 scan_en=0 --workloads $(WORKLOADS) \
-                       --window $(POWER_WINDOW) --period-ns $(CORE_CLOCK_PERIOD) --sample-rate 48 --idle-target 15
+                       --window $(POWER_WINDOW) --period-ns $(BENCH_PERIOD) --sample-rate 48 --idle-target 15
 
 power-record:
 	python3 scripts/power_record.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --reports $(CHECKS_DIR)/power \
@@ -174,7 +179,7 @@ test-power-record:
 
 # The bench's code port test writes TRACKER_CONTROL k = 2 before its samples
 LATENCY_TEST   ?= codeport
-LATENCY_ARGS    = --period-ns $(CORE_CLOCK_PERIOD) --tracker-k 2 --max-cycles 8
+LATENCY_ARGS    = --period-ns $(BENCH_PERIOD) --plusargs $(BENCH_PLUSARGS) --tracker-k 2 --max-cycles 8
 
 check-loop-latency:
 	python3 scripts/loop_latency.py --netlist $(CHECK_NETLIST) $(LATENCY_ARGS) --test $(LATENCY_TEST) \

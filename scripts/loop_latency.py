@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--tracker-k", type=int, default=2)
     parser.add_argument("--max-cycles", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--plusargs", nargs="*", default=[], help="further bench plusargs, such as +period_ns=6.666")
     args = parser.parse_args()
 
     try:
@@ -128,7 +129,7 @@ def simulate(args):
     files = chip_sim.write_file_list(work / "loop_latency.f", args.models + design + args.bench + [str(probe)])
     log = work / f"{args.test}.log"
     ending, _ = chip_sim.run(args.simulator, log, files, [args.bench_top, "latency_probe"], defines=args.defines,
-                             libraries=args.bench_library, seed=args.seed, plusargs=[f"+test={args.test}"],
+                             libraries=args.bench_library, seed=args.seed, plusargs=[f"+test={args.test}"] + args.plusargs,
                              allow_errors=bool(args.rtl))
     if ending == chip_sim.ERRORS:
         early_assertions(log)

@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--plusargs", nargs="*", default=[], help="further bench plusargs, such as +period_ns=6.666")
     args = parser.parse_args()
 
     try:
@@ -168,7 +169,7 @@ def check(args):
     # A failing BIST fails the bench's result check, and the run is still read
     _, end_ps = chip_sim.run(args.simulator, log, files, [args.bench_top, "bist_probe"],
                              defines=args.defines, libraries=args.bench_library, seed=args.seed,
-                             plusargs=["+test=bist"], allow_errors=True)
+                             plusargs=["+test=bist"] + args.plusargs, allow_errors=True)
     verdict = chip_sim.bench_verdict(log)
     if verdict is None:
         raise CheckError(f"{log}: the bench gave no verdict")

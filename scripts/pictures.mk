@@ -4,6 +4,7 @@
 
 # Both read the final layout of a finished build and never start the flow
 PICTURE_DIR    ?= doc/images
+PICTURE_NAME   ?= $(DESIGN_NAME)
 
 # ----------------------------------------------------------------------------
 # Floorplan pictures
@@ -16,8 +17,8 @@ PICTURE_UNITS   = sample_capture sample_fifo slot_scheduler quiescent_tracker co
 
 picture:
 	python3 scripts/layout_picture.py --def $(FINAL_DEF) --lef $(ALL_LEFS) --units $(PICTURE_UNITS) \
-	  --small $(PICTURE_DIR)/$(DESIGN_NAME)_layout.png --large $(PICTURE_DIR)/$(DESIGN_NAME)_layout_large.png \
-	  --channel $(PICTURE_DIR)/$(DESIGN_NAME)_channel.png --source $(FINAL_DEF)
+	  --small $(PICTURE_DIR)/$(PICTURE_NAME)_layout.png --large $(PICTURE_DIR)/$(PICTURE_NAME)_layout_large.png \
+	  --channel $(PICTURE_DIR)/$(PICTURE_NAME)_channel.png --source $(FINAL_DEF)
 
 # ----------------------------------------------------------------------------
 # Static IR drop at 1.25 times full load
@@ -32,7 +33,7 @@ IR_ARGS         = --scale 1.25 --supply 1.2 --limit 2 --feed-size 10
 ir-map:
 	python3 scripts/ir_map.py --def $(FINAL_DEF) --lef $(ALL_LEFS) --power $(IR_POWER) --config $(SIGNOFF_CONFIG) \
 	  $(IR_ARGS) --analyzer "$(IR_CMD)" --work $(BUILD_DIR)/ir_map --report $(REPORTS_DIR)/8_ir_map.rpt \
-	  --picture $(PICTURE_DIR)/$(DESIGN_NAME)_ir_map.png --source $(FINAL_DEF)
+	  --picture $(PICTURE_DIR)/$(PICTURE_NAME)_ir_map.png --source $(FINAL_DEF)
 
 # The map must fail a rail above its limit and stop on a line it cannot read
 test-ir-map:

@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--simulator")
     parser.add_argument("--work")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--plusargs", nargs="*", default=[], help="further bench plusargs, such as +period_ns=6.666")
     args = parser.parse_args()
 
     try:
@@ -84,7 +85,7 @@ def simulate(args):
         log = work / f"{test}.log"
         ending, _ = chip_sim.run(args.simulator, log, files, [args.bench_top, "sram_probe"],
                                  defines=args.defines, libraries=args.bench_library, seed=args.seed,
-                                 plusargs=[f"+test={test}", f"+sram_vcd={vcd}"], allow_errors=True)
+                                 plusargs=[f"+test={test}", f"+sram_vcd={vcd}"] + args.plusargs, allow_errors=True)
         verdicts[test] = chip_sim.bench_verdict(log) if ending == chip_sim.FINISHED else "BENCH FAIL"
         dumps[test] = vcd
     return dumps, verdicts, macros

@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--partial-target", type=float, default=40.0)
     parser.add_argument("--idle-budget", type=float, default=12.0)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--plusargs", nargs="*", default=[], help="further bench plusargs, such as +period_ns=6.666")
     args = parser.parse_args()
 
     try:
@@ -220,7 +221,7 @@ def run_workload(args, netlist, test, files, work):
     log = work / f"{test}.log"
     ending, end_ps = chip_sim.run(args.simulator, log, files, [args.bench_top],
                                   defines=args.defines, libraries=args.bench_library, seed=args.seed,
-                                  plusargs=[f"+test={test}"], allow_errors=True)
+                                  plusargs=[f"+test={test}"] + args.plusargs, allow_errors=True)
     verdict = chip_sim.bench_verdict(log) if ending == chip_sim.FINISHED else "BENCH FAIL"
     start_ps, stop_ps = bench_window(log, args.window)
     if end_ps <= stop_ps:
@@ -231,7 +232,7 @@ def run_workload(args, netlist, test, files, work):
     activity_log = work / f"{test}.activity.log"
     _, activity_end_ps = chip_sim.run(args.simulator, activity_log, files, [args.bench_top],
                                       defines=args.defines, libraries=args.bench_library, seed=args.seed,
-                                      plusargs=[f"+test={test}"], activity=(activity, args.dut, start_ps),
+                                      plusargs=[f"+test={test}"] + args.plusargs, activity=(activity, args.dut, start_ps),
                                       stop_ps=stop_ps, allow_errors=True)
     if bench_window(activity_log, args.window) != (start_ps, stop_ps):
         raise CheckError(f"{activity_log}: window differs from that of {log}")
