@@ -71,9 +71,10 @@ proc path_delays {path} {
   list $cell $wire $stages
 }
 
-# The first cause that applies, in this order
+# The first cause that applies, in this order. Skew is the cause of a miss
+# that passes with ideal clocks.
 set wire_share 0.25
-proc cause_of {path ideal_slack} {
+proc cause_of {path slack ideal_slack} {
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
   if {[is_port $start] || [is_port $end]} {
@@ -85,7 +86,7 @@ proc cause_of {path ideal_slack} {
   if {[string match sg13g2_slgcp_* [master_of $end]]} {
     return clock_gate
   }
-  if {$ideal_slack >= 0.0} {
+  if {$slack < 0.0 && $ideal_slack >= 0.0} {
     return skew
   }
   lassign [path_delays $path] cell wire stages
@@ -99,9 +100,13 @@ proc cause_of {path ideal_slack} {
 # Propagated and ideal clocks
 # ----------------------------------------------------------------------------
 
-proc failing_ends {} {
-  find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0
+proc worst_ends {slack_max} {
+  find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max
 }
+
+# The listed endpoints reach up to this slack, so that the list holds the
+# worst ones whether or not they fail
+set list_slack 1.0
 
 set report [open $::env(CENSUS_REPORT) w]
 puts $report "# census $::env(MODE) $::env(CORNER)"
@@ -109,7 +114,7 @@ puts $report [format "setup %+.3f" [sta::worst_slack -max]]
 puts $report [format "hold  %+.3f" [sta::worst_slack -min]]
 
 set ends {}
-foreach path [failing_ends] {
+foreach path [worst_ends $list_slack] {
   set name [get_full_name [get_property $path endpoint]]
   dict set ends $name [list $path [get_property $path slack]]
 }
@@ -118,7 +123,7 @@ foreach path [failing_ends] {
 # miss that the clock arrivals make
 unset_propagated_clock [all_clocks]
 set ideal {}
-foreach path [failing_ends] {
+foreach path [worst_ends [expr {$list_slack + 2.0}]] {
   dict set ideal [get_full_name [get_property $path endpoint]] [get_property $path slack]
 }
 set_propagated_clock [all_clocks]
@@ -128,20 +133,26 @@ sta::find_timing
 # Counts
 # ----------------------------------------------------------------------------
 
+# An endpoint missing from the ideal list has more slack there than any
+# listed one, so that its miss comes from the clock arrivals
 set rows {}
 set counts {}
+set failing 0
 dict for {name entry} $ends {
   lassign $entry path slack
-  set ideal_slack [expr {[dict exists $ideal $name] ? [dict get $ideal $name] : 0.0}]
-  set cause [cause_of $path $ideal_slack]
+  set ideal_slack [expr {[dict exists $ideal $name] ? [dict get $ideal $name] : $list_slack + 2.0}]
+  set cause [cause_of $path $slack $ideal_slack]
   set start [get_full_name [get_property $path startpoint]]
   lassign [path_delays $path] cell wire stages
   lappend rows [list $slack $ideal_slack $cause [unit_of $start] [unit_of $name] $stages $cell $wire $start $name]
-  dict incr counts "[unit_of $name] $cause"
+  if {$slack < 0.0} {
+    incr failing
+    dict incr counts "[unit_of $name] $cause"
+  }
 }
 set rows [lsort -real -index 0 $rows]
 
-puts $report "failing [llength $rows]"
+puts $report "failing $failing"
 foreach key [lsort [dict keys $counts]] {
   puts $report [format "count %-28s %-10s %5d" {*}$key [dict get $counts $key]]
 }
