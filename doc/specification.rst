@@ -13,7 +13,10 @@ compensation code to the front end, filters and decodes every sensor
 response in the windows of a periodic-mode slot schedule, and holds the
 frames with their status and timestamp for the ECU's MCU, which reads them
 over SPI. The chip is one flat level, ``clampa``, with a 57-pad ring, the core
-logic and seven SRAM macros, signed off as one block.
+logic and seven SRAM macros, signed off as one block. It is built in two
+speed grades with the same function, pinout and package: release 1.4 at
+133 MHz, which sections 1 to 10 describe, and release 2.0 at 150 MHz
+(section 11).
 
 What is seen at the pins and registers is given in the Clampa Interface
 Specification. The filter, chip timing, decoder, tracker and CRC arithmetic
@@ -927,9 +930,9 @@ register bank's host decode.
   ``u_error_count_gate`` wrapper, whose enable opened only for an error
   change or a pending event, so the clear is added to that enable as well.
   ``FIFO_OVERFLOWS`` stays cleared by reset only.
-- ``REVISION`` (0x64) reads 0x0000_0031: bits 7:4 give the base-layer
-  release (3, the masks of release 1.3) and bits 3:0 the metal revision
-  (1). Up to release 1.3 the address is unmapped and reads 0. The value is
+- ``REVISION`` (0x64) reads 0x0000_0031: bits 7:4 give the function
+  release of the register map (3, that of release 1.3) and bits 3:0 its
+  revision (1). Up to release 1.3 the address is unmapped and reads 0. The value is
   ORed into the read data beside the address decode, so only its three ones
   cost gates, and the term holds the host request, in whose cycle every
   register read answers.
@@ -1082,4 +1085,283 @@ Power                   10.527, 5.252 and 1.923 mW at full load, partial load an
                         idle (49.9% and 18.3%, both missed as before), of which the
                         spare cells, used and free, draw 0.294, 0.179 and 0.054 mW;
                         49.6% and 18.3% without them
+======================  ============================================================
+
+11 Release 2.0: 150 MHz grade
+=============================
+
+Release 2.0 is a second product, a 150 MHz speed grade of Clampa (level
+``clampa_150``). It keeps release 1.4's function, registers, pinout,
+package, outline, pad ring and macros, and every mask is laid out anew from
+the RTL. A board built for release 1.4 takes it with a faster clock source.
+Release 1.4 (level ``clampa_metal``, 133 MHz) stays buildable and signed off
+beside it. The grade's sources are those of release 1.4 with the patches of
+``grade/`` applied last. ``grade/clampa_150_design.patch`` gives the grade's
+design description its clock and constraints, and RTL changes made for
+timing alone go into ``grade/clampa_150_timing.patch``. The grade is signed
+off on its own (``signoff/clampa_150.toml``), against the specification's
+limits at 6.667 ns and with the modes of ``signoff/clampa_150_modes.toml``.
+
+11.1 Clocks
+-----------
+
+The clocks of the grade are listed below. Only ``clk`` and ``code_clk`` of
+the func mode change (``constraints/clampa_150_func.sdc``). The other clocks
+belong to the front end, the MCU and the tester and keep release 1.4's
+periods, and the shift mode shares ``constraints/clampa_shift.sdc`` with
+release 1.4. Setup uncertainty is 3% of each period and hold uncertainty
+50 ps, as in section 2.1.
+
+=====  ============  ====================  ===========  ===========  ==================================
+Mode   Clock         Period                Setup        Hold         Source
+                                           uncertainty  uncertainty
+=====  ============  ====================  ===========  ===========  ==================================
+func   ``clk``       6.667 ns (150 MHz)    0.200 ns     0.050 ns     pad, west edge, from the board
+func   ``code_clk``  13.334 ns (75 MHz)    0.400 ns     0.050 ns     ``clk`` divided by two
+func   ``smp_clk``   20 ns                 0.600 ns     0.050 ns     pad, south edge, from the front end
+func   ``spi_sclk``  100 ns or longer      3.000 ns     0.050 ns     pad, west edge, from the MCU
+shift  ``clk``       40 ns                 1.200 ns     0.050 ns     pad, west edge, from the tester
+shift  ``code_clk``  80 ns                 2.400 ns     0.050 ns     ``clk`` divided by two
+=====  ============  ====================  ===========  ===========  ==================================
+
+The port budgets are those of release 1.4. The sample bus has an input
+delay of 4.5 ns in each 10 ns half period of ``smp_clk`` and a hold of
+1.0 ns, the code port an output delay of 6.5 ns against the ``code_clk``
+pin, and the SPI pins 20 ns. The crossing bounds (``set_max_delay``
+between ``clk`` and the asynchronous clocks, from ``rst_n`` and to ``irq``)
+are one core period, 6.667 ns. The bound from ``spi_cs_n`` into ``clk`` is
+its 20 ns input delay plus one period, 26.667 ns, and the func mode's scan
+inputs take a quarter of the period, 1.667 ns, as input delay.
+
+11.2 Budgets
+------------
+
+The flop and macro figures of the budgets are read from the kit's Liberty
+at slow_1p08V_125C, at the table points listed below. The flop is
+sg13g2_sdfrbpq_1 in the functional mode (SCE low), the macros are read
+through their functional port, and the worse of rise and fall is taken.
+
+======================  ===============================  ===================================  =========
+Figure                  Cell                             Table point                          Value
+======================  ===============================  ===================================  =========
+CLK to Q                sg13g2_sdfrbpq_1                 clock slew 0.0966 ns, load           0.435 ns
+                                                         0.0234 pF (rise and fall)
+D setup                 sg13g2_sdfrbpq_1                 D and clock slew 0.0186 ns (fall)    0.342 ns
+A_CLK to A_DOUT         RM_IHPSG13_1P_256x32_c2_bm_bist  clock slew 0.1072 ns, load           5.178 ns
+                                                         0.0051 pF (rise)
+A_CLK to A_DOUT         RM_IHPSG13_1P_256x64_c2_bm_bist  the same                             5.203 ns
+``A_MEN`` setup         both macros                      pin and clock slew 0.1072 ns (fall)  0.447 ns
+``A_ADDR`` setup        both macros                      the same (fall)                      -0.597 ns
+======================  ===============================  ===================================  =========
+
+The budgets that follow from the period are derived below beside those of
+release 1.4.
+
+=========================  ============================================  =========  =========
+Item                       Derivation                                    150 MHz    133 MHz
+=========================  ============================================  =========  =========
+Code port output window    ``code_clk`` period less the 6.5 ns output    6.834 ns   8.5 ns
+                           delay
+Filter array capacity      one filtered sample every two cycles          75 MS/s    66.7 MS/s
+Compensation loop bound    8 ``clk`` cycles                              53.3 ns    60 ns
+Frame path                 cycles from a window's last sample read to    15 of 15   15 of 15
+                           its complete frame word, against the bound
+Synchronizer settling      period less CLK to Q and D setup              5.890 ns   6.723 ns
+SRAM read, 256x32          period less access time and D setup of the    1.147 ns   1.980 ns
+                           read-back register
+SRAM read, 256x64          the same                                      1.122 ns   1.955 ns
+SRAM enable                period less CLK to Q and ``A_MEN`` setup      5.785 ns   6.618 ns
+=========================  ============================================  =========  =========
+
+The code outputs must settle within 6.834 ns of a rising edge of
+``code_clk`` at the pin. The filter array still takes every sample with
+room to spare, 75 MS/s against the 48 MS/s offered. The compensation loop
+keeps its bound of 8 cycles, and the code path still uses 3 to 4 of them
+(section 3.3), so the tracker stays one add deep.
+
+The frame path has no spare cycle. A frame word is complete exactly 15
+``clk`` cycles after its window's last sample is read, and the Clampa
+Interface Specification, section 5.1, bounds it at 15. No register stage may
+therefore be added on that path, which includes the chip-timing bus into the
+decoder's distance registers.
+
+The two-flop synchronizers into ``clk`` keep their depth, with the settling
+time above for the first flop of each. The kit's Liberty gives no
+resolution time constant, so no failure rate is derived from it.
+
+The read data of every macro are registered straight from ``A_DOUT`` in the
+read-back registers (section 4). What is left of the period is for the wire
+from the macro pin to the register, and the 0.200 ns setup uncertainty and
+the skew between the macro's clock and the register's come off it. The
+address setup is negative, so the address may arrive after the clock edge,
+and the enable sets the timing of the paths into the macro.
+
+11.3 Census
+-----------
+
+The census (``make census``, runs 041) timed the final layout of release 1.4
+with sign-off's extraction of it under the grade's constraints, with the
+libraries that sign-off reads, in both modes at the three corners. The worst
+slacks are listed below.
+
+=====  ===============  ==========  =========
+Mode   Corner           Setup (ns)  Hold (ns)
+=====  ===============  ==========  =========
+func   slow_1p08V_125C  -0.207      +0.378
+func   typ_1p20V_25C    +2.190      +0.226
+func   fast_1p32V_m40C  +2.800      +0.127
+shift  slow_1p08V_125C  +3.230      +0.378
+shift  typ_1p20V_25C    +5.853      +0.226
+shift  fast_1p32V_m40C  +7.004      +0.127
+=====  ===============  ==========  =========
+
+The func setup slack at the slow corner lies where the plan estimated it.
+Release 1.4's slack of +0.603 ns loses 0.833 ns of period and gains
+0.025 ns of uncertainty, which gives -0.205 ns. The shift mode is unchanged
+by the grade. Eight endpoints fail, all of them in func
+at the slow corner, and they are listed below by unit and cause. No endpoint
+fails for wire length, macro access or I/O.
+
+==================  ================================  ====================================  ==========
+Cause               Unit                              Endpoint                              Slack (ns)
+==================  ================================  ====================================  ==========
+clock-gate enable   ``mbist`` into the top level      synthesis-inferred ``clockgate$_20``  -0.207
+clock-gate enable   ``mbist`` into the top level      synthesis-inferred ``clockgate$_19``  -0.204
+clock-gate enable   ``mbist`` into ``memory_access``  wrapper gate of capture ring 3        -0.120
+clock-gate enable   ``mbist`` into ``memory_access``  wrapper gate of capture ring 0        -0.033
+clock-gate enable   ``spi_slave`` into the core gate  core gate, from ``host_address[9]``   -0.020
+logic depth         ``spi_slave``, ``register_bank``  ``response_data[5]`` from             -0.162
+                                                      ``host_address``, 17 stages
+logic depth         ``spi_slave``, ``register_bank``  ``response_data[3]``                  -0.075
+clock skew          ``spi_slave``, ``register_bank``  ``response_data[6]``                  -0.015
+==================  ================================  ====================================  ==========
+
+The last three are the SPI register read path, from the host address
+through the register bank's read mux to the response register. With ideal
+clocks ``response_data[5]`` still fails, at -0.127 ns, and
+``response_data[6]`` passes.
+
+The flow's repairs read the kit's own Liberty, with which the census gave
+-0.405 ns and 18 failing endpoints. Among those that sign-off's libraries
+pass are the chip-timing bus into the decoder's distance registers
+(``chip_timing.chip_bus`` to ``symbol_decoder.distance``, -0.046 ns, skew),
+the window stage into the frame assembler (-0.051 ns, skew) and two SRAM
+enables (macro access). The plan expected the chip-timing bus to be the
+third worst path, and with sign-off's libraries it passes at +0.259 ns.
+
+The census decides what goes to the RTL. The clock-gate enables from the
+MBIST state and the SPI read path are the RTL's candidates, because they are
+the worst of their causes, neither lies on the frame path, and the read path
+fails with ideal clocks as well, so the clock tree cannot take it back.
+@@FIGURE: RTL changes and their slack before and after@@. The rest is left
+to synthesis, placement and the clock tree at the grade's period: the core
+gate's enable from ``host_address[9]``, the skew endpoints and the paths
+that only the kit's Liberty fails.
+
+11.4 Floorplan
+--------------
+
+The floorplan of release 1.4 is kept: the outline and core of section 6.1,
+the pad ring, the macro places of section 6.2, the fences off
+(``SAMPLE_FENCES`` = 0) and the power grid of release 1.1 (section 6.5). The
+census found no endpoint that fails for wire length, macro access or I/O
+with sign-off's libraries, so no path asks for a macro, a pad or a unit to
+move. The cells themselves are placed anew at the grade's period.
+
+11.5 Spare cells
+----------------
+
+The grade carries the spare cells of release 1.3, placed by a stage between
+global placement and scan stitch by the rules of section 9. Every register
+lies within 200 um (Manhattan) of a cluster's center, each cluster is the
+19-cell cluster of section 9.1 with its own tie cells, and each spare
+gate's GATE is on its cluster's tie-high. The 80 spare flops go 20 into
+each of the four chains. @@FIGURE: cluster count and reach@@.
+
+11.6 Bench period
+-----------------
+
+The bench runs the grade at 6.666 ns, 1 ps faster than its period, from
+the period of the grade's design description. Half of 6.667 ns is not on
+the simulator's 1 ps grid, and 6.666 ns is the nearest period whose two
+halves are. The Clampa Verification Plan, section 7.3, gives the failure
+that the rounding caused.
+
+11.7 Continuous integration
+---------------------------
+
+``make ci-grade`` checks the grade's sources and placed design with the
+checks listed below. Routing, the final layout and the whole sign-off are
+left to ``make signoff-150``.
+
+========================  ================================================================
+Check                     What it covers
+========================  ================================================================
+sign-off function checks  ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` of
+                          ``clampa_150`` on the grade's sources
+flow                      synthesis at the grade's period, floorplan, power grid,
+                          placement and scan stitch, with the stage reports
+                          (``check-reports``) and the floorplan check
+                          (``check-floorplan``)
+early sign-off            the constraints and taps of both modes on the placed design
+equivalence               the placed netlist against the grade's RTL
+========================  ================================================================
+
+The bench check fails in the capture run until the stand-in case of the
+Clampa Verification Plan, section 7.3, is in.
+
+11.8 Targets
+------------
+
+The targets of release 2.0 are listed below. The first one stands in its
+sign-off configuration beside the specification's limits.
+
+======================  ============================================================
+Item                    Target
+======================  ============================================================
+Core clock              150 MHz (6.667 ns) at slow_1p08V_125C, setup and hold met in
+                        both modes at all three corners
+Function                release 1.4's function and registers, ``REVISION`` 0x31
+Pins, package           release 1.4's pinout, pad ring and package
+Floorplan               as section 11.4
+Spare cells             as section 11.5
+Equivalence             ``equiv`` and ``rtl`` against the grade's synthesis and RTL,
+                        and ``make equiv-final`` with only the free spare flops left
+                        out
+Every other figure      as section 1: throughput, loop latency, IR drop, DRC, LVS,
+                        antennas, slew, capacitance, clocks, port skew, power ratios,
+                        clock gating, SRAM enables, BIST, scan and four-state reset
+======================  ============================================================
+
+11.9 Results
+------------
+
+The first layout of the grade (runs 042) was built from synthesis at
+6.667 ns with release 1.4's RTL and no spare cells, on 8 threads. Its worst
+slacks are listed below by stage. The grade's build pins 7 threads
+(``GRADE_THREADS``), so a rebuild does not repeat this layout exactly.
+
+==================  ==========  =================================================
+Stage               Slack (ns)  Timing
+==================  ==========  =================================================
+placement           +0.140      setup, estimated parasitics and ideal clocks
+                                (release 1.1 at 7.5 ns: +0.701)
+clock tree          +0.447      setup
+global route        -0.243      setup
+detailed route      +0.419      setup, at the flow's extraction
+ECO stage           +0.113      hold
+==================  ==========  =================================================
+
+The layout fills 58 to 59% of the core, and sign-off's slack and
+electrical checks passed on it.
+
+The figures of the grade's final layout are listed below against its
+targets.
+
+======================  ============================================================
+Item                    Result
+======================  ============================================================
+Timing                  @@FIGURE: worst setup and hold slack of both modes and three corners, sign-off of clampa_150@@
+Power, IR drop          @@FIGURE: full, partial and idle power with ratios, IR drop at 1.25 x full load@@
+Sign-off                @@FIGURE: sign-off verdict and check count of clampa_150, with its run@@
 ======================  ============================================================
