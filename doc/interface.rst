@@ -10,6 +10,8 @@ Clampa receives the digitized sense current of eight DSI3 buses from an
 analog front end, recovers every sensor frame and holds it for the ECU's MCU,
 which reads it over SPI. This document specifies what is seen at the pins and
 in the register and memory maps, fully enough to verify the chip from it.
+Clampa is made in two speed grades that differ only in the core clock:
+release 1.4 at 133 MHz and release 2.0 at 150 MHz.
 
 1 Pins
 ======
@@ -23,7 +25,8 @@ cell of the kit. Inputs are 3.3 V CMOS levels on IOVDD.
 =====================  ===  ===============================================
 Pin                    Dir  Function
 =====================  ===  ===============================================
-``clk``                in   core clock, 133 MHz (7.5 ns)
+``clk``                in   core clock, 133 MHz (7.5 ns), or 150 MHz
+                            (6.667 ns) in release 2.0
 ``rst_n``              in   chip reset, active low, asynchronous
 ``irq``                out  interrupt to the MCU, active high, level
 ``smp_clk``            in   sample clock forwarded by the front end, 50 MHz
@@ -159,13 +162,19 @@ not the core clock.
 ===========
 
 The code port returns one compensation code per channel to the front end.
-``code_clk`` is ``clk`` divided by two (15 ns). ``code_valid``,
+``code_clk`` is ``clk`` divided by two, 66.7 MHz (15 ns) in release 1.4 and
+75 MHz (13.334 ns) in release 2.0. ``code_valid``,
 ``code_channel`` and ``code_value`` change after the rising edge of
 ``code_clk`` and are stable from 6.5 ns before the next rising edge, at which
 the front end captures them (output delay 6.5 ns maximum, 0.0 ns minimum,
 against the ``code_clk`` pin). A word with ``code_valid`` = 1 carries one
 code. ``code_valid`` is 1 for exactly one ``code_clk`` cycle for each code
 sent.
+
+The output delay stays 6.5 ns in both grades, so in release 2.0 the outputs
+settle within 6.834 ns of a rising edge of ``code_clk``, where release 1.4
+leaves 8.5 ns. A front end for release 2.0 must accept ``code_clk`` at
+75 MHz and capture the code port with a setup time of 6.5 ns or less.
 
 A channel's code is sent whenever it differs from the last code sent for that
 channel, and once for every channel after reset. When several channels have
@@ -361,8 +370,8 @@ Address      Name                Type  Reset      Fields
 0x50-0x63    FILTER_COEFF i      RW    0000_0010  [7:0] signed coefficient of
                                                   tap i (taps beyond
                                                   ``FILTER_TAPS`` read 0)
-0x64         REVISION            RO    0000_0031  [7:4] base-layer release,
-                                                  [3:0] metal revision
+0x64         REVISION            RO    0000_0031  [7:4] function release,
+                                                  [3:0] its revision
                                                   (from release 1.4)
 ===========  ==================  ====  =========  ===============================
 
@@ -386,8 +395,10 @@ counted in the cycle of the clear leaves a count of 1 and sets bit 9. No
 other address, and no read, changes the count. ``FIFO_OVERFLOWS`` is cleared
 by reset alone, and writes to it are ignored.
 
-In ``REVISION`` the base-layer release is 3, the layers below metal of
-release 1.3, and the metal revision is 1.
+``REVISION`` names the function and the register map. Its function release
+is 3, that of release 1.3, and the revision is 1, release 1.4's change to
+it. Release 2.0 has the same function and register map and reads the same
+value, and the part number tells the two grades apart.
 
 6.3 Interrupt
 -------------
