@@ -46,7 +46,8 @@ and ``scan_in`` stay at 0 in every run.
 =============  ==============================================================
 Signal         Drive
 =============  ==============================================================
-``clk``        ``+period_ns`` (7.5 ns), first rise at 1.3 ns
+``clk``        ``+period_ns`` (7.5 ns, or 6.666 ns for the 150 MHz grade,
+               section 7.3), first rise at 1.3 ns
 ``smp_clk``    20.002 ns, first rise at 3.1 ns, so its phase to ``clk`` drifts
 ``smp_data``   each byte changes between 1.0 ns and 4.5 ns after its launch
                edge (random bytes in between), high byte on the rising edge
@@ -941,6 +942,59 @@ logic of release 1.1 (the scan pads and the scan input path, the filter
 output, a delay line, the chip timing, the window enable, the code clock
 buffer, the ``BUS_STATUS`` write decode and the slot scheduler), and were not
 looked into further, nor was that draw run on the release 1.3 sources.
+
+7.3 Release 2.0 150 MHz grade
+-----------------------------
+
+The 150 MHz grade (Clampa Implementation Specification, section 11) is
+verified with release 1.4's bench, which the grade does not change, on the
+grade's sources, RTL and netlists. Only the bench's clock period differs.
+
+The bench runs the grade at 6.666 ns, the period of ``clk`` in the grade's
+design description, and the project's bench-driven checks take the same
+period. At 6.667 ns each half period is 3.3335 ns, which the simulator's
+1 ps grid rounds to 3.334 ns. The bench's clock then ran at 6.668 ns, while
+the bench's own edge arithmetic counted 6.667 ns and drifted 1 ps a cycle
+from it, and after 950 us the errors run missed its timed parity clears.
+6.666 ns is the nearest period that the grid holds in two equal halves, and
+it is 1 ps faster than the grade's period. At 6.666 ns the errors run
+passes, and the loop latency bound of section 4 becomes 106.7 ns
+(40.0 + 10 x 6.666).
+
+The capture run fails on the grade whatever the design. Its release 1.3
+case "error event after the last counted sample" (section 2.2) needs the
+frame's completing sample and the next sample of bus 2, five lines
+(100 ns) apart, to be read 14 ``clk`` cycles apart. At 7.5 ns the two lie
+13.3 cycles apart, so a third of the phases of ``clk`` and ``smp_clk`` give
+14. At 6.666 ns they lie 15.0 cycles apart, and no phase gives 14. The item
+stays open for the grade. A stand-in case for the grade's period goes into
+``grade/capture_bounds_bench.patch``, which applies to the grade's copy of
+the bench alone, and the release 1.4 bench and its capture run are
+unchanged.
+
+The code monitor holds the code outputs to a window of 8.5 ns after each
+``code_clk`` rise (section 1.4), release 1.4's period of 15 ns less the
+6.5 ns output delay. The grade's window is 6.834 ns, so an output 8 ns late
+would still pass the bench. The grade's code port is therefore judged by
+sign-off's port check at 13.334 ns, in the timing port items of
+``clampa_150`` (Clampa Design Review, F4).
+
+The spi run checks that ``REVISION`` reads 0x31 on the grade's RTL and
+final netlist, as on release 1.4 (Clampa Design Review, F2). No cycle may be
+added on the frame path. Any cycle that the grade's timing patch adds
+elsewhere keeps a stated bound and gets an RTL assertion, which must be seen
+to fail on a copy of the RTL that is one cycle late (Clampa Design Review,
+F3).
+
+``make ci-grade`` runs sign-off's ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` checks of ``clampa_150`` on the grade's
+sources, the grade's flow through placement with the stage report and
+floorplan checks, its early sign-off and the equivalence of the placed
+netlist with the grade's RTL (Clampa Implementation Specification, section
+11.7). Its bench check fails in the capture run until the stand-in case is
+in. ``make signoff-150`` runs the bench on the grade's synthesis and final
+netlist in sign-off's gate-level simulation, and the project's checks on the
+final layout.
 
 8 Not covered
 =============
