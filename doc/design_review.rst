@@ -23,8 +23,11 @@ worked cases through the spare stage's scripts, with figures from the release
 1.2 layout, before they were written. M1 to M5 come from a reading of the
 first draft of the release 1.4 metal-only change against the sample FIFO and
 register bank RTL, the release 1.1 power record, the release 1.3 spare map
-and the kit's Liberty. Each row names the bench run, sign-off item or
-project check that covers it.
+and the kit's Liberty. F1 to F4 come from a reading of the release 2.0
+speed-grade plan against the locked bench, the grade's sign-off
+configuration and the census of the release 1.4 layout (runs 041), and F5
+and F6 from the grade's first bench runs. Each row names the bench run,
+sign-off item or project check that covers it.
 
 1 Findings
 ==========
@@ -640,3 +643,65 @@ The findings are listed below.
      - patched bench ``test=errors``: 65,534 errors from reset, then three
        more that each set bit 9; ``make unit-error-count``: bit 8 after
        65,535 lost words with the read side held
+   * - F1
+     - A draft tied each spare clock gate's GATE low. With ``scan_en`` at 0
+       no edge then reaches the 80 spare flops, their scan inputs are
+       unconstrained, and sign-off's ``constrained`` fails, as in V1 of
+       release 1.3.
+     - high
+     - GATE stays on the cluster's tie-high. The spare flops take their
+       branch's edges, which costs about 0.09 mW at full load.
+     - sign-off ``constrained`` and ``slack`` of ``clampa_150``, the grade's
+       spare check
+   * - F2
+     - A draft gave ``REVISION`` a value of its own for the grade, but the
+       locked release 1.4 bench expects 0x31 in its spi run, which then
+       fails at 0x64.
+     - high
+     - ``REVISION`` keeps 0x31, which names the function and register map
+       that both grades share, and the part number tells the grades apart.
+       The Clampa Interface Specification, section 6.2, words the fields so
+       that they fit both.
+     - bench ``test=spi`` on the grade's RTL and final netlist
+   * - F3
+     - The frame path has no spare cycle. A frame word is complete exactly
+       15 ``clk`` cycles after its window's last sample is read, against a
+       bound of 15. The chip-timing bus into the distance registers lies on
+       that path, and a register stage there makes it 16, which no pin
+       shows.
+     - medium
+     - No cycle is added on the frame path. A cycle added elsewhere keeps a
+       stated bound and gets an RTL assertion, seen to fail on a copy of the
+       RTL that is one cycle late.
+     - the assertion and the bench runs on the grade's RTL and netlist
+   * - F4
+     - The locked code monitor holds the code outputs to release 1.4's
+       window of 8.5 ns (15 - 6.5). At 13.334 ns the window is 6.834 ns, so
+       an output 8 ns late passes the bench.
+     - low
+     - Sign-off's port check judges the code port at 13.334 ns with its
+       6.5 ns output delay.
+     - sign-off timing port items of ``clampa_150``
+   * - F5
+     - The grade's bench at 6.667 ns has half periods of 3.3335 ns, which
+       the simulator's 1 ps grid rounds, so the bench's clock ran at
+       6.668 ns while its own edge arithmetic drifted 1 ps a cycle. The
+       errors run missed its timed parity clears after 950 us on a design
+       without fault.
+     - medium
+     - The grade's bench runs at 6.666 ns, the nearest period that the grid
+       holds in two equal halves, 1 ps faster than the grade's period.
+     - bench ``test=errors`` on the grade's RTL at 6.666 ns, which passes
+   * - F6
+     - The locked capture run's release 1.3 case "capture bounds: error
+       event after the last counted sample" needs two samples five lines
+       (100 ns) apart to be read 14 ``clk`` cycles apart. That happens at a
+       third of the clock phases at 7.5 ns (13.3 cycles) and never at
+       6.666 ns (15.0 cycles), so the capture run fails on the grade
+       whatever the design.
+     - medium
+     - Open for the grade. A stand-in case for the grade's period goes into
+       ``grade/capture_bounds_bench.patch``, and the release 1.4 bench is
+       unchanged.
+     - bench ``test=capture`` on the grade with the stand-in case, open
+       until it is in
