@@ -72,17 +72,28 @@ proc is_first_stage {inst} {
   return [regexp {stage1(\\?\[[0-9]+\\?\])?(\$[^.]*)?$} [$inst getName]]
 }
 
+# Spare flops, which a level may place with its spare clusters, are shared
+# out apart from the others, so that every chain takes the same number
 set flops {}
+set spares {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] == $::env(SCAN_FLOP_CELL)} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    if {[string match spare_c* [$inst getName]]} {
+      lappend spares [list $inst $x $y]
+    } else {
+      lappend flops [list $inst $x $y]
+    }
   }
 }
 set flop_count [llength $flops]
 if {$flop_count < $chain_count} {
   error "scan stitch: $flop_count flops for $chain_count chains"
 }
+if {[llength $spares] % $chain_count} {
+  error "scan stitch: [llength $spares] spare flops do not share out over $chain_count chains"
+}
+set chain_spares [expr {[llength $spares] / $chain_count}]
 
 # ----------------------------------------------------------------------------
 # Chain order
@@ -91,13 +102,20 @@ if {$flop_count < $chain_count} {
 # The core is cut into bands of equal flop count from south to north, one
 # chain a band, matching the scan pads from south to north on the east edge.
 # Each chain runs west through the lower half of its band and back east
-# through the upper half, so that it starts and ends near its pads.
-set flops [lsort -integer -index 2 $flops]
+# through the upper half, so that it starts and ends near its pads. The
+# spare flops are cut into as many equal groups from south to north, one
+# to each band.
+set flops  [lsort -integer -index 2 $flops]
+set spares [lsort -integer -index 2 $spares]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
   set last  [expr {($chain + 1) * $flop_count / $chain_count - 1}]
   set band  [lrange $flops $first $last]
+  if {$chain_spares} {
+    set group [lrange $spares [expr {$chain * $chain_spares}] [expr {($chain + 1) * $chain_spares - 1}]]
+    set band  [lsort -integer -index 2 [concat $band $group]]
+  }
   set half  [expr {[llength $band] / 2}]
   set outward [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
   set inward  [lsort -integer -index 1 [lrange $band $half end]]
@@ -133,7 +151,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Stitch
 # ----------------------------------------------------------------------------
 
-foreach entry $flops {
+foreach entry [concat $flops $spares] {
   [[lindex $entry 0] findITerm SCE] connect $scan_enable
 }
 
@@ -238,7 +256,7 @@ while {$removed > 0} {
 
 set report [open $::reports_dir/3_2_scan_stitch.scan.rpt w]
 puts $report "# scan_stitch 3_2_scan_stitch"
-puts $report "flops $flop_count"
+puts $report "flops [expr {$flop_count + [llength $spares]}]"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
   set falling 0
@@ -246,6 +264,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr falling [is_falling_edge $inst]
   }
   puts $report "chain $chain length [llength $order] falling_edge $falling last_first_stage [is_first_stage [lindex $order end]]"
+}
+if {$chain_spares} {
+  puts $report "spare_flops [llength $spares], $chain_spares a chain"
 }
 puts $report "gates_on_scan_enable $gates"
 puts $report "tie_cells_removed $removed_total"
