@@ -31,9 +31,13 @@ grade-sources: $(GRADE_DESIGN)
 # Flow
 # ----------------------------------------------------------------------------
 
-# The release 1.1 flow in a folder of its own, at the grade's period
+# The release 1.1 flow in a folder of its own, at the grade's period, with
+# the spare clusters of flow/grade_spare.mk placed before scan stitch
 GRADE_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
-             SDC_FILES=$(GRADE_FUNC_SDC) CORE_CLOCK_PERIOD=$(GRADE_PERIOD)
+             SDC_FILES=$(GRADE_FUNC_SDC) CORE_CLOCK_PERIOD=$(GRADE_PERIOD) STITCH_START=3_1_spare_clusters \
+             STAGE_SETTINGS="$(GRADE_STAGE_SETTINGS)" $(foreach setting,$(GRADE_STAGE_SETTINGS),'$(setting)')
+
+include flow/grade_spare.mk
 
 grade-%: $(GRADE_DESIGN)
 	$(GRADE_MAKE) $*
