@@ -19,3 +19,28 @@ GRADE_STAGE_SETTINGS = SPARE_REACH_UM=190 SPARE_AIM_UM=170 SPARE_WINDOW_UM=40 SP
                        SPARE_CLOCK_REACH_UM=50 \
                        SPARE_WRAPPER_SKIP=u_core.u_test_clock_gate.*,u_core.u_mbist.u_clock_gate.*,u_core.u_memory_access.*.u_clock_gate.* \
                        SPARE_PLANNER=$(GRADE_SPARE_PLANNER)
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+
+# Release 1.3's rules for free spares on the placed layout, or on a later
+# one given as GRADE_SPARE_DEF. With its 80 spare flops the grade has
+# release 1.3's 6,979 flops, and so its chain lengths.
+GRADE_SPARE_DEF    ?= $(GRADE_DIR)/results/3_3_detail_place.def
+GRADE_SPARE_ARGS    = --chains $(GRADE_DIR)/results/scan_chains.txt --plan $(GRADE_DIR)/results/3_1_spare_plan.txt \
+                      $(SPARE_ARGS)
+GRADE_SPARE_BAD     = $(GRADE_DIR)/checks/spare_bad
+
+grade-spare-check:
+	python3 scripts/spare_check.py --def $(GRADE_SPARE_DEF) $(GRADE_SPARE_ARGS)
+
+# A copy with one tied input moved to the tie net of the nearest other
+# cluster must fail
+test-grade-spare-check: CHECKS_DIR = $(GRADE_DIR)/checks
+test-grade-spare-check:
+	python3 scripts/spare_fault.py --def $(GRADE_SPARE_DEF) --lefs $(ALL_LEFS) --faults tie_other --out $(GRADE_SPARE_BAD)
+	$(call expect_spare_line,python3 scripts/spare_check.py --def $(GRADE_SPARE_BAD)/tie_other.def $(GRADE_SPARE_ARGS), \
+	  -f $(GRADE_SPARE_BAD)/tie_other.expect)
+
+.PHONY: grade-spare-check test-grade-spare-check

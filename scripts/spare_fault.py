@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 from chip_netlist import CheckError
-from spare_layout import FLOPS, GATE, Layout, clusters_of, distance, read_lefs, registers_of
+from spare_layout import FLOPS, GATE, TIE_OUTPUTS, Layout, clusters_of, distance, read_lefs, registers_of
 
 PLACE = re.compile(r"(\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \))")
 
@@ -87,6 +87,27 @@ def flop_far(layout, lines, clusters, offset):
 
 
 # ----------------------------------------------------------------------------
+# One pin on another net
+# ----------------------------------------------------------------------------
+
+def move_pin(layout, lines, instance, pin, new_net):
+    """Take a pin off its net's connections and put it first on another net."""
+    old_net = layout.net_of[(instance, pin)]
+    text = f"( {instance} {pin} )"
+    number = layout.net_lines[old_net] - 1
+    while text not in lines[number]:
+        number += 1
+        if lines[number].strip().startswith("- ") or number - layout.net_lines[old_net] > 10000:
+            raise CheckError(f"{text} not found in net {old_net}")
+    lines[number] = lines[number].replace(" " + text, "", 1) if " " + text in lines[number] else \
+        lines[number].replace(text, "", 1)
+    header = layout.net_lines[new_net] - 1
+    start = lines[header].index(f"- {new_net} ") + len(f"- {new_net} ")
+    lines[header] = lines[header][:start] + text + " " + lines[header][start:]
+    return old_net
+
+
+# ----------------------------------------------------------------------------
 # One spare gate on an inferred gate
 # ----------------------------------------------------------------------------
 
@@ -101,22 +122,44 @@ def gate_inferred(layout, lines, clusters):
         if gate is None or (gate.name, "CLK") not in layout.net_of:
             continue
         nearest = min(inferred, key=lambda name: distance(layout.center(name), layout.center(gate.name)))
-        old_net = layout.net_of[(gate.name, "CLK")]
         new_net = layout.net_of[(nearest, "GCLK")]
-        pin = f"( {gate.name} CLK )"
-        number = layout.net_lines[old_net] - 1
-        while pin not in lines[number]:
-            number += 1
-            if lines[number].strip().startswith("- ") or number - layout.net_lines[old_net] > 10000:
-                raise CheckError(f"{pin} not found in net {old_net}")
-        lines[number] = lines[number].replace(" " + pin, "", 1) if " " + pin in lines[number] else \
-            lines[number].replace(pin, "", 1)
-        header = layout.net_lines[new_net] - 1
-        start = lines[header].index(f"- {new_net} ") + len(f"- {new_net} ")
-        lines[header] = lines[header][:start] + pin + " " + lines[header][start:]
+        old_net = move_pin(layout, lines, gate.name, "CLK", new_net)
         return (f"{gate.name} CLK moved from net {old_net} to {new_net} ({nearest} GCLK)",
                 f"spare_check: FAIL: {gate.name} CLK comes from {nearest} GCLK")
     raise CheckError("no spare gate with a connected CLK")
+
+
+# ----------------------------------------------------------------------------
+# One tied input on another cluster's tie
+# ----------------------------------------------------------------------------
+
+def tie_other(layout, lines, clusters):
+    """Move the first tied input of a spare cell to the first tie-low net of the
+    nearest other cluster."""
+    others = [cluster for cluster in clusters if "tielo_0" in cluster.cells]
+    for cluster in clusters:
+        candidates = [other for other in others if other is not cluster]
+        if not candidates:
+            continue
+        for _, component in sorted(cluster.cells.items()):
+            if component.master in TIE_OUTPUTS:
+                continue
+            for pin in layout.macros[component.master].inputs():
+                net = layout.net_of.get((component.name, pin))
+                driver = layout.driver(net) if net else None
+                if driver is None or layout.master(driver[0]) not in TIE_OUTPUTS or \
+                        not driver[0].startswith(cluster.name("")):
+                    continue
+                other = min(candidates, key=lambda item: distance(item.center, cluster.center))
+                tie = other.cells["tielo_0"].name
+                new_net = layout.net_of.get((tie, "L_LO"))
+                if new_net is None:
+                    raise CheckError(f"{tie} L_LO is unconnected")
+                move_pin(layout, lines, component.name, pin, new_net)
+                return (f"{component.name} {pin} moved from net {net} to {new_net} of {other.label}",
+                        f"spare_check: FAIL: {component.name} input {pin} is on net {new_net} from {tie} L_LO, "
+                        f"not on a tie cell of {cluster.label}")
+    raise CheckError("no tied spare input beside a second cluster")
 
 
 def main():
@@ -126,6 +169,8 @@ def main():
     parser.add_argument("--register-reach", type=float, default=200.0, help="um")
     parser.add_argument("--flop-offset", type=float, default=80.0, help="um")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--faults", nargs="+", default=["cluster_far", "flop_far", "gate_inferred"],
+                        choices=["cluster_far", "flop_far", "gate_inferred", "tie_other"])
     args = parser.parse_args()
 
     try:
@@ -141,8 +186,10 @@ def main():
             "cluster_far": lambda lines: cluster_far(layout, lines, clusters, registers, args.register_reach),
             "flop_far": lambda lines: flop_far(layout, lines, clusters, args.flop_offset),
             "gate_inferred": lambda lines: gate_inferred(layout, lines, clusters),
+            "tie_other": lambda lines: tie_other(layout, lines, clusters),
         }
-        for name, fault in faults.items():
+        for name in args.faults:
+            fault = faults[name]
             lines = list(source)
             what, expected = fault(lines)
             (out / f"{name}.def").write_text("".join(lines))
