@@ -31,13 +31,9 @@ grade-sources: $(GRADE_DESIGN)
 # Flow
 # ----------------------------------------------------------------------------
 
-# The release 1.1 flow in a folder of its own, at the grade's period, with
-# the spare clusters of flow/grade_spare.mk placed before scan stitch
+# The release 1.1 flow in a folder of its own, at the grade's period
 GRADE_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
-             SDC_FILES=$(GRADE_FUNC_SDC) CORE_CLOCK_PERIOD=$(GRADE_PERIOD) STITCH_START=3_1_spare_clusters \
-             STAGE_SETTINGS="$(GRADE_STAGE_SETTINGS)" $(foreach setting,$(GRADE_STAGE_SETTINGS),'$(setting)')
-
-include flow/grade_spare.mk
+             SDC_FILES=$(GRADE_FUNC_SDC) CORE_CLOCK_PERIOD=$(GRADE_PERIOD)
 
 grade-%: $(GRADE_DESIGN)
 	$(GRADE_MAKE) $*
@@ -76,3 +72,6 @@ census:
 .PHONY: census grade-sources
 
 endif
+
+# Spare clusters placed with the grade's layout, and their check
+include flow/grade_spare.mk

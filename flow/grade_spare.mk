@@ -2,6 +2,8 @@
 # grade_spare.mk : spare clusters of the 150 MHz grade
 # ============================================================================
 
+ifndef ECO_SUBMAKE
+
 # ----------------------------------------------------------------------------
 # Stage settings
 # ----------------------------------------------------------------------------
@@ -19,6 +21,11 @@ GRADE_STAGE_SETTINGS = SPARE_REACH_UM=190 SPARE_AIM_UM=170 SPARE_WINDOW_UM=40 SP
                        SPARE_CLOCK_REACH_UM=50 \
                        SPARE_WRAPPER_SKIP=u_core.u_test_clock_gate.*,u_core.u_mbist.u_clock_gate.*,u_core.u_memory_access.*.u_clock_gate.* \
                        SPARE_PLANNER=$(GRADE_SPARE_PLANNER)
+
+# The grade's flow places the clusters between global placement and scan
+# stitch, and its stages read the settings from their environment
+GRADE_MAKE += STITCH_START=3_1_spare_clusters STAGE_SETTINGS="$(GRADE_STAGE_SETTINGS)" \
+              $(foreach setting,$(GRADE_STAGE_SETTINGS),'$(setting)')
 
 # ----------------------------------------------------------------------------
 # Check
@@ -44,3 +51,5 @@ test-grade-spare-check:
 	  -f $(GRADE_SPARE_BAD)/tie_other.expect)
 
 .PHONY: grade-spare-check test-grade-spare-check
+
+endif
