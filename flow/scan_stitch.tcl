@@ -266,7 +266,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts $report "chain $chain length [llength $order] falling_edge $falling last_first_stage [is_first_stage [lindex $order end]]"
 }
 if {$chain_spares} {
-  puts $report "spare_flops [llength $spares], $chain_spares a chain"
+  puts $report "spare_flops [llength $spares]"
+  puts $report "chain_spare_flops $chain_spares"
 }
 puts $report "gates_on_scan_enable $gates"
 puts $report "tie_cells_removed $removed_total"
