@@ -418,8 +418,8 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
 # Report and checkpoint
 # ----------------------------------------------------------------------------
 
-# The gates and ties are kept from repair, which would otherwise size or
-# remove cells without loads. The flops and spare gates stay free, because
+# The gates and ties are kept from repair, whose steps may size, remove or
+# rebuild cells put in by hand. The flops and spare gates stay free, because
 # the tree builder and repair must connect their clock, reset and scan pins.
 foreach inst $spare_cells {
   set master [[$inst getMaster] getName]
