@@ -122,3 +122,6 @@ census:
 .PHONY: census grade-sources signoff-150 signoff-150-quick ci-grade
 
 endif
+
+# Spare clusters placed with the grade's layout, and their check
+include flow/grade_spare.mk

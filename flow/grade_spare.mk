@@ -1,0 +1,55 @@
+# ============================================================================
+# grade_spare.mk : spare clusters of the 150 MHz grade
+# ============================================================================
+
+ifndef ECO_SUBMAKE
+
+# ----------------------------------------------------------------------------
+# Stage settings
+# ----------------------------------------------------------------------------
+
+# The clusters keep release 1.3's rules: every register within 200 um of a
+# cluster, windows clear of the macro rows and of the sample port registers,
+# and 20 spare flops a chain. They are planned to 190 um, because
+# legalisation, repair and the tree still move registers after the plan.
+# The layout stages hash their own Tcl files alone, so the planner enters
+# the stamps by its digest.
+GRADE_SPARE_PLANNER := $(firstword $(shell cat scripts/spare_clusters.py scripts/spare_plan.py | sha256sum))
+
+GRADE_STAGE_SETTINGS = SPARE_REACH_UM=190 SPARE_AIM_UM=170 SPARE_WINDOW_UM=40 SPARE_CHAIN_QUOTA=20 \
+                       SPARE_KEEP_CLEAR=u_core\.u_sample_capture\.(capture|word)_ SPARE_CLEAR_UM=60 \
+                       SPARE_CLOCK_REACH_UM=50 \
+                       SPARE_WRAPPER_SKIP=u_core.u_test_clock_gate.*,u_core.u_mbist.u_clock_gate.*,u_core.u_memory_access.*.u_clock_gate.* \
+                       SPARE_PLANNER=$(GRADE_SPARE_PLANNER)
+
+# The grade's flow places the clusters between global placement and scan
+# stitch, and its stages read the settings from their environment
+GRADE_MAKE += STITCH_START=3_1_spare_clusters STAGE_SETTINGS="$(GRADE_STAGE_SETTINGS)" \
+              $(foreach setting,$(GRADE_STAGE_SETTINGS),'$(setting)')
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+
+# Release 1.3's rules for free spares on the placed layout, or on a later
+# one given as GRADE_SPARE_DEF. With its 80 spare flops the grade has
+# release 1.3's 6,979 flops, and so its chain lengths.
+GRADE_SPARE_DEF    ?= $(GRADE_DIR)/results/3_3_detail_place.def
+GRADE_SPARE_ARGS    = --chains $(GRADE_DIR)/results/scan_chains.txt --plan $(GRADE_DIR)/results/3_1_spare_plan.txt \
+                      $(SPARE_ARGS)
+GRADE_SPARE_BAD     = $(GRADE_DIR)/checks/spare_bad
+
+grade-spare-check:
+	python3 scripts/spare_check.py --def $(GRADE_SPARE_DEF) $(GRADE_SPARE_ARGS)
+
+# A copy with one tied input moved to the tie net of the nearest other
+# cluster must fail
+test-grade-spare-check: CHECKS_DIR = $(GRADE_DIR)/checks
+test-grade-spare-check:
+	python3 scripts/spare_fault.py --def $(GRADE_SPARE_DEF) --lefs $(ALL_LEFS) --faults tie_other --out $(GRADE_SPARE_BAD)
+	$(call expect_spare_line,python3 scripts/spare_check.py --def $(GRADE_SPARE_BAD)/tie_other.def $(GRADE_SPARE_ARGS), \
+	  -f $(GRADE_SPARE_BAD)/tie_other.expect)
+
+.PHONY: grade-spare-check test-grade-spare-check
+
+endif
