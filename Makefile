@@ -410,13 +410,16 @@ ci-function:
 ci-early: $(RESULTS_DIR)/3_3_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(CI_THREADS) --out $(CI_OUT)/early
 
-# Every check runs, and the target fails after the last one if any failed
+# Every check runs, and the target fails after the last one if any failed.
+# The function checks of releases 1.2 and 1.3 are left to their sign-offs,
+# because release 1.4's sources carry both patches and its bench runs every
+# case of theirs, and the grade's take their place in the time.
 CI_CHECKS = ci-function check-reports check-floorplan test-check-floorplan equiv ci-early \
             test-checks test-measure-layout test-ir-map test-handoff-check bench-overlap \
             formal-window-enable test-formal-window-enable formal-capture-writer test-formal-capture-writer \
             formal-capture-mask test-formal-capture-mask formal-core-gate test-formal-core-gate \
-            ci-eco-function test-eco-plan test-eco-sources ci-spare-function test-spare-check-cases test-def-hold \
-            test-path-trace ci-metal-function unit-error-count metal-bench-parity
+            test-eco-plan test-eco-sources test-spare-check-cases test-def-hold \
+            test-path-trace ci-metal-function unit-error-count metal-bench-parity ci-grade
 
 ci: place
 	@failed=""; for check in $(CI_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
