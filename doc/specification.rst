@@ -728,14 +728,14 @@ sg13g2_slgcp_1 (spare clock gate)                      1       GATE high, SCE to
 sg13g2_sdfrbpq_1 (spare scan flop)                     2 or 1  D low, CLK from the spare gate, RESET_B to a
                                                                reset leaf, SCE to the scan enable, SCD and Q
                                                                in a chain
-sg13g2_tielo                                           4       each drives 6 or 7 inputs of its cluster
+sg13g2_tielo                                           4       each drives 5 or 6 inputs of its cluster
 sg13g2_tiehi                                           1       the spare gate's GATE
 =====================================================  ======  =============================================
 
 The mix differs from a single tie cell of each kind and a closed gate for two
 reasons:
 
-- A cluster has 24 or 25 inputs tied low, and the kit's fanout limit of 8
+- A cluster has 23 or 24 inputs tied low, and the kit's fanout limit of 8
   binds every net, so four tie-low cells share them.
 - A spare gate whose GATE is held low by a constant passes no clock in the
   functional mode, which leaves its flops unclocked and the scan links into
