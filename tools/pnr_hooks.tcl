@@ -9,7 +9,8 @@ proc repair_after_route {setup_margin hold_margin extract_args route_args} {
     -setup_margin $setup_margin \
     -hold_margin  $hold_margin \
     -extract_args $extract_args \
-    -route_args   $route_args
+    -route_args   $route_args \
+    {*}$::env(PNR_REPAIR_OPTIONS)
 }
 
 # Opens, shorts and dangling wires of the routed nets
