@@ -35,7 +35,8 @@ grade-sources: $(GRADE_DESIGN)
 # its threads pinned so that a rebuild repeats its layout
 GRADE_THREADS  ?= 7
 GRADE_MAKE      = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
-                  SDC_FILES=$(GRADE_FUNC_SDC) CORE_CLOCK_PERIOD=$(GRADE_PERIOD) THREADS=$(GRADE_THREADS)
+                  SDC_FILES=$(GRADE_FUNC_SDC) CORE_CLOCK_PERIOD=$(GRADE_PERIOD) THREADS=$(GRADE_THREADS) \
+                  PNR_REPAIR_OPTIONS="$(GRADE_PNR_REPAIR_OPTIONS)"
 
 # The checks and sign-off of the grade's own results. The bench runs at
 # 6.666 ns, because 6.667 ns halves to 3.3335 ns, which the simulator's 1 ps
