@@ -47,7 +47,8 @@ GRADE_SIGNOFF_OUT   ?= build/signoff-150
 GRADE_BENCH_PERIOD   = 6.666
 GRADE_CHECK_MAKE     = $(GRADE_MAKE) SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) \
                        BENCH_PERIOD=$(GRADE_BENCH_PERIOD) PICTURE_NAME=$(GRADE_NAME) \
-                       CHECKS_DIR=$(GRADE_DIR)/checks CI_OUT=$(CI_OUT)/grade
+                       CHECKS_DIR=$(GRADE_DIR)/checks CI_OUT=$(CI_OUT)/grade \
+                       EQUIV_SPARES=$(abspath $(GRADE_DIR)/results/3_1_spare_plan.txt)
 
 grade-%: $(GRADE_DESIGN)
 	$(GRADE_CHECK_MAKE) $*
@@ -58,14 +59,15 @@ grade-%: $(GRADE_DESIGN)
 
 # The grade alone, from an empty build folder: its layout and views, its
 # whole sign-off and the project's checks of release 1.4 on its final layout
-GRADE_CHECKS ?=
+GRADE_CHECKS = grade-spare-check test-grade-spare-check grade-spare-map grade-layer-digest test-grade-layer-digest
 
 signoff-150:
 	rm -rf $(GRADE_DIR)
 	$(MAKE) --no-print-directory grade-sources
 	$(GRADE_MAKE) gds handoff
 	@failed=""; \
-	  for step in $(GRADE_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  for step in $(GRADE_CHECKS); do $(MAKE) --no-print-directory $$step GRADE_SPARE_DEF=$(GRADE_DIR)/results/6_final.def \
+	    || failed="$$failed $$step"; done; \
 	  signoff run $(GRADE_SIGNOFF_CONFIG) -j $(GRADE_THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_RECORD) \
 	    $(SIGNOFF_RELEASE) || failed="$$failed signoff"; \
 	  for step in $(SIGNOFF_AFTER); do $(GRADE_CHECK_MAKE) $$step || failed="$$failed $$step"; done; \

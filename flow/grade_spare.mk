@@ -50,6 +50,28 @@ test-grade-spare-check:
 	$(call expect_spare_line,python3 scripts/spare_check.py --def $(GRADE_SPARE_BAD)/tie_other.def $(GRADE_SPARE_ARGS), \
 	  -f $(GRADE_SPARE_BAD)/tie_other.expect)
 
-.PHONY: grade-spare-check test-grade-spare-check
+# ----------------------------------------------------------------------------
+# Map and layer digests of the final layout
+# ----------------------------------------------------------------------------
+
+# The open fractions of the wrapper gates come from release 1.1's power
+# record, whose function and workloads the grade keeps
+GRADE_FINAL_DEF  = $(GRADE_DIR)/results/6_final.def
+GRADE_SPARE_MAP  = $(GRADE_DIR)/results/spare_map.tsv
+GRADE_LAYERS     = $(GRADE_DIR)/results/layer_digest.txt
+
+grade-spare-map:
+	python3 scripts/spare_map.py --def $(GRADE_FINAL_DEF) --chains $(GRADE_DIR)/results/scan_chains.txt \
+	  --lefs $(ALL_LEFS) --units $(SPARE_UNITS) --open-fractions $(SPARE_OPEN) \
+	  --plan-report $(GRADE_DIR)/reports/3_1_spare_plan.rpt --output $(GRADE_SPARE_MAP)
+
+grade-layer-digest:
+	$(MAKE) --no-print-directory layer-digest ECO_SUBMAKE=1 BUILD_DIR=$(GRADE_DIR) LAYER_DIGEST=$(GRADE_LAYERS) \
+	  LAYER_SOURCE="final GDS of release 2.0, commit $$(git rev-parse --short HEAD)"
+
+test-grade-layer-digest:
+	$(MAKE) --no-print-directory test-layer-digest ECO_SUBMAKE=1 BUILD_DIR=$(GRADE_DIR)
+
+.PHONY: grade-spare-check test-grade-spare-check grade-spare-map grade-layer-digest test-grade-layer-digest
 
 endif
