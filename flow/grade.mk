@@ -34,9 +34,15 @@ grade-sources: $(GRADE_DESIGN)
 # The release 1.1 flow in a folder of its own, at the grade's period, with
 # its threads pinned so that a rebuild repeats its layout
 GRADE_THREADS  ?= 7
+
+# Global routing of the grade overflowed 262 gcell edges by a track with
+# release 1.1's adjustments, 260 of them vertical Metal2 edges over the gaps
+# of macro row 2 (runs 042). Metal2 keeps all its tracks there, as Metal4
+# does, and Metal3 keeps four fifths, which leaves no overflow.
+GRADE_GRT_ADJUSTMENTS = Metal2 0.0 Metal3 0.2 Metal4 0.0 Metal5 0.15
 GRADE_MAKE      = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
                   SDC_FILES=$(GRADE_FUNC_SDC) CORE_CLOCK_PERIOD=$(GRADE_PERIOD) THREADS=$(GRADE_THREADS) \
-                  PNR_REPAIR_OPTIONS="$(GRADE_PNR_REPAIR_OPTIONS)"
+                  PNR_REPAIR_OPTIONS="$(GRADE_PNR_REPAIR_OPTIONS)" GRT_LAYER_ADJUSTMENTS="$(GRADE_GRT_ADJUSTMENTS)"
 
 # The checks and sign-off of the grade's own results. The bench runs at
 # 6.666 ns, because 6.667 ns halves to 3.3335 ns, which the simulator's 1 ps
