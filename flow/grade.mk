@@ -40,9 +40,16 @@ GRADE_THREADS  ?= 7
 # of macro row 2 (runs 042). Metal2 keeps all its tracks there, as Metal4
 # does, and Metal3 keeps four fifths, which leaves no overflow.
 GRADE_GRT_ADJUSTMENTS = Metal2 0.0 Metal3 0.2 Metal4 0.0 Metal5 0.15
+
+# The grade's routed repair leaves slew and load alone (tools/tools.mk), so
+# the repairs after the tree keep a quarter of each capacitance limit in
+# hand instead of 15%. With 15%, sign-off's extraction read one repair
+# buffer's load at 309 fF against its limit of 300 fF (runs 042).
+GRADE_CAP_MARGIN      = 25
 GRADE_MAKE      = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
                   SDC_FILES=$(GRADE_FUNC_SDC) CORE_CLOCK_PERIOD=$(GRADE_PERIOD) THREADS=$(GRADE_THREADS) \
-                  PNR_REPAIR_OPTIONS="$(GRADE_PNR_REPAIR_OPTIONS)" GRT_LAYER_ADJUSTMENTS="$(GRADE_GRT_ADJUSTMENTS)"
+                  PNR_REPAIR_OPTIONS="$(GRADE_PNR_REPAIR_OPTIONS)" GRT_LAYER_ADJUSTMENTS="$(GRADE_GRT_ADJUSTMENTS)" \
+                  CAP_MARGIN=$(GRADE_CAP_MARGIN)
 
 # The checks and sign-off of the grade's own results. The bench runs at
 # 6.666 ns, because 6.667 ns halves to 3.3335 ns, which the simulator's 1 ps
@@ -65,7 +72,8 @@ grade-%: $(GRADE_DESIGN)
 
 # The grade alone, from an empty build folder: its layout and views, its
 # whole sign-off and the project's checks of release 1.4 on its final layout
-GRADE_CHECKS = grade-spare-check test-grade-spare-check grade-spare-map grade-layer-digest test-grade-layer-digest
+GRADE_CHECKS = grade-rtl-equiv test-grade-rtl-equiv grade-spare-check test-grade-spare-check grade-spare-map \
+               grade-layer-digest test-grade-layer-digest
 
 signoff-150:
 	rm -rf $(GRADE_DIR)
@@ -134,3 +142,4 @@ endif
 
 # Spare clusters placed with the grade's layout, and their check
 include flow/grade_spare.mk
+include flow/grade_equiv.mk
