@@ -34,8 +34,15 @@ grade-sources: $(GRADE_DESIGN)
 # The release 1.1 flow in a folder of its own, at the grade's period, with
 # its threads pinned so that a rebuild repeats its layout
 GRADE_THREADS  ?= 7
+
+# Global routing of the grade overflowed 262 gcell edges by a track with
+# release 1.1's adjustments, 260 of them vertical Metal2 edges over the gaps
+# of macro row 2 (runs 042). Metal2 keeps all its tracks there, as Metal4
+# does, and Metal3 keeps four fifths, which leaves no overflow.
+GRADE_GRT_ADJUSTMENTS = Metal2 0.0 Metal3 0.2 Metal4 0.0 Metal5 0.15
 GRADE_MAKE      = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
-                  SDC_FILES=$(GRADE_FUNC_SDC) CORE_CLOCK_PERIOD=$(GRADE_PERIOD) THREADS=$(GRADE_THREADS)
+                  SDC_FILES=$(GRADE_FUNC_SDC) CORE_CLOCK_PERIOD=$(GRADE_PERIOD) THREADS=$(GRADE_THREADS) \
+                  PNR_REPAIR_OPTIONS="$(GRADE_PNR_REPAIR_OPTIONS)" GRT_LAYER_ADJUSTMENTS="$(GRADE_GRT_ADJUSTMENTS)"
 
 # The checks and sign-off of the grade's own results. The bench runs at
 # 6.666 ns, because 6.667 ns halves to 3.3335 ns, which the simulator's 1 ps
@@ -46,7 +53,8 @@ GRADE_SIGNOFF_OUT   ?= build/signoff-150
 GRADE_BENCH_PERIOD   = 6.666
 GRADE_CHECK_MAKE     = $(GRADE_MAKE) SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) \
                        BENCH_PERIOD=$(GRADE_BENCH_PERIOD) PICTURE_NAME=$(GRADE_NAME) \
-                       CHECKS_DIR=$(GRADE_DIR)/checks CI_OUT=$(CI_OUT)/grade
+                       CHECKS_DIR=$(GRADE_DIR)/checks CI_OUT=$(CI_OUT)/grade \
+                       EQUIV_SPARES=$(abspath $(GRADE_DIR)/results/3_1_spare_plan.txt)
 
 grade-%: $(GRADE_DESIGN)
 	$(GRADE_CHECK_MAKE) $*
@@ -57,14 +65,15 @@ grade-%: $(GRADE_DESIGN)
 
 # The grade alone, from an empty build folder: its layout and views, its
 # whole sign-off and the project's checks of release 1.4 on its final layout
-GRADE_CHECKS ?=
+GRADE_CHECKS = grade-spare-check test-grade-spare-check grade-spare-map grade-layer-digest test-grade-layer-digest
 
 signoff-150:
 	rm -rf $(GRADE_DIR)
 	$(MAKE) --no-print-directory grade-sources
 	$(GRADE_MAKE) gds handoff
 	@failed=""; \
-	  for step in $(GRADE_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  for step in $(GRADE_CHECKS); do $(MAKE) --no-print-directory $$step GRADE_SPARE_DEF=$(GRADE_DIR)/results/6_final.def \
+	    || failed="$$failed $$step"; done; \
 	  signoff run $(GRADE_SIGNOFF_CONFIG) -j $(GRADE_THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_RECORD) \
 	    $(SIGNOFF_RELEASE) || failed="$$failed signoff"; \
 	  for step in $(SIGNOFF_AFTER); do $(GRADE_CHECK_MAKE) $$step || failed="$$failed $$step"; done; \
@@ -122,3 +131,6 @@ census:
 .PHONY: census grade-sources signoff-150 signoff-150-quick ci-grade
 
 endif
+
+# Spare clusters placed with the grade's layout, and their check
+include flow/grade_spare.mk
