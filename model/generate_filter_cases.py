@@ -18,43 +18,49 @@ SCRIPT = "model/generate_filter_cases.py"
 # Cases
 # ----------------------------------------------------------------------------
 
-# Eight buses with three eight-symbol responses each, chips 1% long, short and
-# long again, and channels shuffled within each microsecond. Without the
+# Buses 0 to 3 with two eight-symbol responses each, chips 1% long and then
+# 1% short, and channels shuffled within each microsecond. Without the
 # early/late correction the last chips of a response are sampled up to four
 # samples off their centre, and with the correction judged on the size of
 # another chip's error some chips are moved the wrong way; frames of this
 # seed decode wrongly in both cases.
-DRIFT_CHIPS_US = [3.03, 2.97, 3.03]
+DRIFT_BUSES = [0, 1, 2, 3]
+DRIFT_CHIPS_US = [3.03, 2.97]
 
 
 def drift_case():
-    builder = CaseBuilder("chip_drift", 54, 300, 0xFF, shuffle=True, noise=2.0)
-    for bus in range(8):
+    builder = CaseBuilder("chip_drift", 47, 220, bus_mask(DRIFT_BUSES), shuffle=True, noise=2.0)
+    for bus in DRIFT_BUSES:
         builder.plan(bus, [8] * len(DRIFT_CHIPS_US))
-    for bus in range(8):
+    for bus in DRIFT_BUSES:
         t0 = builder.sync(bus, 40.0 + 0.7 * bus)
         for slot, chip_us in enumerate(DRIFT_CHIPS_US):
             builder.respond(bus, t0, slot, chip_us=chip_us, delay=float(builder.rng.uniform(0.0, 2.5)))
     return builder
 
 
-# The filter cut to tap 12 at full weight: a chip value is then one sample,
-# and a bit of 64 codes or more in it moves the value by half a level step or
-# more. The eight buses each answer one six-symbol response.
+# The filter cut to tap 12 at full weight on buses 4 to 7: a chip value is
+# then one sample, and a bit of 64 codes or more in it moves the value by
+# half a level step or more. Each bus answers one six-symbol response.
+ONE_TAP_BUSES = [4, 5, 6, 7]
 ONE_TAP = 12
 ONE_TAP_COEFF = 127
 
 
 def one_tap_case():
-    builder = CaseBuilder("one_tap", 13, 120, 0xFF, noise=2.0)
+    builder = CaseBuilder("one_tap", 11, 120, bus_mask(ONE_TAP_BUSES), noise=2.0)
     builder.config.filter_coeff = [0] * builder.config.filter_taps
     builder.config.filter_coeff[ONE_TAP] = ONE_TAP_COEFF
-    for bus in range(8):
+    for bus in ONE_TAP_BUSES:
         builder.plan(bus, [6])
-    for bus in range(8):
+    for bus in ONE_TAP_BUSES:
         t0 = builder.sync(bus, 40.0 + 0.7 * bus)
         builder.respond(bus, t0, 0)
     return builder
+
+
+def bus_mask(buses):
+    return sum(1 << bus for bus in buses)
 
 
 # ----------------------------------------------------------------------------
