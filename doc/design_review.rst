@@ -700,8 +700,9 @@ The findings are listed below.
        6.666 ns (15.0 cycles), so the capture run fails on the grade
        whatever the design.
      - medium
-     - Open for the grade. A stand-in case for the grade's period goes into
-       ``grade/capture_bounds_bench.patch``, and the release 1.4 bench is
-       unchanged.
-     - bench ``test=capture`` on the grade with the stand-in case, open
-       until it is in
+     - In the grade's bench (``grade/capture_bounds_bench.patch``) the case
+       runs where its 14-cycle pair can exist, and an added case reaches the
+       same cycle on a stream of its own with ``smp_clk`` at 19.598 ns; the
+       release 1.4 bench is unchanged.
+     - bench ``test=capture`` on the grade's RTL and netlists; the added
+       case fails on two capture writers that stop one sample late

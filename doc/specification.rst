@@ -1252,11 +1252,58 @@ third worst path, and with sign-off's libraries it passes at +0.259 ns.
 The census decides what goes to the RTL. The clock-gate enables from the
 MBIST state and the SPI read path are the RTL's candidates, because they are
 the worst of their causes, neither lies on the frame path, and the read path
-fails with ideal clocks as well, so the clock tree cannot take it back.
-@@FIGURE: RTL changes and their slack before and after@@. The rest is left
-to synthesis, placement and the clock tree at the grade's period: the core
-gate's enable from ``host_address[9]``, the skew endpoints and the paths
-that only the kit's Liberty fails.
+fails with ideal clocks as well, so the clock tree cannot take it back. The
+first layout of the grade without them (runs 042, run a) met timing, but
+the same layout with the spare clusters (run d) failed sign-off by 0.009 ns
+on the BIST state into the core gate's enable, so both went into the RTL.
+The skew endpoints and the paths that only the kit's Liberty fails are left
+to synthesis, placement and the clock tree at the grade's period, the
+chip-timing bus into the distance registers among them (it passes with
+ideal clocks, and lies on the frame path).
+
+The grade's timing changes are listed below. They stand in
+``grade/clampa_150_timing.patch``, which make applies after the patches of
+releases 1.2 to 1.4. The census slack is that of release 1.4's layout at
+6.667 ns with sign-off's libraries (runs 041). The synthesis figures are
+the synthesis estimate of the worst path of each kind without and with the
+patch, and the layout figure is the worst path of that kind in the grade's
+final layout at sign-off (runs 043).
+
+==========================  ==================================  =======  ================  ========
+Change                      Path                                Census   Synthesis         Layout
+==========================  ==================================  =======  ================  ========
+BIST decodes in flops       ``mbist.state`` into the top-level  -0.207   +1.908 to +4.756  @@L1@@
+                            and SRAM wrapper gates' enables
+Read-capture gate enable    the same top-level gates            -0.204   with the above    -
+widened
+Host decode registered      ``host_address`` into               -0.162   +1.385 to +2.827  @@L2@@
+with ``host_address``       ``response_data`` and the core
+                            gate's enable
+==========================  ==================================  =======  ================  ========
+
+The BIST holds ``running``, ``in_march``, ``finish``, ``op_read`` and
+``op_write`` in flops that load the decode of the next state in the edges
+that load the state, and its memory enable is the ``in_march`` flop, since
+every march step reads or writes. The read-capture gate opens in every
+cycle that can load the read registers, which changes when they are
+clocked but not what they hold. The register bank's 13 group, 8 place and
+memory-region selects are decoded from the next host address and loaded on
+``host_address``'s own gated clock with its enable.
+
+No change adds a ``clk`` cycle at a port or a register, so no cycle bound
+moves and no bound assertion is needed. The added registers (6 BIST flags,
+22 decode flops) hold functions of registers that release 1.4 already has,
+loaded in the same edges, and RTL checks (left out of synthesis) compare
+each registered decode with what it decodes from the first reset on.
+Synthesis of the grade's RTL gives 31,032 cells and 6,927 registers against
+30,885 and 6,899 without the patch. ``make grade-rtl-equiv`` proves the
+grade's RTL equal to release 1.4's patched RTL: both chips start from one
+reset with every pin free, and the outputs, the registers of the core and
+the changed units, the added registers against their release 1.4 decodes,
+and the pins of twelve unchanged units (kept as boxes, whose sources the
+script checks to be identical) and of the macros are compared in every
+step. It passed in 61 s; ``make test-grade-rtl-equiv`` refutes a copy of
+the patch with one term of the read-capture enable inverted, in frame 4.
 
 11.4 Floorplan
 --------------
@@ -1307,8 +1354,6 @@ early sign-off            the constraints and taps of both modes on the placed d
 equivalence               the placed netlist against the grade's RTL
 ========================  ================================================================
 
-The bench check fails in the capture run until the stand-in case of the
-Clampa Verification Plan, section 7.3, is in.
 
 11.8 Targets
 ------------

@@ -947,8 +947,12 @@ looked into further, nor was that draw run on the release 1.3 sources.
 -----------------------------
 
 The 150 MHz grade (Clampa Implementation Specification, section 11) is
-verified with release 1.4's bench, which the grade does not change, on the
-grade's sources, RTL and netlists. Only the bench's clock period differs.
+verified with release 1.4's bench on the grade's sources, RTL and netlists,
+at the grade's clock period. Three patches of ``grade/`` change the grade's
+copy of the bench alone, and the release 1.4 bench is unchanged:
+``clampa_150_design.patch`` gives the design description its period,
+``capture_bounds_bench.patch`` adapts one capture case to it, and
+``mutant_cases_bench.patch`` adds the cases of the second mutant draw.
 
 The bench runs the grade at 6.666 ns, the period of ``clk`` in the grade's
 design description, and the project's bench-driven checks take the same
@@ -961,16 +965,23 @@ it is 1 ps faster than the grade's period. At 6.666 ns the errors run
 passes, and the loop latency bound of section 4 becomes 106.7 ns
 (40.0 + 10 x 6.666).
 
-The capture run fails on the grade whatever the design. Its release 1.3
-case "error event after the last counted sample" (section 2.2) needs the
-frame's completing sample and the next sample of bus 2, five lines
-(100 ns) apart, to be read 14 ``clk`` cycles apart. At 7.5 ns the two lie
-13.3 cycles apart, so a third of the phases of ``clk`` and ``smp_clk`` give
-14. At 6.666 ns they lie 15.0 cycles apart, and no phase gives 14. The item
-stays open for the grade. A stand-in case for the grade's period goes into
-``grade/capture_bounds_bench.patch``, which applies to the grade's copy of
-the bench alone, and the release 1.4 bench and its capture run are
-unchanged.
+The capture run's release 1.3 case "error event after the last counted
+sample" (section 2.2) needs the frame's completing sample and the next
+sample of bus 2, five lines (100 ns) apart, to be read 14 ``clk`` cycles
+apart, so that the frame completes in the first cycle after the last
+counted sample. At 7.5 ns the two lie 13.3 cycles apart, and a third of the
+phases of ``clk`` and ``smp_clk`` give 14. At 6.666 ns a line is 3.0 cycles,
+so two samples n lines apart are read 3n or 3n + 1 cycles apart, and no
+line gap or phase gives 14. The event can therefore never fall in that
+cycle on the grade with its clocks in specification, and the case failed on
+any design. In the grade's bench the case runs where its pair can exist and
+is otherwise left to an added case, ``capture_error_after_count``, which
+runs a stream of its own with ``smp_clk`` at 19.598 ns, the nearest line
+period at which five lines lie inside 13 to 15 cycles with 2 ns to spare,
+and then makes the release 1.3 case's checks. The added case fails on two
+copies of the capture writer that stop one sample late. The boundary is
+thus checked on the grade's RTL only with a sample clock 2% faster than the
+specification's, which the release 1.4 bench does not need.
 
 The code monitor holds the code outputs to a window of 8.5 ns after each
 ``code_clk`` rise (section 1.4), release 1.4's period of 15 ns less the
@@ -991,8 +1002,7 @@ F3).
 sources, the grade's flow through placement with the stage report and
 floorplan checks, its early sign-off and the equivalence of the placed
 netlist with the grade's RTL (Clampa Implementation Specification, section
-11.7). Its bench check fails in the capture run until the stand-in case is
-in. ``make signoff-150`` runs the bench on the grade's synthesis and final
+11.7). ``make signoff-150`` runs the bench on the grade's synthesis and final
 netlist in sign-off's gate-level simulation, and the project's checks on the
 final layout.
 
