@@ -16,7 +16,7 @@ layer below Metal1 is unchanged. It is the clean build of commit 3f28184,
 whose whole sign-off ended with SIGNOFF PASS and 30 checks passed (runs
 039); the release sign-off of the same build ended with SIGNOFF PASS and
 31 checks passed (runs 040). Two power ratios of the Clampa
-Implementation Specification stay missed and are listed in section 2.3, so
+Implementation Specification stay missed and are listed in section 3.3, so
 the chip is not signed off against its specification. The pins, registers
 and timing are defined in the Clampa Interface Specification, and the Clampa
 Integration Notes give the pad list, the driver sequences, the use of the
@@ -26,7 +26,7 @@ spare cells and the limitations.
 ==========
 
 The hand-off is listed below. The views of release 1.4 are written to
-``build/clampa_metal/handoff/`` by the rebuild of section 8 and are not kept
+``build/clampa_metal/handoff/`` by the rebuild of section 9 and are not kept
 in the repository. The IR map, the spare-cell map and the layer digests are
 kept in the repository with the make targets that write them.
 
@@ -65,10 +65,10 @@ changed masks         ``runs/039_release_1.4_masks.txt``            the layers o
 ``make final-checks`` runs the scan simulation and the power check on the
 final netlist with the other checks of the project.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Changes since 1.3
+3.1 Changes since 1.3
 ---------------------
 
 Release 1.4 changes the function of the sample FIFO's error counts and
@@ -77,7 +77,7 @@ Clampa Implementation Specification, section 10), as follows.
 
 - Every sample word lost to a full FIFO or dropped for parity sets its
   ``IRQ_STATUS`` bit (8 or 9), whether its count is saturated or not. This
-  fixes the defect of section 2.4.
+  fixes the defect of section 3.4.
 - A write of any value to ``PARITY_ERRORS`` (0x0F) clears it in the cycle of
   its decode. A dropped word in that cycle leaves a count of 1 and sets bit
   9. ``FIFO_OVERFLOWS`` stays cleared by reset only, and a write to it is
@@ -115,7 +115,7 @@ The patch is shown on the final layout below.
    the patch touched, over the whole die and in a close-up, drawn by ``make
    metal-picture`` (runs 039).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures of release 1.4 are listed below with those of release 1.3.
@@ -161,7 +161,7 @@ DRC and LVS                     no marker counted (738 inside the pad cells     
                                 noted), LVS 26 of 26
 ==============================  ==============================================  ===============  ========
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The open items are listed below. The two ratios stand in ``tb/pending``
@@ -187,7 +187,7 @@ worst hold                      3 ps below release 1.2 since release 1.3, from c
                                 leaves it as it is.
 ==============================  ==========================================================
 
-2.4 Defect of releases 1.0 to 1.3
+3.4 Defect of releases 1.0 to 1.3
 ---------------------------------
 
 In releases 1.0 to 1.3 the event flags behind ``IRQ_STATUS`` bits 8 and 9
@@ -200,10 +200,10 @@ Software for those parts must poll both counts and must not rely on the
 interrupt once a count nears saturation (Clampa Integration Notes, section
 4.3). Release 1.4 fixes both.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Changes since 1.2
+4.1 Changes since 1.2
 ---------------------
 
 Release 1.3 changes no function. It adds spare cells to the routed layout of
@@ -243,7 +243,7 @@ The 48 clusters are marked on the final layout below.
    The spare-cell clusters of release 1.3 over its final layout, drawn by
    ``make spare-picture`` (runs 034).
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The figures of release 1.3 are listed below with those of release 1.2.
@@ -298,7 +298,7 @@ netlist, pads and macros included, and gives 25 more: 30,831 for release
 1.2's patched RTL and 30,772 for the RTL of release 1.1, in builds whose
 final DEFs equal those of runs 030 and 026.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The open items are listed below. The two ratios stand in ``tb/pending``
@@ -321,7 +321,7 @@ spare flops' power              each spare gate is tied open, so that sign-off f
                                 buffers draw 0.24 mW at full load.
 ==============================  ==========================================================
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 is release 1.1 with one function added, capture triggered by a
@@ -334,9 +334,9 @@ the same build with SIGNOFF PASS and 31 checks passed (runs 031). Timing
 closes in both modes at all three corners. Neither release 1.2 nor release
 1.1 is signed off against its specification, because the workload power
 check fails on two ratios after four attempts while sign-off passes
-(sections 4.3 and 5.3).
+(sections 5.3 and 6.3).
 
-4.1 Changes since 1.1
+5.1 Changes since 1.1
 ---------------------
 
 ``CAPTURE_CONTROL[3]`` (trigger on error, reset 0) triggers the capture when
@@ -361,7 +361,7 @@ Specification, section 8).
 - The ECO has a sign-off configuration of its own, ``clampa_eco``, with the
   same locked limits, a ``[frozen]`` table and its own goals.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The figures of release 1.2 are listed below with those of release 1.1.
@@ -410,7 +410,7 @@ workloads of the Clampa Implementation Specification, section 5.2, on the
 routed netlist with its SPEF. The pads and macros are given in the Clampa
 Integration Notes, section 6.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The open items are listed below. Each stands in ``tb/pending`` with its
@@ -435,10 +435,10 @@ rerouted nets                   the router moved wires of 78 neighbouring nets b
                                 77 that the ECO stage routed; holding them was not tried.
 ==============================  ==========================================================
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Changes since 1.0
+6.1 Changes since 1.0
 ---------------------
 
 The RTL, the clock gating and the layout scripts changed to lower the power
@@ -464,7 +464,7 @@ at idle and at partial load (runs 025). The changes are listed below.
 The pins, the registers, the reset and test sequences and the timing budgets
 at the pins are unchanged, and so is the testbench with its vectors.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The figures of release 1.1 are listed below with those of release 1.0.
@@ -507,7 +507,7 @@ workloads of the Clampa Implementation Specification, section 5.2, on the
 routed netlist with its SPEF. The pads and macros are given in the Clampa
 Integration Notes, section 6.
 
-5.3 Open items
+6.3 Open items
 --------------
 
 The open items of release 1.1 are listed below. Each stands in ``tb/pending`` with its
@@ -530,10 +530,10 @@ partial-load power ratio        49.5% against 40% (runs 026), after the same fou
                                 for every sample and the window gate for every ring write.
 ==============================  ==========================================================
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Figures
+7.1 Figures
 -----------
 
 The figures of release 1.0 are listed below, each with the run that made
@@ -572,7 +572,7 @@ workloads of the Clampa Implementation Specification, section 5.2, on the
 routed netlist with its SPEF. The pads and macros are given in the Clampa
 Integration Notes, section 6.
 
-6.2 Open items
+7.2 Open items
 --------------
 
 The open items of release 1.0 are listed below.
@@ -598,7 +598,7 @@ in runs 017. The top routing layer is no longer an open item, because a
 layout measure now holds every signal and clock wire to Metal1 to Metal5
 (runs 020).
 
-7 Equivalence with the RTL
+8 Equivalence with the RTL
 ==========================
 
 Sign-off's ``rtl`` check compares the netlist with the RTL at every output
@@ -663,7 +663,7 @@ runs, two on the release 1.2 netlist (57 s and 55 s) and one on the release
 releases 1.3 and 1.4 it again fails its copy at the fifth frame (runs 034
 and 039). Both targets run after sign-off in ``make signoff``.
 
-8 Rebuild
+9 Rebuild
 =========
 
 The release is rebuilt from a clean checkout with the command below. The

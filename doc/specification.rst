@@ -1272,11 +1272,11 @@ final layout at sign-off (runs 043).
 ==========================  ==================================  =======  ================  ========
 Change                      Path                                Census   Synthesis         Layout
 ==========================  ==================================  =======  ================  ========
-BIST decodes in flops       ``mbist.state`` into the top-level  -0.207   +1.908 to +4.756  @@L1@@
+BIST decodes in flops       ``mbist.state`` into the top-level  -0.207   +1.908 to +4.756  +0.292
                             and SRAM wrapper gates' enables
 Read-capture gate enable    the same top-level gates            -0.204   with the above    -
 widened
-Host decode registered      ``host_address`` into               -0.162   +1.385 to +2.827  @@L2@@
+Host decode registered      ``host_address`` into               -0.162   +1.385 to +2.827  +0.496
 with ``host_address``       ``response_data`` and the core
                             gate's enable
 ==========================  ==================================  =======  ================  ========

@@ -9,6 +9,11 @@ GRADE_DIR       = build/$(GRADE_NAME)
 GRADE_FUNC_SDC  = constraints/clampa_150_func.sdc
 GRADE_PERIOD    = 6.667
 
+# The same measure of the grade's own final layout, after its sign-off
+grade-census:
+	$(MAKE) --no-print-directory census CENSUS_LAYOUT=$(GRADE_DIR)/results/6_final.odb \
+	  CENSUS_SIGNOFF=$(GRADE_SIGNOFF_OUT) CENSUS_DIR=$(GRADE_DIR)/census_final
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
@@ -111,7 +116,8 @@ ci-grade: $(GRADE_DESIGN)
 
 # The final layout of release 1.4 with sign-off's extraction of it, timed
 # under the grade's constraints at each corner and mode
-CENSUS_DIR      = $(GRADE_DIR)/census
+CENSUS_DIR     ?= $(GRADE_DIR)/census
+CENSUS_LAYOUT  ?= $(METAL_DIR)/results/6_final.odb
 CENSUS_SIGNOFF ?= $(METAL_SIGNOFF_OUT)
 CENSUS_CORNERS  = slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
 CENSUS_PATHS    = 20
@@ -129,14 +135,14 @@ census:
 	  for mode in func shift; do \
 	    if [ $$mode = func ]; then sdc=$(GRADE_FUNC_SDC); else sdc=$(SHIFT_SDC_FILES); fi; \
 	    report=$(CENSUS_DIR)/census_$${mode}_$$corner.rpt; \
-	    $(CENSUS_LIBS) CORNER=$$corner MODE=$$mode CENSUS_ODB=$(METAL_DIR)/results/6_final.odb CENSUS_SPEF=$$spef \
+	    $(CENSUS_LIBS) CORNER=$$corner MODE=$$mode CENSUS_ODB=$(CENSUS_LAYOUT) CENSUS_SPEF=$$spef \
 	      CENSUS_SDC=$$sdc CENSUS_PATHS=$(CENSUS_PATHS) CENSUS_REPORT=$$report \
 	      $(PNR_CMD) scripts/census.tcl > $(CENSUS_DIR)/census_$${mode}_$$corner.log 2>&1 & \
 	  done; done; wait
 	@for report in $(CENSUS_DIR)/census_*.rpt; do \
 	  grep -q '^# end' $$report || { echo "census: $$report unfinished"; exit 1; }; head -3 $$report; done
 
-.PHONY: census grade-sources signoff-150 signoff-150-quick ci-grade
+.PHONY: census grade-census grade-sources signoff-150 signoff-150-quick ci-grade
 
 endif
 
