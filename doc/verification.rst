@@ -937,11 +937,10 @@ mutants caught, control    90 %         90 %
 The five survivors of the default draw are those that section 8.1 gives for
 the draw from the release 1.2 RTL, and no mutant of that draw lies in the
 logic of the release 1.4 patch. Nor does any of a second draw for review
-(``--seed 2``), which caught 22 of 30 and 16 of 20. Its survivors lie in the
-logic of release 1.1 (the scan pads and the scan input path, the filter
-output, a delay line, the chip timing, the window enable, the code clock
-buffer, the ``BUS_STATUS`` write decode and the slot scheduler), and were not
-looked into further, nor was that draw run on the release 1.3 sources.
+(``--seed 2``), which caught 22 of 30 and 16 of 20 on release 1.4's
+sources. Its survivors lie in the logic of release 1.1, and section 7.3
+gives each with its cause and the grade's case that kills it. The release
+1.4 bench is left as it is.
 
 7.3 Release 2.0 150 MHz grade
 -----------------------------
@@ -983,6 +982,56 @@ copies of the capture writer that stop one sample late. The boundary is
 thus checked on the grade's RTL only with a sample clock 2% faster than the
 specification's, which the release 1.4 bench does not need.
 
+The second mutant draw (``--seed 2``) is the same on release 1.4's and the
+grade's sources. Its twelve survivors are listed below with their causes.
+``grade/mutant_cases_bench.patch`` adds a file of cases
+(``tb/clampa_tb_cases.svh``) to the grade's bench, and
+``model/generate_filter_cases.py`` writes the two new vector sets
+(``tests/cases/chip_drift.*`` and ``tests/cases/one_tap.*``) from the model.
+
+=====  ========================  ====================================  ===========================================
+No.    Place                     Mutant and cause                      Case that kills it, or reason
+=====  ========================  ====================================  ===========================================
+5      ``filter_array.sv``       filter value reloads on every edge;   equivalent: no level update reads a window
+                                 differs only with ``filter_valid``    end's value
+                                 low
+12     ``clampa_core.sv``        window gate always enabled            equivalent in function (power only): every
+                                                                       register below has its own gate or enable
+14     ``window_stage.sv``       ``f1_sample[5]`` set with no word     equivalent: read only with ``f1_valid``
+                                 taken
+15     ``reset_sync.sv``         ``rst_n`` never reaches the core in   test-mode reset, reset run
+                                 test mode; ``test_mode`` not driven
+16     ``delay_lines.sv``        one tap bit of bus 6 stuck; moves     ``one_tap`` vectors (tap 12 at 127, buses
+                                 the output by 8 of a 270 step         4 to 7), errors run
+20     ``pad_in.sv``             ``scan_in[2]`` stuck at 0; not        scan shift of 2,000 cycles each of 0101 and
+                                 driven                                1010, reset run
+23     ``pad_out.sv``            ``scan_out[2]`` stuck at 1; not       the same scan shift
+                                 checked
+24     ``clock_buffer.sv``       ``code_clk`` inverted; the code       ``code_clk`` low in reset, every run
+                                 monitor's window takes both edges
+95     ``chip_timing.sv``        no early or late correction; the      ``chip_drift`` vectors (chips 1% long and
+                                 drift vectors decode without it       short, channels shuffled), codeport run
+96     ``register_bank.sv``      a write to any address ending in 7    full queues on all eight buses with writes
+                                 clears bus 7's dropped count          to their other registers, reset_traffic run
+101    ``slot_scheduler.sv``     bus 0 reads its current slot again;   the current slot made invalid after a sync,
+                                 no case edits it in a period          reset_traffic run
+107    ``chip_timing.sv``        correction judged on the previous     the same ``chip_drift`` vectors
+                                 launch's error
+=====  ========================  ====================================  ===========================================
+
+With the cases, the draw catches 27 of 30 and 20 of 20 on the grade's RTL
+(against 22 and 16), and the same on release 1.4's RTL with the grade's
+bench at 7.5 ns; the three left are the equivalent mutants above. The
+default draw catches 26 of 30 and 18 of 20 on the grade, at the first bar.
+Its one survivor that release 1.4's draw does not have, a clock gate of
+sample FIFO entry 4 held open, shows only when an entry is read more than
+one ``smp_clk`` period after it was written, and at 6.666 ns every read
+comes within 19.998 ns of its write. The scan case turns the RTL's
+assertions and the code and MISO monitors off during the shift, because the
+shift moves every register through values that no functional cycle gives.
+The cases add 1,143 us of simulated time, and the twelve runs take about
+35 s of the 40 s budget.
+
 The code monitor holds the code outputs to a window of 8.5 ns after each
 ``code_clk`` rise (section 1.4), release 1.4's period of 15 ns less the
 6.5 ns output delay. The grade's window is 6.834 ns, so an output 8 ns late
@@ -1019,8 +1068,9 @@ pins under legal traffic or is checked elsewhere.
   before it is sent, which the pins cannot place in one cycle
 - a BIST start while BIST runs, and a slot entry with a symbol count outside
   4 to 8
-- test mode and scan shift, which have a simulation of their own, and
-  timing, which sign-off checks
+- test mode and scan shift in the release 1.4 bench, which have a
+  simulation of their own (the grade's bench adds a test-mode reset and a
+  scan shift, section 7.3), and timing, which sign-off checks
 - a window of the trigger bus that opens in the completion cycle of an
   error frame of the same bus, because a late window opens only once that
   frame is complete, in a cycle that the pins do not show; the capture run
