@@ -133,7 +133,7 @@ DC gain ``G = sum of c``    -2,560 to 2,540                        13 signed
 
 The filter uses ``T/2`` multipliers (8 at ``T`` = 16), each used twice per
 output, and produces one output every two cycles. That is 66.5 MS/s at
-133 MHz against at most 50 MS/s offered. The window region takes each word
+133 MHz and 75 MS/s on the 150 MHz grade, against at most 50 MS/s offered. The window region takes each word
 at F1, one cycle after its FIFO read at F0, from a register of its own. The
 filter's stages are listed below.
 
