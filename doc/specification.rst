@@ -1323,7 +1323,13 @@ global placement and scan stitch by the rules of section 9. Every register
 lies within 200 um (Manhattan) of a cluster's center, each cluster is the
 19-cell cluster of section 9.1 with its own tie cells, and each spare
 gate's GATE is on its cluster's tie-high. The 80 spare flops go 20 into
-each of the four chains. @@FIGURE: cluster count and reach@@.
+each of the four chains. The grade's final layout holds 53 clusters with
+981 spare cells, and its worst register lies 187.8 um from a cluster's
+center (runs 043). The clusters take their places from the global
+placement, and the stage keeps each one in a window of 40 x 40 um until
+detailed placement has put its cells on sites. Because the timing patch
+adds 28 registers, the four chains hold 1,751 to 1,752 flops, 20 of them
+spare flops each.
 
 11.6 Bench period
 -----------------
@@ -1381,32 +1387,52 @@ Every other figure      as section 1: throughput, loop latency, IR drop, DRC, LV
 11.9 Results
 ------------
 
-The first layout of the grade (runs 042) was built from synthesis at
-6.667 ns with release 1.4's RTL and no spare cells, on 8 threads. Its worst
-slacks are listed below by stage. The grade's build pins 7 threads
-(``GRADE_THREADS``), so a rebuild does not repeat this layout exactly.
+The grade's layouts were judged at placement and global route while its
+RTL, spare stage and settings were settled (runs 042). Its final layout is
+the clean build of ``make signoff`` in runs 043, on 7 threads, whose worst
+slacks by stage are listed below. The flow's figures use the kit's Liberty,
+estimated parasitics up to global routing and the router's extraction after
+it, all at the slow corner.
 
 ==================  ==========  =================================================
 Stage               Slack (ns)  Timing
 ==================  ==========  =================================================
-placement           +0.140      setup, estimated parasitics and ideal clocks
-                                (release 1.1 at 7.5 ns: +0.701)
-clock tree          +0.447      setup
-global route        -0.243      setup
-detailed route      +0.419      setup, at the flow's extraction
-ECO stage           +0.113      hold
+placement           +0.401      setup, estimated parasitics and ideal clocks
+clock tree          +0.326      setup
+global route        +0.329      setup, no gcell edge over its capacity
+detailed route      +0.310      setup, at the flow's extraction
+ECO stage           +0.115      hold
 ==================  ==========  =================================================
 
-The layout fills 58 to 59% of the core, and sign-off's slack and
-electrical checks passed on it.
-
 The figures of the grade's final layout are listed below against its
-targets.
+targets, from sign-off and the project's checks in runs 043.
 
 ======================  ============================================================
 Item                    Result
 ======================  ============================================================
-Timing                  @@FIGURE: worst setup and hold slack of both modes and three corners, sign-off of clampa_150@@
-Power, IR drop          @@FIGURE: full, partial and idle power with ratios, IR drop at 1.25 x full load@@
-Sign-off                @@FIGURE: sign-off verdict and check count of clampa_150, with its run@@
+Sign-off                SIGNOFF PASS, 29 checks passed (``clampa_150``)
+Timing, func            setup +0.260 / +2.697 / +2.635 ns and hold +0.389 / +0.214 /
+                        +0.122 ns at slow, typical and fast
+Timing, shift           setup +2.913 / +5.664 / +6.999 ns and hold +0.389 / +0.213 /
+                        +0.122 ns
+Code port               setup +3.388 ns at the slow corner, hold +0.380 ns at the fast
+                        one, against the pin of ``code_clk``
+Clock tree, ``clk``     1,814 cells and 1,015 gates, 15 levels, insertion 2.28 to
+                        3.50 ns (mean 3.22 ns) at the slow corner
+Port skew               ``smp_clk`` 0.578 ns at the fast corner in sign-off (0.600
+                        allowed); 0.609 ns in the layout measure, a miss
+Synthesis, layout       31,032 synthesized cells, 6,927 registers; 44,943 placed
+                        cells; 60.3% of the core's rows filled
+Power                   full load 11.550 mW, partial load 5.551 mW (48.1%), idle
+                        2.005 mW (17.4%), standard cells at the typical corner
+IR drop                 0.129% (1.55 mV) at 1.25 x full load, worst of both rails
+Scan, BIST, latency     4 chains of 1,751 to 1,752 flops; BIST passes on every macro
+                        in 2,570 cycles; loop latency 3 to 4 cycles
+Equivalence             final netlist equal to the grade's RTL at all 6,927
+                        registers, 15 outputs and 1,336 macro pins (15 s)
 ======================  ============================================================
+
+The two power ratios miss their targets, as on release 1.4, and the
+partial-load window has nets unknown for 1.0% of its time, over the power
+check's 1%. Both stand in ``tb/pending`` with the layout measure's port
+skew.
