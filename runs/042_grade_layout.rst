@@ -2,9 +2,9 @@
 .. 042_grade_layout.rst : first layouts of the 150 MHz grade
 .. ============================================================================
 
-==============================================
+===========================================
 Run 042: first layouts of the 150 MHz grade
-==============================================
+===========================================
 
 The grade's flow (``make grade-<stage>``) was run from synthesis at
 6.667 ns in scratch folders under ``build/`` while its RTL, spare stage and
@@ -30,6 +30,12 @@ b     a with the spare clusters            +0.117    +0.270    -0.223    262    
 c     b, Metal2 keeps all tracks           +0.117    +0.270    -0.690    3          +0.179    -
 d     c, Metal3 keeps four fifths          +0.117    +0.270    -0.295    0          -0.108    +0.130
 e     d with the timing patch              +0.250    +0.487    +0.467    1          +0.273    +0.352
+f     e, Metal5 keeps nine tenths          +0.250    +0.487    +0.423    2          +0.616    -
+g     e, 100 congestion passes             +0.250    +0.487    +0.467    1          +0.616    -
+h     second timing patch                  +0.110    +0.141    -0.526    0          -0.114    +0.236
+i     h with the routed slew pass          +0.110    +0.141    -0.526    0          -0.114    +0.241
+j     h, capacitance margin 25%            +0.110    +0.287    -0.231    0          +0.241    +0.241
+k     final timing patch, as j             +0.401    +0.326    +0.329    0          +0.310    +0.310
 ====  ===================================  ========  ========  ========  =========  ========  =======
 
 Run a is the first layout of release 1.4's RTL at the grade's period.
@@ -65,3 +71,23 @@ gained 0.13 ns at placement and 0.22 ns at the ECO stage. One Metal5 edge
 over capture ring 2 then overflowed by a track, which the router reports
 with free tracks left. Keeping a tenth of Metal5 instead of 0.15 gave two
 such edges, and 100 congestion passes instead of 50 changed nothing.
+
+The timing patch was then changed twice while its proof was written: the
+host decode registers moved to the host address's own gated clock (run
+h), and the BIST's address register kept release 1.4's text, because the
+rewrite had let synthesis put an address gate enable behind the 289-pin
+write-value net (run k). Run h passed sign-off's slack check with +0.120 ns,
+but its electrical check failed on one repair buffer's load, 309 fF against
+300 fF, which the routed repair without its slew pass had left. Run i put
+that pass back: it ran without the internal error on this layout but left
+the same load (308.5 fF). Run j kept a quarter of each capacitance limit in
+hand after the tree instead of 15%, and passed slack (+0.123 ns) and
+electrical. Run k, the final patch with run j's settings, passed slack
+(+0.260 ns), electrical, clocks and constrained, and global routing left no
+gcell edge over its capacity. Its settings are the grade's
+(``flow/grade.mk``), and the clean build of runs 043 repeats its final DEF.
+
+The judge at placement was met in every run: the worst placed setup was
++0.110 ns or better against the bar of -0.33 ns (5% of the period), with
+scan flops, clock gates, 5% on-chip variation and uncertainty in.
+
