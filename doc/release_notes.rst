@@ -6,6 +6,11 @@
 Clampa Release Notes
 =====================
 
+Release 2.0 adds a second product, a 150 MHz grade of Clampa laid out anew
+on every mask from release 1.4's function, registers, pinout, package,
+outline, pad ring and macros (section 2). Release 1.4 stays the 133 MHz
+part, and the same ``make signoff`` builds and signs off both.
+
 Release 1.4 hands over Clampa, the eight-channel DSI3 bus master receiver in
 IHP SG13G2 at 133 MHz, as a routed, filled and seal-ringed chip of
 2,725.00 x 1,748.60 um with its views for chip integration. It fixes the
@@ -64,6 +69,87 @@ changed masks         ``runs/039_release_1.4_masks.txt``            the layers o
 
 ``make final-checks`` runs the scan simulation and the power check on the
 final netlist with the other checks of the project.
+
+2 Release 2.0
+=============
+
+2.1 Changes against release 1.4
+-------------------------------
+
+Release 2.0 changes the core clock and the layout, and keeps the function
+(Clampa Implementation Specification, section 11; Clampa Integration Notes,
+section 9), as follows.
+
+- ``clk`` runs at 150 MHz (6.667 ns) and ``code_clk`` at 75 MHz. The code
+  outputs keep 6.834 ns after each ``code_clk`` rise instead of 8.5 ns, and
+  the front end must capture them with a setup of 6.5 ns or less.
+- The RTL carries a timing patch (``grade/clampa_150_timing.patch``): the
+  BIST's state decodes and the register bank's host address decode are
+  held in registers. No cycle moves at a port or register, and
+  ``make grade-rtl-equiv`` proves the grade's RTL equal to release 1.4's.
+- Every mask is new. The floorplan, pad ring, macro places and power grid
+  are release 1.1's, and release 1.3's spare clusters are placed at
+  placement, 53 of them with 981 cells.
+- ``REVISION`` reads 0x31 as on release 1.4, and the part number tells the
+  grades apart.
+- The hand-off views stand in ``build/clampa_150/handoff/``.
+
+2.2 Figures
+-----------
+
+The figures of the grade are listed below with those of release 1.4.
+
+==============================  ==============================================  ===============  ========
+Figure                          Release 2.0                                     Release 1.4      Run
+==============================  ==============================================  ===============  ========
+sign-off                        SIGNOFF PASS, 29 checks (``clampa_150``);       30 checks        runs 043
+                                release sign-off 30 checks (runs 044)
+setup slack, worst              +0.260 ns (func, slow_1p08V_125C)               +0.603 ns        runs 043
+hold slack, worst               +0.122 ns (func, fast_1p32V_m40C)               +0.127 ns        runs 043
+code port                       setup +3.388 ns, hold +0.380 ns                 -                runs 043
+synthesized cells               31,032, 6,927 registers                         30,829, 6,899    runs 043
+spare cells                     53 clusters, 981 cells, worst register          48 clusters      runs 043
+                                187.8 um away
+full-load power                 11.550 mW                                       10.527 mW        runs 043
+partial-load power              5.551 mW, 48.1% of full load (target 40%)       49.9%            runs 043
+idle power                      2.005 mW, 17.4% of full load (target 15%)       18.3%            runs 043
+static IR drop                  0.129% (1.55 mV) at 1.25 x full load            0.100%           runs 043
+clock tree, ``clk``             15 levels, 2.28 to 3.50 ns at the slow corner   16 levels        runs 043
+scan                            4 chains of 1,751 to 1,752 flops                1,744 to 1,745   runs 043
+equivalence                     final netlist equal to the grade's RTL at all   6,899            runs 043
+                                6,927 registers
+coverage                        99.2% of lines, 98.6% of branches, 87% and      98.9%, 98.3%     runs 043
+                                90% of mutants caught
+DRC and LVS                     no marker counted, LVS 26 of 26                 the same         runs 043
+==============================  ==============================================  ===============  ========
+
+2.3 Open items
+--------------
+
+The open items of the grade are listed below. The first four stand in
+``tb/pending`` with their figures and causes.
+
+==============================  ==========================================================
+Item                            Figure and cause
+==============================  ==========================================================
+idle power ratio                17.4% against 15% (runs 043).
+partial-load power ratio        48.1% against 40% (runs 043).
+unknown share                   the partial-load window's nets are unknown for 1.0% of its
+                                time in the four-state simulation, over the power check's
+                                1%; not traced.
+port skew measure               the falling-edge sample registers take ``smp_clk``
+                                0.609 ns after the port registers' mean at the fast corner
+                                in the layout measure, against 0.600 ns; sign-off reads
+                                0.578 ns and passes.
+capture boundary                the release 1.3 case "error event after the last counted
+                                sample" cannot occur at the grade's clocks; the grade's
+                                bench reaches it with ``smp_clk`` at 19.598 ns (Clampa
+                                Verification Plan, section 7.3).
+routed repair                   the grade's routed repair skips its slew and load pass,
+                                which stopped on an internal error of the router, and
+                                keeps a larger capacitance margin before routing instead
+                                (runs 042).
+==============================  ==========================================================
 
 3 Release 1.4
 =============

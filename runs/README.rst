@@ -65,4 +65,8 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 43    metal change, layouts 1 to 3    ECO          +0.603   0.000    +0.127    -          -      -           ``038_metal_layout``
 44    clean build 1.4, SIGNOFF PASS   sign-off     +0.603   0.000    +0.127    -          0      1,253,477   ``039_clean_signoff``
 45    release sign-off of that build  sign-off     +0.603   0.000    +0.127    -          0      1,253,477   ``040_release``
+46    census of 1.4 at 6.667 ns       timing       -0.207   -        +0.127    -          -      -           ``041_census``
+47    grade, first layouts a to k     ECO          +0.310   0.000    +0.115    0 to 262   -      -           ``042_grade_layout``
+48    clean build, both products      sign-off     +0.260   0.000    +0.122    0          0      1,278,478   ``043_clean_signoff``
+49    release sign-off of the grade   sign-off     +0.260   0.000    +0.122    -          0      1,278,478   ``044_release``
 ====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================
