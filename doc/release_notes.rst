@@ -107,7 +107,8 @@ sign-off                        SIGNOFF PASS, 29 checks (``clampa_150``);       
 setup slack, worst              +0.260 ns (func, slow_1p08V_125C)               +0.603 ns        runs 043
 hold slack, worst               +0.122 ns (func, fast_1p32V_m40C)               +0.127 ns        runs 043
 code port                       setup +3.388 ns, hold +0.380 ns                 -                runs 043
-synthesized cells               31,032, 6,927 registers                         30,829, 6,899    runs 043
+synthesized cells               31,007 as sign-off counts them, 6,927           30,829, 6,899    runs 043
+                                registers
 spare cells                     53 clusters, 981 cells, worst register          48 clusters      runs 043
                                 187.8 um away
 full-load power                 11.550 mW                                       10.527 mW        runs 043

@@ -1421,8 +1421,9 @@ Clock tree, ``clk``     1,814 cells and 1,015 gates, 15 levels, insertion 2.28 t
                         3.50 ns (mean 3.22 ns) at the slow corner
 Port skew               ``smp_clk`` 0.578 ns at the fast corner in sign-off (0.600
                         allowed); 0.609 ns in the layout measure, a miss
-Synthesis, layout       31,032 synthesized cells, 6,927 registers; 44,943 placed
-                        cells; 60.3% of the core's rows filled
+Synthesis, layout       31,007 synthesized cells as sign-off counts them, 6,927
+                        registers; 44,943 placed cells; 60.3% of the core's rows
+                        filled
 Power                   full load 11.550 mW, partial load 5.551 mW (48.1%), idle
                         2.005 mW (17.4%), standard cells at the typical corner
 IR drop                 0.129% (1.55 mV) at 1.25 x full load, worst of both rails

@@ -84,7 +84,7 @@ and 044).
 |---|---|---|---|
 | Core clock | 6.667 ns at slow_1p08V_125C | setup +0.260 ns, hold +0.122 ns (worst of both modes and three corners) | sign-off, runs 043 |
 | Code port | 6.5 ns output delay of 13.334 ns | setup +3.388 ns at the slow corner, hold +0.380 ns at the fast one | `make grade-census` timing, runs 043 |
-| Size | about 32,000 instances | 31,032 synthesized cells of the grade's RTL, 6,927 registers; 44,943 placed cells with 981 spare cells | sign-off and `make grade-spare-check`, runs 043 |
+| Size | about 32,000 instances | 31,007 synthesized cells of the grade's RTL as sign-off counts them (31,032 in the synthesis report), 6,927 registers; 44,943 placed cells with 981 spare cells | sign-off and `make grade-spare-check`, runs 043 |
 | Outline | die at most 4,765,000 um2 | 2,725.00 x 1,748.60 um, release 1.4's outline and pad ring | sign-off goals, runs 043 |
 | Core utilization | 53% | 60.3% on the final layout | `make measure-layout`, runs 043 |
 | Sample throughput | 48 MS/s, none lost | 50.0 MS/s, 0 lost | sign-off bench, runs 043 |
