@@ -36,9 +36,10 @@ GRADE_MAKE += STITCH_START=3_1_spare_clusters STAGE_SETTINGS="$(GRADE_STAGE_SETT
 # grade's 6,927 registers and 80 spare flops fill four chains of 1,751 to
 # 1,752 flops, where release 1.3 had 1,744 to 1,745.
 GRADE_SPARE_DEF      ?= $(GRADE_DIR)/results/3_3_detail_place.def
-GRADE_CHAIN_LENGTH    = 1751 1752
 GRADE_SPARE_ARGS      = --chains $(GRADE_DIR)/results/scan_chains.txt --plan $(GRADE_DIR)/results/3_1_spare_plan.txt \
-                        $(subst --chain-length 1744 1745,--chain-length $(GRADE_CHAIN_LENGTH),$(SPARE_ARGS))
+                        $(SPARE_ARGS)
+
+grade-spare-check test-grade-spare-check: SPARE_CHAIN_LENGTH = 1751 1752
 GRADE_SPARE_BAD     = $(GRADE_DIR)/checks/spare_bad
 
 grade-spare-check:

@@ -27,7 +27,8 @@ SPARE_EXCLUDED  = u_core.u_test_clock_gate.u_cell u_core.u_mbist.u_clock_gate.u_
 SPARE_OPEN      = runs/026_power_record.rst
 
 SPARE_REACH     = --register-reach 200 --flop-reach 50 --buffer-reach 10
-SPARE_ARGS      = --lefs $(ALL_LEFS) --units $(SPARE_UNITS) $(SPARE_REACH) --chain-length 1744 1745 \
+SPARE_CHAIN_LENGTH ?= 1744 1745
+SPARE_ARGS      = --lefs $(ALL_LEFS) --units $(SPARE_UNITS) $(SPARE_REACH) --chain-length $(SPARE_CHAIN_LENGTH) \
                   --chain-spares 20 --clock-pad u_pad_$(CORE_CLOCK).u_cell \
                   --scan-enable-pad $(SCAN_ENABLE_PAD).u_cell --excluded-gates $(SPARE_EXCLUDED)
 
