@@ -26,13 +26,19 @@ grade-rtl-equiv: $(GRADE_DESIGN) $(METAL_DESIGN)
 
 # The grade's sources made with a copy of the timing patch whose read
 # register enable has one term inverted, which the proof must refute
-GRADE_EQUIV_BAD_PATCH   = tests/cases/grade_equiv_bad/clampa_150_timing.patch
-GRADE_EQUIV_BAD_PATCHES = $(filter-out grade/clampa_150_timing.patch,$(GRADE_PATCHES)) $(GRADE_EQUIV_BAD_PATCH)
+GRADE_TIMING_PATCH      = grade/clampa_150_timing.patch
+GRADE_EQUIV_BAD_PATCH   = $(GRADE_DIR)/equiv_bad/clampa_150_timing.patch
+GRADE_EQUIV_BAD_TERM    = s/^\(+  assign read_capture_update = (|read_capture) | \)slot_read_req /\1~slot_read_req /
+GRADE_EQUIV_BAD_PATCHES = $(filter-out $(GRADE_TIMING_PATCH),$(GRADE_PATCHES)) $(GRADE_EQUIV_BAD_PATCH)
 GRADE_EQUIV_BAD_SRC     = $(GRADE_DIR)/equiv_bad/src
 
 test-grade-rtl-equiv: CHECKS_DIR = $(GRADE_DIR)/checks
 
 test-grade-rtl-equiv: $(METAL_DESIGN)
+	@mkdir -p $(dir $(GRADE_EQUIV_BAD_PATCH))
+	sed '$(GRADE_EQUIV_BAD_TERM)' $(GRADE_TIMING_PATCH) > $(GRADE_EQUIV_BAD_PATCH)
+	@test "$$(diff $(GRADE_TIMING_PATCH) $(GRADE_EQUIV_BAD_PATCH) | grep -c '^>')" = 1 || \
+	  { echo "grade_rtl_equiv: the bad patch does not invert exactly one term"; exit 1; }
 	python3 scripts/eco_sources.py --patches $(ECO_PATCHES) $(SPARE_PATCHES) $(METAL_PATCHES) \
 	  $(GRADE_EQUIV_BAD_PATCHES) --out $(GRADE_EQUIV_BAD_SRC)
 	$(call expect_fail,grade_rtl_equiv,$(GRADE_EQUIV) --gate $(GRADE_EQUIV_BAD_SRC)/design.json \
