@@ -9,11 +9,6 @@ GRADE_DIR       = build/$(GRADE_NAME)
 GRADE_FUNC_SDC  = constraints/clampa_150_func.sdc
 GRADE_PERIOD    = 6.667
 
-# The same measure of the grade's own final layout, after its sign-off
-grade-census:
-	$(MAKE) --no-print-directory census CENSUS_LAYOUT=$(GRADE_DIR)/results/6_final.odb \
-	  CENSUS_SIGNOFF=$(GRADE_SIGNOFF_OUT) CENSUS_DIR=$(GRADE_DIR)/census_final
-
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
@@ -141,6 +136,11 @@ census:
 	  done; done; wait
 	@for report in $(CENSUS_DIR)/census_*.rpt; do \
 	  grep -q '^# end' $$report || { echo "census: $$report unfinished"; exit 1; }; head -3 $$report; done
+
+# The same measure of the grade's own final layout, after its sign-off
+grade-census:
+	$(MAKE) --no-print-directory census CENSUS_LAYOUT=$(GRADE_DIR)/results/6_final.odb \
+	  CENSUS_SIGNOFF=$(GRADE_SIGNOFF_OUT) CENSUS_DIR=$(GRADE_DIR)/census_final
 
 .PHONY: census grade-census grade-sources signoff-150 signoff-150-quick ci-grade
 
