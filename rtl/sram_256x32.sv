@@ -77,9 +77,22 @@ module sram_256x32 (
       else $error("functional access while A_BIST_EN is high");
     a_bist_mode : assert (!(bist_memory_enable && !bist_enable))
       else $error("BIST access while A_BIST_EN is low");
-    // The first tick of a gated clock has no earlier sample to compare with
-    a_bist_switch : assert (($past(bist_enable) === 1'bx) || ($past(bist_enable) == bist_enable)
-                            || (!$past(access) && !access))
+  end
+
+  // A_BIST_EN keeps its value across each edge of an open macro clock gate.
+  // The first edge after power-up or after a reset has no earlier value to
+  // compare with: the clock stops while rst_n clears A_BIST_EN. The reset's
+  // check marks that edge in fresh_edge, which only the checks' actions
+  // write, so that synthesis sees no register for it.
+  bit fresh_edge = 1'b1;
+
+  always @(negedge rst_n) begin
+    a_reset_low : assert (!rst_n) fresh_edge = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    a_bist_switch : assert (fresh_edge || ($past(bist_enable) == bist_enable) || (!$past(access) && !access))
+      fresh_edge = 1'b0;
       else $error("A_BIST_EN changed with the macro clock gate open");
   end
 
