@@ -21,7 +21,7 @@ module chip_timing #(
   input  logic            filter_end,
   input  logic [2:0]      filter_bus,
   input  logic [12:0]     filter_value,
-  input  logic [12:0]     step_soft,
+  input  logic signed [12:0] step_soft,
   output logic [7:0]      bus_active,
   output logic [7:0]      bus_done,
   output logic            detect_valid,

@@ -421,7 +421,7 @@ module clampa_core #(
   logic                        filter_end;
   logic [2:0]                  filter_bus;
   logic [12:0]                 filter_value;
-  logic [12:0]                 step_soft;
+  logic signed [12:0]          step_soft;
   logic                        detect_valid;
   logic [2:0]                  detect_bus;
   logic [23:0]                 detect_timestamp;

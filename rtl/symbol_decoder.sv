@@ -18,7 +18,7 @@ module symbol_decoder (
   input  logic             chip_first,
   input  logic [2:0]       chip_bus,
   input  logic [12:0]      chip_value,
-  output logic [12:0]      step_soft,
+  output logic signed [12:0] step_soft,
   output logic             symbol_valid,
   output logic             symbol_end,
   output logic [2:0]       symbol_bus,
