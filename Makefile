@@ -149,6 +149,7 @@ include scripts/hold.mk
 include scripts/trace.mk
 include flow/metal.mk
 include flow/grade.mk
+include flow/part133.mk
 
 # ----------------------------------------------------------------------------
 # Checks, picture and equivalence
@@ -281,6 +282,10 @@ SIGNOFF_RELEASE ?=
 SIGNOFF_AFTER = measure-layout clock-tree-report handoff-check worst-endpoints ir-map picture final-checks check-bist test-check-bist \
                 equiv-final test-equiv-final
 
+# Releases 1.1 to 1.4, as they were made. The RTL's fixes of revision 2
+# changed their sources, so their stages and rebuild checks reproduce them
+# only at commit c8dc473, and neither make signoff nor CI runs them.
+
 # Release 1.1 alone, from an empty build folder as from a clean checkout
 signoff-frozen:
 	rm -rf $(BUILD_DIR)
@@ -359,19 +364,20 @@ signoff-metal:
 	  for step in $(SIGNOFF_AFTER); do $(METAL_MAKE) $$step || failed="$$failed $$step"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
-# Both products from a clean checkout, side by side: release 1.4 with the
-# rebuilds of releases 1.1 to 1.3 at THREADS, and the 150 MHz grade at
-# GRADE_THREADS. Each writes its own log beside its build folder.
+# Both products from a clean checkout, side by side: the 133 MHz part at
+# PART_THREADS and the 150 MHz grade at GRADE_THREADS. Each writes its own
+# log beside its build folder. Releases 1.1 to 1.4 and their ECO, spare-cell
+# and metal-change stages above are no longer part of it.
 SIGNOFF_LOGS = build/logs
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	  $(MAKE) --no-print-directory signoff-metal > $(SIGNOFF_LOGS)/signoff-metal.log 2>&1 & metal=$$!; \
+	  $(MAKE) --no-print-directory signoff-133 > $(SIGNOFF_LOGS)/signoff-133.log 2>&1 & part=$$!; \
 	  $(MAKE) --no-print-directory signoff-150 > $(SIGNOFF_LOGS)/signoff-150.log 2>&1 & grade=$$!; \
-	  wait $$metal || failed="$$failed signoff-metal"; \
+	  wait $$part || failed="$$failed signoff-133"; \
 	  wait $$grade || failed="$$failed signoff-150"; \
-	  tail -3 $(SIGNOFF_LOGS)/signoff-metal.log $(SIGNOFF_LOGS)/signoff-150.log; \
+	  tail -3 $(SIGNOFF_LOGS)/signoff-133.log $(SIGNOFF_LOGS)/signoff-150.log; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # The own checks alone, on the final layout
@@ -411,17 +417,17 @@ ci-early: $(RESULTS_DIR)/3_3_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(CI_THREADS) --out $(CI_OUT)/early
 
 # Every check runs, and the target fails after the last one if any failed.
-# The function checks of releases 1.2 and 1.3 are left to their sign-offs,
-# because release 1.4's sources carry both patches and its bench runs every
-# case of theirs, and the grade's take their place in the time.
-CI_CHECKS = ci-function check-reports check-floorplan test-check-floorplan equiv ci-early \
+# Both products' function checks, flows through placement and early
+# sign-offs come first, then the project's own checks and proofs. The
+# release 1.1 flow's checks are those of the 133 MHz part, which runs the
+# same stages on its patched sources.
+CI_CHECKS = ci-133 ci-grade test-check-floorplan \
             test-checks test-measure-layout test-ir-map test-handoff-check bench-overlap \
             formal-window-enable test-formal-window-enable formal-capture-writer test-formal-capture-writer \
             formal-capture-mask test-formal-capture-mask formal-core-gate test-formal-core-gate \
-            test-eco-plan test-eco-sources test-spare-check-cases test-def-hold \
-            test-path-trace ci-metal-function unit-error-count metal-bench-parity ci-grade
+            test-eco-sources test-spare-check-cases unit-error-count metal-bench-parity
 
-ci: place
+ci:
 	@failed=""; for check in $(CI_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; echo "ci: all checks passed"
 

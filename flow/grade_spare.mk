@@ -24,8 +24,8 @@ GRADE_STAGE_SETTINGS = SPARE_REACH_UM=190 SPARE_AIM_UM=170 SPARE_WINDOW_UM=40 SP
 
 # The grade's flow places the clusters between global placement and scan
 # stitch, and its stages read the settings from their environment
-GRADE_MAKE += STITCH_START=3_1_spare_clusters STAGE_SETTINGS="$(GRADE_STAGE_SETTINGS)" \
-              $(foreach setting,$(GRADE_STAGE_SETTINGS),'$(setting)')
+CLUSTER_LAYOUT_SETTINGS += STITCH_START=3_1_spare_clusters STAGE_SETTINGS="$(GRADE_STAGE_SETTINGS)" \
+                           $(foreach setting,$(GRADE_STAGE_SETTINGS),'$(setting)')
 
 # ----------------------------------------------------------------------------
 # Check
@@ -35,19 +35,24 @@ GRADE_MAKE += STITCH_START=3_1_spare_clusters STAGE_SETTINGS="$(GRADE_STAGE_SETT
 # one given as GRADE_SPARE_DEF. The timing patch adds 28 registers, so the
 # grade's 6,927 registers and 80 spare flops fill four chains of 1,751 to
 # 1,752 flops, where release 1.3 had 1,744 to 1,745.
-GRADE_SPARE_DEF      ?= $(GRADE_DIR)/results/3_3_detail_place.def
-GRADE_SPARE_ARGS      = --chains $(GRADE_DIR)/results/scan_chains.txt --plan $(GRADE_DIR)/results/3_1_spare_plan.txt \
+# The same targets serve the 133 MHz part's layout with CLUSTER_DIR,
+# CLUSTER_RELEASE and CLUSTER_CHAIN_LENGTH set (flow/part133.mk).
+CLUSTER_DIR          ?= $(GRADE_DIR)
+CLUSTER_RELEASE      ?= 2.1
+CLUSTER_CHAIN_LENGTH ?= 1751 1752
+GRADE_SPARE_DEF      ?= $(CLUSTER_DIR)/results/3_3_detail_place.def
+GRADE_SPARE_ARGS      = --chains $(CLUSTER_DIR)/results/scan_chains.txt --plan $(CLUSTER_DIR)/results/3_1_spare_plan.txt \
                         $(SPARE_ARGS)
 
-grade-spare-check test-grade-spare-check: SPARE_CHAIN_LENGTH = 1751 1752
-GRADE_SPARE_BAD     = $(GRADE_DIR)/checks/spare_bad
+grade-spare-check test-grade-spare-check: SPARE_CHAIN_LENGTH = $(CLUSTER_CHAIN_LENGTH)
+GRADE_SPARE_BAD     = $(CLUSTER_DIR)/checks/spare_bad
 
 grade-spare-check:
 	python3 scripts/spare_check.py --def $(GRADE_SPARE_DEF) $(GRADE_SPARE_ARGS)
 
 # A copy with one tied input moved to the tie net of the nearest other
 # cluster must fail
-test-grade-spare-check: CHECKS_DIR = $(GRADE_DIR)/checks
+test-grade-spare-check: CHECKS_DIR = $(CLUSTER_DIR)/checks
 test-grade-spare-check:
 	python3 scripts/spare_fault.py --def $(GRADE_SPARE_DEF) --lefs $(ALL_LEFS) --faults tie_other --out $(GRADE_SPARE_BAD)
 	$(call expect_spare_line,python3 scripts/spare_check.py --def $(GRADE_SPARE_BAD)/tie_other.def $(GRADE_SPARE_ARGS), \
@@ -59,21 +64,21 @@ test-grade-spare-check:
 
 # The open fractions of the wrapper gates come from release 1.1's power
 # record, whose function and workloads the grade keeps
-GRADE_FINAL_DEF  = $(GRADE_DIR)/results/6_final.def
-GRADE_SPARE_MAP  = $(GRADE_DIR)/results/spare_map.tsv
-GRADE_LAYERS     = $(GRADE_DIR)/results/layer_digest.txt
+GRADE_FINAL_DEF  = $(CLUSTER_DIR)/results/6_final.def
+GRADE_SPARE_MAP  = $(CLUSTER_DIR)/results/spare_map.tsv
+GRADE_LAYERS     = $(CLUSTER_DIR)/results/layer_digest.txt
 
 grade-spare-map:
-	python3 scripts/spare_map.py --def $(GRADE_FINAL_DEF) --chains $(GRADE_DIR)/results/scan_chains.txt \
+	python3 scripts/spare_map.py --def $(GRADE_FINAL_DEF) --chains $(CLUSTER_DIR)/results/scan_chains.txt \
 	  --lefs $(ALL_LEFS) --units $(SPARE_UNITS) --open-fractions $(SPARE_OPEN) \
-	  --plan-report $(GRADE_DIR)/reports/3_1_spare_plan.rpt --output $(GRADE_SPARE_MAP)
+	  --plan-report $(CLUSTER_DIR)/reports/3_1_spare_plan.rpt --output $(GRADE_SPARE_MAP)
 
 grade-layer-digest:
-	$(MAKE) --no-print-directory layer-digest ECO_SUBMAKE=1 BUILD_DIR=$(GRADE_DIR) LAYER_DIGEST=$(GRADE_LAYERS) \
-	  LAYER_SOURCE="final GDS of release 2.0, commit $$(git rev-parse --short HEAD)"
+	$(MAKE) --no-print-directory layer-digest ECO_SUBMAKE=1 BUILD_DIR=$(CLUSTER_DIR) LAYER_DIGEST=$(GRADE_LAYERS) \
+	  LAYER_SOURCE="final GDS of release $(CLUSTER_RELEASE), commit $$(git rev-parse --short HEAD)"
 
 test-grade-layer-digest:
-	$(MAKE) --no-print-directory test-layer-digest ECO_SUBMAKE=1 BUILD_DIR=$(GRADE_DIR)
+	$(MAKE) --no-print-directory test-layer-digest ECO_SUBMAKE=1 BUILD_DIR=$(CLUSTER_DIR)
 
 .PHONY: grade-spare-check test-grade-spare-check grade-spare-map grade-layer-digest test-grade-layer-digest
 
