@@ -370,8 +370,8 @@ The findings are listed below.
        completes.
      - medium
      - The Clampa Interface Specification, section 7.3, gives the record
-       depth (253 - P samples before the post count) and recommends a
-       ``CAPTURE_POST`` of 16.
+       depth (at least 249 - P samples before the post count, 250 - P at
+       150 MHz) and recommends a ``CAPTURE_POST`` of 16.
      - bench ``test=capture``: a four-symbol error frame at a post count of
        16, all 128 ring words compared
    * - N1
@@ -424,8 +424,8 @@ The findings are listed below.
        response is kept, and status 3 and 4 frames keep the end of the
        window, not its start.
      - medium
-     - Section 7.3 gives the depth, the bound P of 37 or less for a whole
-       four-symbol response and the recommended 16.
+     - Section 7.3 gives the depth, the bound P of 33 or less (34 at
+       150 MHz) for a whole four-symbol response and the recommended 16.
      - bench ``test=capture``, four-symbol case
    * - N7
      - With bits 2 and 3 both set, the window trigger always comes first,

@@ -79,8 +79,8 @@ While the core is in reset:
 After reset every register holds the reset value given in section 6, the
 slot table is marked valid but contains unknown data until the MCU writes it,
 all buses are disabled and the frame pointers are zero. The first sample word
-whose capture completes after the capture logic leaves reset is the first
-word accepted.
+accepted is the one whose low byte is captured at the first ``smp_clk``
+rising edge after the capture logic leaves reset (edge 1 in section 3.3).
 
 2.2 SPI chip select as a local reset
 ------------------------------------
@@ -154,9 +154,9 @@ A 24-bit timestamp counts microseconds (50 ``smp_clk`` cycles) from the end of
 the capture logic's reset, and wraps. The rising edges of ``smp_clk`` are
 counted from the edge at which the capture logic leaves reset (edge 0), and a
 word whose low byte is captured at rising edge ``n`` takes the timestamp
-``floor(n / 50) mod 2**24``. Window timing (section 5) and frame
-timestamps use this value, so all window decisions follow the sample stream,
-not the core clock.
+``floor(n / 50) mod 2**24``, so the first word accepted (section 2.1) takes
+timestamp 0. Window timing (section 5) and frame timestamps use this value,
+so all window decisions follow the sample stream, not the core clock.
 
 4 Code port
 ===========
@@ -204,11 +204,13 @@ A slot with valid = 1 opens a response window for the samples of its channel
 whose timestamps ``t`` satisfy ``start <= t - T0 < start + length`` (in
 microseconds). The delay line of the bus starts shifting at
 ``t - T0 >= start - PREROLL`` with ``PREROLL`` = 4 us (24 samples), so the
-filter sees only samples of the window's lead-in. After the window, the
-scheduler takes the next slot. The walk of the period ends at the first slot
-with valid = 0 or after slot 31, and a new sync sample starts the next period.
-A sync sample that arrives before the walk has ended restarts the walk at slot
-0 and closes an open window as described in 5.3.
+filter sees only samples of the window's lead-in. A sample in pre-roll or in
+a window is shifted into the delay line, and every other sample of the bus is
+tracked, that is, taken by its quiescent tracker (section 4). After the
+window, the scheduler takes the next slot. The walk of the period ends at the
+first slot with valid = 0 or after slot 31, and a new sync sample starts the
+next period. A sync sample that arrives before the walk has ended restarts
+the walk at slot 0 and closes an open window as described in 5.3.
 
 Slots of one bus must be in increasing order of ``start`` and must not
 overlap, with ``start`` of each slot at least ``PREROLL`` after the end of the
@@ -223,14 +225,21 @@ A bus whose bit in ``BUS_ENABLE`` is 0 ignores its sync samples, keeps its
 ``LAST_SYNC`` and opens no window. Its quiescent tracker still runs. Clearing
 the bit during a walk ends the walk at the bus's next sample and closes an
 open window there. A slot whose window has already ended when it is read
-(length 0, or out of order) opens no window and writes no frame.
+(length 0, or out of order) opens no window and writes no frame. The next
+slot is then read at the bus's first sample after that entry was read, and
+that sample is tracked.
 
-The sync sample and the sample that closes a window are classified before
-the next slot entry is read, so the new entry applies from the bus's next
-sample. Pre-roll (24 samples) exceeds the longest filter (20 taps), so the one
-or two samples that this can cost when a channel's words arrive bunched leave
-the delay line full at the window start. While ``SLOT_TABLE_STATUS.valid`` is
-0, no bus opens a window.
+The sample that closes a window lies outside it and is tracked, whether the
+window end, a sync sample or a cleared ``BUS_ENABLE`` bit closes it. The sync
+sample and the closing sample are classified before the next slot entry is
+read. So is a sample of the bus in the ``smp_clk`` cycle right after either
+of them, which is tracked as between windows, and the new entry applies from
+the bus's next sample after these. Pre-roll (24 samples) exceeds the longest
+filter (20 taps), so the one or two samples that this can cost when a
+channel's words arrive bunched leave the delay line full at the window start.
+While ``SLOT_TABLE_STATUS.valid`` is 0, no bus opens a window or starts a
+pre-roll, so outside a window already open every sample is tracked, not
+shifted.
 
 5.2 Response encoding
 ---------------------
@@ -348,8 +357,9 @@ Address      Name                Type  Reset      Fields
                                                   [14:8] fail per macro,
                                                   [16] running, [17] done,
                                                   [18] refused
-0x0D         SAMPLE_COUNT        RO    0          samples read into the filter
-                                                  pipeline, all channels
+0x0D         SAMPLE_COUNT        RO    0          [31:0] samples read into the
+                                                  filter pipeline, all channels,
+                                                  wrapping
 0x0E         FIFO_OVERFLOWS      RO    0          [15:0] words lost to a full
                                                   FIFO, saturating
 0x0F         PARITY_ERRORS       WC    0          [15:0] words dropped for
@@ -380,15 +390,20 @@ value written. A ``k`` below 2 acts as 2 and above 12 as 12, and a
 ``CAPTURE_POST`` of 0 acts as 1 and above 256 as 256. The end of a BIST run
 clears ``SLOT_TABLE_STATUS.valid`` and wins over a write in the same cycle.
 ``FRAME_WRITE_PTR``, ``FRAME_READ_PTR`` and ``CAPTURE_PTR`` are cleared by a
-completed BIST run. ``BUS_STATUS.buffer full`` is set while a bus holds 64
-unread frames, and the dropped count then rises by one for every frame that
-could not be written. Writing any value to ``BUS_STATUS b`` clears its dropped
-count. A drop in the cycle of that write leaves a count of 1.
+completed BIST run. ``BUS_STATUS.buffer full`` is set while the bus's fill
+level (section 7.4) is 64 or more, and the dropped count then rises by one
+for every frame that could not be written. Writing any value to
+``BUS_STATUS b`` clears its dropped count. A drop in the cycle of that write
+leaves a count of 1.
 
-``FIFO_OVERFLOWS`` and ``PARITY_ERRORS`` count in the ``clk`` domain and
-saturate at 65,535. A lost or dropped word is counted in one ``clk`` cycle E.
-Its count reads the new value from cycle E + 1, and ``IRQ_STATUS`` bit 8 or 9
-reads 1 from cycle E + 2, whether the count moved or was saturated. A write
+Words dropped for parity or lost to a full FIFO are not counted in
+``SAMPLE_COUNT``. ``FIFO_OVERFLOWS`` and ``PARITY_ERRORS`` count them in the
+``clk`` domain and saturate at 65,535. Each such word reaches the ``clk``
+domain as one toggle, so the two counts are exact while the ``clk`` period is
+shorter than the ``smp_clk`` period. A lost or dropped word is counted in one
+``clk`` cycle E. Its count reads the new value from cycle E + 1, and
+``IRQ_STATUS`` bit 8 or 9 reads 1 from cycle E + 2, whether the count moved
+or was saturated. A write
 of any value to ``PARITY_ERRORS`` clears it in the cycle in which the write
 reaches the register bank, and the count reads 0 from the next cycle. A word
 counted in the cycle of the clear leaves a count of 1 and sets bit 9. No
@@ -460,11 +475,13 @@ symbols outside 4 to 8 is treated as 8.
 
 An SPI write to an entry takes effect the next time that the scheduler reads
 the entry. The scheduler reads slot 0 of a bus when its sync sample arrives
-and slot ``s + 1`` when window ``s`` closes, so an edit to the current or an
-earlier slot applies from the next period. When an SPI access and a scheduler
-read meet on the slot table in one cycle, the scheduler's read is done first
-and the SPI access one cycle later. A scheduler read that meets an SPI write
-to the same entry therefore returns the old value.
+and slot ``s + 1`` when window ``s`` closes, or at the bus's first sample
+after slot ``s`` was read if its window had already ended (section 5.1). An
+edit to the current or an earlier slot therefore applies from the next
+period. When an SPI access and a scheduler read meet on the slot table in one
+cycle, the scheduler's read is done first and the SPI access one cycle later.
+A scheduler read that meets an SPI write to the same entry therefore returns
+the old value.
 
 7.3 Capture rings
 -----------------
@@ -534,15 +551,19 @@ trigger bus's ``BUS_ENABLE`` in an open window completes a frame with status
 3 or 4, so both trigger.
 
 The error is known only when the frame completes, so the ring holds the
-response only as far as it fits before the post count. With ``CAPTURE_POST``
-= P the trigger bus's 256 samples at the stop end with the P counted samples,
-at most two uncounted ones and at most one zero half word, and at least
-253 - P samples before them end with the sample that completed the frame. A
-response of N symbols spans 54 N samples up to that sample, so a response
-of up to four symbols (216 samples) is held whole for P of 37 or less, and
-only the last 253 - P samples of a longer one are held. A ``CAPTURE_POST``
-of 16 is recommended for the error trigger, which also keeps at least 21
-samples from before the response. At the reset value of 128 about half of a
+response only as far as it fits before the post count. Figures at 150 MHz are
+given in parentheses. With ``CAPTURE_POST`` = P the trigger bus's 256 samples
+at the stop end with the P counted samples, at most six uncounted ones (five)
+and at most one zero half word, and at least 249 - P samples (250 - P) before
+them end with the sample that completed the frame. Because the channels may
+arrive in any order within each microsecond (section 3.2), a bus's words can
+come in consecutive ``smp_clk`` cycles, and cycles F + 1 to F + 16 (120 ns, or
+107 ns) can read six of them (five). A response of N symbols spans 54 N
+samples up to the completing sample, so a response of up to four symbols (216
+samples) is held whole for P of 33 or less (34), and only the last 249 - P
+samples (250 - P) of a longer one are held. A ``CAPTURE_POST`` of 16 is
+recommended for the error trigger, which also keeps at least 17 samples (18)
+from before the response. At the reset value of 128 about half of a
 four-symbol response is lost.
 
 SPI reads of the capture rings return 0 while capture is armed. A trigger
