@@ -33,13 +33,8 @@ export PNR_CTS_OPTIONS
 # Pins that a route stopped on for want of access, from the router's log
 PNR_CLOSED_PINS  = python3 tools/closed_pins.py
 
-# Options of the routed repair. In the 150 MHz grade's layout with spare
-# clusters its repair_design pass stopped on an internal error (LPN-0009,
-# an index out of bounds in its buffer sites), so the grade leaves slew and
-# load to the repairs before routing, which sign-off's electrical check
-# judges.
-PNR_REPAIR_OPTIONS       ?=
-GRADE_PNR_REPAIR_OPTIONS  = -skip_design
+# Options of the routed repair
+PNR_REPAIR_OPTIONS ?=
 export PNR_REPAIR_OPTIONS
 
 # Options above are part of each layout stage's stamp
