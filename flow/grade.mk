@@ -41,16 +41,15 @@ GRADE_THREADS  ?= 7
 # does, and Metal3 keeps four fifths, which leaves no overflow.
 GRADE_GRT_ADJUSTMENTS = Metal2 0.0 Metal3 0.2 Metal4 0.0 Metal5 0.15
 
-# The grade's routed repair leaves slew and load alone (tools/tools.mk), so
-# the repairs after the tree keep a quarter of each capacitance limit in
-# hand instead of 15%. With 15%, sign-off's extraction read one repair
-# buffer's load at 309 fF against its limit of 300 fF (runs 042).
+# The repairs after the tree keep a quarter of each capacitance limit in
+# hand instead of 15%, because sign-off's extraction reads routed loads
+# above the router's. With 15% it read one repair buffer's load at 309 fF
+# against its limit of 300 fF (runs 042).
 GRADE_CAP_MARGIN      = 25
 
 # These settings serve every layout with spare clusters, the 133 MHz part's
 # as well (flow/part133.mk)
-CLUSTER_LAYOUT_SETTINGS = PNR_REPAIR_OPTIONS="$(GRADE_PNR_REPAIR_OPTIONS)" \
-                          GRT_LAYER_ADJUSTMENTS="$(GRADE_GRT_ADJUSTMENTS)" CAP_MARGIN=$(GRADE_CAP_MARGIN)
+CLUSTER_LAYOUT_SETTINGS = GRT_LAYER_ADJUSTMENTS="$(GRADE_GRT_ADJUSTMENTS)" CAP_MARGIN=$(GRADE_CAP_MARGIN)
 GRADE_MAKE      = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
                   SDC_FILES=$(GRADE_FUNC_SDC) CORE_CLOCK_PERIOD=$(GRADE_PERIOD) THREADS=$(GRADE_THREADS) \
                   $(CLUSTER_LAYOUT_SETTINGS)
