@@ -25,6 +25,11 @@ while [[ $# -gt 0 ]]; do
     --zero-delay) options+=(-nospecify); shift ;;
     --activity) options+=(--activity "$2" --activity-scope "$3" --activity-from "$4"); shift 4 ;;
     --stop)     stop_ps=$2; options+=(-timeout "$2"); shift 2 ;;
+    --random-start)
+      options+=("--two-state=random:$2")
+      IFS=, read -ra modules <<< "$3"
+      for module in "${modules[@]}"; do options+=(--two-state-module "$module"); done
+      shift 3 ;;
     +*)         plusargs+=("$1"); shift ;;
     *)          echo "simulate.sh: unknown option $1" >&2; exit 1 ;;
   esac
@@ -55,6 +60,11 @@ if [[ ! -s $status ]]; then
   echo "simulation: failed, exit $code and no status (see $log)"
   exit 1
 fi
+
+# Every error of the run on a line of its own: time in ps, scope, message
+awk '/^ERROR: / { sub(/^ERROR: [^ ]*: /, ""); message = $0; next }
+     message != "" && $1 == "Time:" && $3 == "Scope:" { print $2, $4, message }
+     { message = "" }' "$log" > "$log.errors"
 
 # Exit 0 when the run reached $finish without an error and 2 when it was
 # stopped at the --stop time without one, 3 and 4 for the same after errors
