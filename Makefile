@@ -150,6 +150,7 @@ include scripts/trace.mk
 include flow/metal.mk
 include flow/grade.mk
 include flow/part133.mk
+include scripts/unit.mk
 
 # ----------------------------------------------------------------------------
 # Checks, picture and equivalence

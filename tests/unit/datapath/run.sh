@@ -9,7 +9,7 @@ taps=${FILTER_TAPS:-18}
 build=$root/build/datapath/unit_$taps
 mkdir -p "$build"
 
-cases=${*:-"full_load partial_load idle errors filter_timing"}
+cases=${*:-"full_load partial_load idle errors filter_timing negative_gain negative_gain_1 negative_gain_2 negative_gain_3"}
 
 for name in $cases; do
   python3 "$root/tests/unit/datapath/make_vectors.py" "$name" --out "$build" --taps "$taps"

@@ -5,7 +5,7 @@
 `timescale 1ns / 10ps
 
 module tb_datapath #(
-  parameter int FILTER_TAPS = 16
+  parameter int FILTER_TAPS = 18
 );
 
   localparam int MAX_WORDS   = 32768;
@@ -33,6 +33,7 @@ module tb_datapath #(
   logic [23:0] expected_chips [MAX_CODES];
   logic [43:0] expected_symbols [MAX_FRAMES * 8];
   logic [31:0] counts [6];
+  logic [7:0]  coefficients [FILTER_TAPS];
   string       case_name;
   string       vector_dir;
 
@@ -49,6 +50,7 @@ module tb_datapath #(
     $readmemh({vector_dir, "/", case_name, ".codes.hex"}, expected_codes);
     $readmemh({vector_dir, "/", case_name, ".chips.hex"}, expected_chips);
     $readmemh({vector_dir, "/", case_name, ".symbols.hex"}, expected_symbols);
+    $readmemh({vector_dir, "/", case_name, ".coeff.hex"}, coefficients);
   end
 
   // --------------------------------------------------------------------------
@@ -98,7 +100,7 @@ module tb_datapath #(
   end
 
   // --------------------------------------------------------------------------
-  // Configuration at reset values
+  // Configuration at reset values, filter coefficients from the case
   // --------------------------------------------------------------------------
 
   logic [3:0]               cfg_tracker_k = 4'd6;
@@ -120,7 +122,7 @@ module tb_datapath #(
   end
 
   for (genvar i = 0; i < FILTER_TAPS; i++) begin : g_coeff
-    assign cfg_filter_coeff[i*8 +: 8] = 8'd16;
+    assign cfg_filter_coeff[i*8 +: 8] = coefficients[i];
   end
 
   // --------------------------------------------------------------------------
