@@ -26,12 +26,13 @@ def write_file_list(path, files):
 
 
 def run(simulator, log, files, tops, zero_delay=True, defines=(), includes=(), libraries=(), seed=1,
-        plusargs=(), activity=None, stop_ps=None, allow_errors=False):
+        plusargs=(), activity=None, stop_ps=None, allow_errors=False, random_start=None):
     """One run; returns (ending, end_ps). A failed run raises CheckError.
 
     With allow_errors, a run that reached $finish after reporting errors
     returns ERRORS, and one stopped after errors STOPPED, so that its dumps
-    can still be read.
+    can still be read. random_start is a seed and a list of modules whose
+    flops start from two-state values drawn from it.
     """
     if not simulator:
         raise CheckError("no simulator command given")
@@ -50,6 +51,8 @@ def run(simulator, log, files, tops, zero_delay=True, defines=(), includes=(), l
         command += ["--activity", str(activity[0]), activity[1], str(int(activity[2]))]
     if stop_ps is not None:
         command += ["--stop", str(int(stop_ps))]
+    if random_start:
+        command += ["--random-start", str(random_start[0]), ",".join(random_start[1])]
     command += list(plusargs)
     Path(log).parent.mkdir(parents=True, exist_ok=True)
     try:

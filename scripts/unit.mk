@@ -48,6 +48,59 @@ test-unit-datapath: $(METAL_DESIGN)
 	  grep -q "^datapath: FAIL: $$name: frame " $(DATAPATH_BAD_LOG) || \
 	    { echo "datapath: no frame of $$name differs"; exit 1; }; done
 
-.PHONY: unit-datapath test-unit-datapath
+# ----------------------------------------------------------------------------
+# Resets during BIST
+# ----------------------------------------------------------------------------
+
+# Seeded resets while BIST runs, each followed by a BIST_STATUS read and by
+# accesses to the slot table, two capture rings and a response buffer, and a
+# power-on reset from a random start with A_BIST_EN high, on the sources of
+# each product at the clk period of its design description. Every assertion
+# of the RTL counts, except those that fire on the unknown state before the
+# random start's power-on reset.
+BIST_RESET_DESIGNS ?= $(METAL_DESIGN) $(GRADE_DESIGN)
+BIST_RESET_DESIGN  ?= $(METAL_DESIGN)
+BIST_RESET_DIR      = $(patsubst %/src/design.json,%,$(BIST_RESET_DESIGN))/checks/bist_reset
+BIST_RESET_ARGS     = --models $(CELL_MODELS) --defines $(CELL_DEFINES) --bench tests/chip/bist_reset_tb.sv \
+                      --simulator "$(SIM_RUN)"
+BIST_RESET_RUN      = python3 scripts/bist_reset.py --design $(BIST_RESET_DESIGN) $(BIST_RESET_ARGS)
+
+bench-bist-reset: $(BIST_RESET_DESIGNS)
+	for design in $(BIST_RESET_DESIGNS); do \
+	  $(MAKE) --no-print-directory bench-bist-reset-one BIST_RESET_DESIGN=$$design || exit 1; done
+
+bench-bist-reset-one: $(BIST_RESET_DESIGN)
+	$(BIST_RESET_RUN) --work $(BIST_RESET_DIR)
+
+# The wrappers' switch check without its mark of the first edge after a
+# reset, which must fail in the slot table, the rings 2 and 3 and response
+# buffer 0 at the first access after the first trial's reset
+BIST_RESET_BAD_RTL  = $(BIST_RESET_DIR)/first_edge/rtl
+BIST_RESET_BAD_TERM = s/a_bist_switch : assert (fresh_edge || (/a_bist_switch : assert ((/
+BIST_RESET_LOG      = $(BIST_RESET_DIR)/checks/test-bist_reset.log
+BIST_RESET_MESSAGE  = A_BIST_EN changed with the macro clock gate open
+
+test-bench-bist-reset: $(BIST_RESET_DESIGNS)
+	for design in $(BIST_RESET_DESIGNS); do \
+	  $(MAKE) --no-print-directory test-bench-bist-reset-one BIST_RESET_DESIGN=$$design || exit 1; done
+
+test-bench-bist-reset-one: CHECKS_DIR = $(BIST_RESET_DIR)/checks
+test-bench-bist-reset-one: $(BIST_RESET_DESIGN)
+	rm -rf $(BIST_RESET_BAD_RTL)
+	@mkdir -p $(BIST_RESET_BAD_RTL)
+	cp $(dir $(BIST_RESET_DESIGN))rtl/*.sv $(BIST_RESET_BAD_RTL)/
+	for name in sram_256x32.sv sram_256x64.sv; do \
+	  sed '$(BIST_RESET_BAD_TERM)' $(dir $(BIST_RESET_DESIGN))rtl/$$name > $(BIST_RESET_BAD_RTL)/$$name; \
+	  test "$$(diff $(dir $(BIST_RESET_DESIGN))rtl/$$name $(BIST_RESET_BAD_RTL)/$$name | grep -c '^[<>]')" = 2 || \
+	    { echo "bist_reset: the copy of $$name does not drop exactly one term"; exit 1; }; \
+	done
+	$(call expect_fail,bist_reset,$(BIST_RESET_RUN) --rtl-dir $(BIST_RESET_BAD_RTL) --work $(BIST_RESET_DIR)/first_edge)
+	@for macro in u_slot_table u_capture_ring2 u_capture_ring3 u_response_buffer0; do \
+	  grep -q "^bist_reset: FAIL: four-state trial 0: u_core\.u_memory_access\.$$macro\.a_bist_switch at [0-9]* ps: $(BIST_RESET_MESSAGE)$$" \
+	    $(BIST_RESET_LOG) || { echo "bist_reset: no switch check failed in $$macro after the first trial's reset"; exit 1; }; \
+	done
+
+.PHONY: unit-datapath test-unit-datapath bench-bist-reset bench-bist-reset-one test-bench-bist-reset \
+        test-bench-bist-reset-one
 
 endif
