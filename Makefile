@@ -426,7 +426,8 @@ CI_CHECKS = ci-133 ci-grade test-check-floorplan \
             test-checks test-measure-layout test-ir-map test-handoff-check bench-overlap \
             formal-window-enable test-formal-window-enable formal-capture-writer test-formal-capture-writer \
             formal-capture-mask test-formal-capture-mask formal-core-gate test-formal-core-gate \
-            test-eco-sources test-spare-check-cases unit-error-count metal-bench-parity
+            test-eco-sources test-spare-check-cases unit-error-count metal-bench-parity \
+            unit-datapath test-unit-datapath bench-bist-reset test-bench-bist-reset
 
 ci:
 	@failed=""; for check in $(CI_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
