@@ -1055,6 +1055,52 @@ netlist with the grade's RTL (Clampa Implementation Specification, section
 netlist in sign-off's gate-level simulation, and the project's checks on the
 final layout.
 
+7.4 Revision 2
+--------------
+
+Revision 2 (Clampa Implementation Specification, section 12) is verified
+with the bench of each product unchanged, and with two benches of the
+project's own beside it, each with a fault test on a copy of the sources
+with the fix undone. Both run in the four-state simulator, whose logs hold
+the RTL's assertions.
+
+========================  ==============================================  ==============================================
+Target                    What it runs                                    Fault test
+========================  ==============================================  ==============================================
+``unit-datapath``         the datapath unit bench (filter, chip timing,   ``test-unit-datapath``: the soft step unsigned
+                          decoder, frame assembler, tracker and code      again in the decoder and the chip timing unit;
+                          port) against the model on the five earlier     the first case must read frame 0x0201 and every
+                          cases and four with a negative DC gain          random case must differ
+``bench-bist-reset``      a chip bench of both products: eight seeded     ``test-bench-bist-reset``: the switch check
+                          resets of 100 to 200 ns, 50 ns to 15 us after   without its first-edge mark; it must fail in
+                          a BIST start, each followed by a                the slot table, capture rings 2 and 3 and
+                          ``BIST_STATUS`` read and by writes and          response buffer 0 after the first trial's reset
+                          read-backs of the slot table, capture rings 2
+                          and 3 and response buffer 0, and a power-on
+                          reset from a random start with A_BIST_EN high
+========================  ==============================================  ==============================================
+
+The negative-gain cases are written by ``tests/unit/datapath/make_gain_cases.py``
+into ``tests/cases/negative_gain*``. The first is the case of Clampa Signal
+Processing, sections 6.1 and 6.2: every coefficient at -16 (G = -288), the
+reset step of 120 (s = -270), a quiescent current of 200 codes without
+noise and a response of symbols 0x0201 whose first chip is level 1. The
+model decodes it as frame field 0x8A8A with status 1, which the script
+checks. The other three draw coefficients of -24 to -4 and two responses a
+bus on all eight buses. On the sources of commit c8dc473 the first case
+read 0x0201, and the random cases differed in 23 frames. The unit bench
+connects the decoder to the chip timing unit directly, so the core's
+declaration of the soft step is covered by the chip bench alone.
+
+The BIST reset bench takes each product's ``clk`` period from its design
+description. In the random start, the BIST and reset synchronizer flops
+start from two-state seed 3, which gives A_BIST_EN = 1 in both products,
+and the errors that the four-state part of the chip reports before the
+power-on reset are left aside. On the sources of commit c8dc473
+``a_bist_switch`` failed in all seven wrappers after every trial's reset,
+since they share the window clock and A_BIST_EN, and after the power-on
+reset of the random start.
+
 8 Not covered
 =============
 
