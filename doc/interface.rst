@@ -11,7 +11,8 @@ analog front end, recovers every sensor frame and holds it for the ECU's MCU,
 which reads it over SPI. This document specifies what is seen at the pins and
 in the register and memory maps, fully enough to verify the chip from it.
 Clampa is made in two speed grades that differ only in the core clock:
-release 1.4 at 133 MHz and release 2.0 at 150 MHz.
+the 133 MHz part (releases 1.4 and 1.5) and the 150 MHz grade (releases 2.0
+and 2.1).
 
 1 Pins
 ======
@@ -26,7 +27,7 @@ cell of the kit. Inputs are 3.3 V CMOS levels on IOVDD.
 Pin                    Dir  Function
 =====================  ===  ===============================================
 ``clk``                in   core clock, 133 MHz (7.5 ns), or 150 MHz
-                            (6.667 ns) in release 2.0
+                            (6.667 ns) in the 150 MHz grade
 ``rst_n``              in   chip reset, active low, asynchronous
 ``irq``                out  interrupt to the MCU, active high, level
 ``smp_clk``            in   sample clock forwarded by the front end, 50 MHz
@@ -162,8 +163,8 @@ so all window decisions follow the sample stream, not the core clock.
 ===========
 
 The code port returns one compensation code per channel to the front end.
-``code_clk`` is ``clk`` divided by two, 66.7 MHz (15 ns) in release 1.4 and
-75 MHz (13.334 ns) in release 2.0. ``code_valid``,
+``code_clk`` is ``clk`` divided by two, 66.7 MHz (15 ns) in the 133 MHz part
+and 75 MHz (13.334 ns) in the 150 MHz grade. ``code_valid``,
 ``code_channel`` and ``code_value`` change after the rising edge of
 ``code_clk`` and are stable from 6.5 ns before the next rising edge, at which
 the front end captures them (output delay 6.5 ns maximum, 0.0 ns minimum,
@@ -171,9 +172,9 @@ against the ``code_clk`` pin). A word with ``code_valid`` = 1 carries one
 code. ``code_valid`` is 1 for exactly one ``code_clk`` cycle for each code
 sent.
 
-The output delay stays 6.5 ns in both grades, so in release 2.0 the outputs
-settle within 6.834 ns of a rising edge of ``code_clk``, where release 1.4
-leaves 8.5 ns. A front end for release 2.0 must accept ``code_clk`` at
+The output delay stays 6.5 ns in both grades, so in the 150 MHz grade the
+outputs settle within 6.834 ns of a rising edge of ``code_clk``, where the
+133 MHz part leaves 8.5 ns. A front end for the grade must accept ``code_clk`` at
 75 MHz and capture the code port with a setup time of 6.5 ns or less.
 
 A channel's code is sent whenever it differs from the last code sent for that
@@ -412,8 +413,11 @@ by reset alone, and writes to it are ignored.
 
 ``REVISION`` names the function and the register map. Its function release
 is 3, that of release 1.3, and the revision is 1, release 1.4's change to
-it. Release 2.0 has the same function and register map and reads the same
-value, and the part number tells the two grades apart.
+it. Releases 1.5, 2.0 and 2.1 have the same register map and read the same
+value, and the part number tells the grades and releases apart. Releases 1.5
+and 2.1 decode the first chip of a response by the rule of Clampa Signal
+Processing, section 6.2, with a negative DC gain as well, which releases 1.4
+and 2.0 do only with a DC gain of 0 or more.
 
 6.3 Interrupt
 -------------
