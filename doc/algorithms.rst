@@ -459,8 +459,25 @@ Case               Content
                    channels shuffled within each microsecond
 =================  ===========================================================
 
+``tests/unit/datapath/make_gain_cases.py`` writes four more cases with a
+negative DC gain, each with a ``CASE.coeff.hex`` file of the filter
+coefficients, and checks the first one's frame.
+
+=========================  ===================================================
+Case                       Content
+=========================  ===================================================
+``negative_gain``          every coefficient at -16 (G = -288, s = -270), one
+                           bus with a quiescent current of 200 codes and a
+                           response of symbols 0x0201 whose first chip is
+                           level 1, which decodes as frame field 0x8A8A with
+                           status 1
+``negative_gain_1`` to     coefficients of -24 to -4 drawn from a seed, eight
+``negative_gain_3``        buses, two responses of random symbols a bus
+=========================  ===================================================
+
 The datapath units are checked against the model by the testbench in
-``tests/unit/datapath`` (``tests/unit/datapath/run.sh``). It drives the units
+``tests/unit/datapath`` (``make unit-datapath``, or
+``tests/unit/datapath/run.sh``). It drives the units
 at F0 from the model's classification of every word and compares every frame
 word, every code sent, every chip value and every symbol decision with its
 tracked levels.
