@@ -18,25 +18,44 @@ clampa,setup_slack_ns,0.592769
 clampa,synth_cells,30747
 clampa,timed_endpoints,44726
 clampa,wire_length_um,2.69829e+06
+clampa_133,bench_bist_cycles,2570
+clampa_133,bench_loop_latency_cycles,9
+clampa_133,bench_samples_lost,0
+clampa_133,bench_throughput_msps,50.018
+clampa_133,bench_workload_end_ns,591862
+clampa_133,bench_workload_start_ns,271830
+clampa_133,cell_area_um2,820659
+clampa_133,core_area_um2,1.85162e+06
+clampa_133,die_area_um2,4.76494e+06
+clampa_133,excepted_endpoints,15180
+clampa_133,exceptions,24
+clampa_133,hold_slack_ns,0.124886
+clampa_133,max_delays_ns,45
+clampa_133,period_ns,7.5
+clampa_133,power_mw,17.5394
+clampa_133,setup_slack_ns,0.639766
+clampa_133,synth_cells,30698
+clampa_133,timed_endpoints,45067
+clampa_133,wire_length_um,2.72939e+06
 clampa_150,bench_bist_cycles,2570
 clampa_150,bench_loop_latency_cycles,10
 clampa_150,bench_samples_lost,0
 clampa_150,bench_throughput_msps,50.018
 clampa_150,bench_workload_end_ns,591862
 clampa_150,bench_workload_start_ns,271830
-clampa_150,cell_area_um2,844674
+clampa_150,cell_area_um2,837545
 clampa_150,core_area_um2,1.85162e+06
 clampa_150,die_area_um2,4.76494e+06
-clampa_150,excepted_endpoints,15202
+clampa_150,excepted_endpoints,15296
 clampa_150,exceptions,24
-clampa_150,hold_slack_ns,0.121907
+clampa_150,hold_slack_ns,0.112918
 clampa_150,max_delays_ns,43.334
 clampa_150,period_ns,6.667
-clampa_150,power_mw,19.2261
-clampa_150,setup_slack_ns,0.259513
-clampa_150,synth_cells,31007
-clampa_150,timed_endpoints,45236
-clampa_150,wire_length_um,2.83993e+06
+clampa_150,power_mw,19.0582
+clampa_150,setup_slack_ns,0.263319
+clampa_150,synth_cells,30926
+clampa_150,timed_endpoints,45238
+clampa_150,wire_length_um,2.8352e+06
 clampa_eco,bench_bist_cycles,2570
 clampa_eco,bench_loop_latency_cycles,9
 clampa_eco,bench_samples_lost,0
