@@ -69,4 +69,7 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 47    grade, first layouts a to k     ECO          +0.310   0.000    +0.115    0 to 262   -      -           ``042_grade_layout``
 48    clean build, both products      sign-off     +0.260   0.000    +0.122    0          0      1,278,478   ``043_clean_signoff``
 49    release sign-off of the grade   sign-off     +0.260   0.000    +0.122    -          0      1,278,478   ``044_release``
+50    revision 2, first layouts       ECO          +0.263   0.000    +0.112    0          -      -           ``045_revision2_layouts``
+51    clean build 1.5, SIGNOFF PASS   sign-off     +0.640   0.000    +0.125    0          0      1,254,462   ``046_clean_signoff``
+52    clean build 2.1, SIGNOFF PASS   sign-off     +0.263   0.000    +0.113    0          0      1,271,349   ``046_clean_signoff``
 ====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================
