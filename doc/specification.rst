@@ -14,9 +14,10 @@ response in the windows of a periodic-mode slot schedule, and holds the
 frames with their status and timestamp for the ECU's MCU, which reads them
 over SPI. The chip is one flat level, ``clampa``, with a 57-pad ring, the core
 logic and seven SRAM macros, signed off as one block. It is built in two
-speed grades with the same function, pinout and package: release 1.4 at
-133 MHz, which sections 1 to 10 describe, and release 2.0 at 150 MHz
-(section 11).
+speed grades with the same function, pinout and package: release 1.5 at
+133 MHz and release 2.1 at 150 MHz. Sections 1 to 10 describe the 133 MHz
+part up to release 1.4, section 11 the 150 MHz grade and section 12 the
+revision that both current releases carry.
 
 What is seen at the pins and registers is given in the Clampa Interface
 Specification. The filter, chip timing, decoder, tracker and CRC arithmetic
@@ -1094,8 +1095,8 @@ Release 2.0 is a second product, a 150 MHz speed grade of Clampa (level
 ``clampa_150``). It keeps release 1.4's function, registers, pinout,
 package, outline, pad ring and macros, and every mask is laid out anew from
 the RTL. A board built for release 1.4 takes it with a faster clock source.
-Release 1.4 (level ``clampa_metal``, 133 MHz) stays buildable and signed off
-beside it. The grade's sources are those of release 1.4 with the patches of
+The 133 MHz part is built and signed off beside it, as release 1.5 from
+revision 2 on (section 12). The grade's sources are those of release 1.4 with the patches of
 ``grade/`` applied last. ``grade/clampa_150_design.patch`` gives the grade's
 design description its clock and constraints, and RTL changes made for
 timing alone go into ``grade/clampa_150_timing.patch``. The grade is signed
@@ -1437,3 +1438,107 @@ The two power ratios miss their targets, as on release 1.4, and the
 partial-load window has nets unknown for 1.0% of its time, over the power
 check's 1%. Both stand in ``tb/pending`` with the layout measure's port
 skew.
+
+12 Revision 2: releases 1.5 and 2.1
+===================================
+
+Revision 2 mends two faults of the RTL in both products. Release 1.5 is the
+133 MHz part laid out anew (level ``clampa_133``), and release 2.1 is the
+150 MHz grade laid out again (level ``clampa_150``). Both keep the
+function, registers, pinout, package, outline, pad ring, macros and
+floorplan of releases 1.4 and 2.0. ``REVISION`` still reads 0x31, because
+the bench, which is held fixed, checks that value, so the part number tells
+revision 2 from revision 1.
+
+12.1 Function
+-------------
+
+The two changes are listed below.
+
+- The soft step ``s`` of Clampa Signal Processing, section 6.1, is a signed
+  13-bit value in the symbol decoder, the core and the chip timing unit.
+  The first chip's compare ``8u >= 11s`` (section 6.2 there) had taken it
+  unsigned, so that with a negative DC gain the first chip was always taken
+  as level 1. The chip timing unit's compare ``2|d| > s`` already treated
+  it as signed and is unchanged.
+- The SRAM wrappers' check ``a_bist_switch`` skips the first edge of the
+  wrapper's clock after power-up or a reset. That clock stops while
+  ``rst_n`` clears A_BIST_EN, so the first edge after a reset has no
+  earlier value to compare with. The reset's own check marks that edge in
+  a variable that only the checks' actions write, and synthesis gives the
+  same netlist with and without the change (runs 045).
+
+Both changes are made in ``rtl/`` itself, under the patches of releases 1.2
+to 1.4 and of the grade, which apply to it unchanged. The sources of
+releases 1.1 to 1.4 therefore no longer match their records, and their
+stages, the ECO, spare-cell and metal-change scripts with their rebuild
+checks, reproduce them at commit c8dc473 only. Neither ``make signoff`` nor
+CI runs them.
+
+12.2 Release 1.5 layout
+-----------------------
+
+Release 1.5's sources are those of release 1.4, made from ``rtl/`` with
+``eco/``, ``spare/`` and ``metal/`` applied (``make part-sources``), at
+7.5 ns with the constraints of section 2. Its layout takes the flow of the
+grade (section 11): release 1.1's floorplan, pad ring, macro places,
+fences and power grid (sections 6.1 to 6.5), the spare clusters placed
+between global placement and scan stitch (section 11.5), the global-route
+adjustments and the capacitance margin of 25%, on 8 threads. The spare
+stage planned 49 clusters with 913 spare cells, and the four chains hold
+1,744 to 1,745 flops, 20 spare flops in each. Both layouts run the routed
+repair whole, whose slew and load pass found one load over its limit on
+the grade's first layout (runs 045).
+
+12.3 Tests
+----------
+
+Each fix has a bench of its own beside the products' benches, which are
+unchanged: the datapath unit bench with four cases of a negative DC gain
+(``make unit-datapath``) and a chip bench of resets during BIST on both
+products' sources (``make bench-bist-reset``). Each has a fault test that
+undoes the fix in a copy of the sources and must see the bench fail, and
+both failed on the sources before the fixes (Clampa Verification Plan,
+section 7.4). CI runs all four.
+
+12.4 Results
+------------
+
+The figures of both final layouts are listed below, from the clean build
+of ``make signoff`` in runs 046, against the targets of sections 1 and
+11.8.
+
+=======================  ==========================================  ==========================================
+Item                     Release 1.5, 133 MHz                        Release 2.1, 150 MHz
+=======================  ==========================================  ==========================================
+Sign-off                 SIGNOFF PASS, 29 checks (``clampa_133``)    SIGNOFF PASS, 29 checks (``clampa_150``)
+Timing, func             setup +0.640 / +2.113 / +2.943 ns and       setup +0.263 / +2.299 / +2.896 ns and
+                         hold +0.170 / +0.221 / +0.125 ns at slow,   hold +0.389 / +0.217 / +0.113 ns
+                         typical and fast
+Timing, shift            setup +3.252 / +5.864 / +6.954 ns and       setup +3.145 / +5.831 / +7.001 ns and
+                         hold +0.398 / +0.221 / +0.125 ns            hold +0.389 / +0.217 / +0.113 ns
+Code port                setup +5.038 ns, hold +0.373 ns             setup +3.384 ns, hold +0.310 ns
+Synthesis, layout        30,698 cells, 6,899 registers; 44,473       30,926 cells, 6,927 registers; 44,301
+                         placed; 59.2% of the core's rows            placed; 60.0% of the core's rows
+Clock tree, ``clk``      2,250 cells, 1,008 gates, 13 levels,        1,786 cells, 1,015 gates, 14 levels,
+                         insertion 2.02 to 2.90 ns                   insertion 2.41 to 3.12 ns
+Port skew, ``smp_clk``   0.583 ns in the layout measure (0.600       0.505 ns
+                         allowed)
+Power                    full load 10.646 mW, partial load           full load 11.335 mW, partial load
+                         5.278 mW (49.6%), idle 1.900 mW (17.8%)     5.454 mW (48.1%), idle 1.992 mW (17.6%)
+IR drop                  0.118% (1.42 mV) at 1.25 x full load        0.121% (1.45 mV)
+Scan, BIST, latency      4 chains of 1,744 to 1,745 flops; BIST      4 chains of 1,751 to 1,752 flops; the
+                         passes in 2,570 cycles; loop latency 3 to   same BIST and latency
+                         4 cycles
+Spare cells              49 clusters, 913 cells, worst register      53 clusters, 981 cells, worst register
+                         189.5 um away                               190.0 um away
+Equivalence              final netlist equal to the RTL at all       at all 6,927 registers (17 s), and the
+                         6,899 registers, 15 outputs and 1,336       grade's RTL proved equal to release
+                         macro pins (16 s)                           1.5's (44 s)
+=======================  ==========================================  ==========================================
+
+Code port slacks are sign-off's func timing at the slow corner for setup
+and the fast one for hold. The two power ratios miss their targets on both
+products, and on the grade the partial-load window has nets unknown for
+1.0% of its time, over the power check's 1%. All three stand in
+``tb/pending``.
