@@ -6,34 +6,33 @@
 Clampa Release Notes
 =====================
 
-Release 2.0 adds a second product, a 150 MHz grade of Clampa laid out anew
-on every mask from release 1.4's function, registers, pinout, package,
-outline, pad ring and macros (section 2). Release 1.4 stays the 133 MHz
-part, and the same ``make signoff`` builds and signs off both.
-
-Release 1.4 hands over Clampa, the eight-channel DSI3 bus master receiver in
-IHP SG13G2 at 133 MHz, as a routed, filled and seal-ringed chip of
-2,725.00 x 1,748.60 um with its views for chip integration. It fixes the
-parity-error interrupt after saturation, makes ``PARITY_ERRORS`` clearable
-by a write and adds the ``REVISION`` register, as a change in metal and via
-masks alone on the release 1.3 layout: 53 spare cells are rewired and every
-layer below Metal1 is unchanged. It is the clean build of commit 3f28184,
-whose whole sign-off ended with SIGNOFF PASS and 30 checks passed (runs
-039); the release sign-off of the same build ended with SIGNOFF PASS and
-31 checks passed (runs 040). Two power ratios of the Clampa
-Implementation Specification stay missed and are listed in section 3.3, so
-the chip is not signed off against its specification. The pins, registers
-and timing are defined in the Clampa Interface Specification, and the Clampa
-Integration Notes give the pad list, the driver sequences, the use of the
-spare cells and the limitations.
+Releases 1.5 and 2.1 hand over Clampa, the eight-channel DSI3 bus master
+receiver in IHP SG13G2, in its two speed grades: release 1.5 at 133 MHz and
+release 2.1 at 150 MHz, each as a routed, filled and seal-ringed chip of
+2,725.00 x 1,748.60 um with its views for chip integration. Both carry
+revision 2 of the RTL, which mends the first chip's level rule for a
+negative DC gain (section 2). Release 1.5 is laid out anew on every mask,
+in place of release 1.4's metal-only change of release 1.3's layout, and
+release 2.1 is the grade laid out again. Both are the clean build of
+commit 7f7580b, whose ``make signoff`` ended with SIGNOFF PASS for
+``clampa_133`` and ``clampa_150``, with 29 checks passed each (runs 046).
+Two power ratios of the Clampa Implementation Specification stay missed on
+both, and the grade's partial-load window has nets unknown for 1.0% of its
+time, so neither chip is signed off against its specification (section
+2.3). The pins, registers and timing are defined in the Clampa Interface
+Specification, and the Clampa Integration Notes give the pad list, the
+driver sequences, the use of the spare cells and the limitations.
 
 1 Contents
 ==========
 
-The hand-off is listed below. The views of release 1.4 are written to
-``build/clampa_metal/handoff/`` by the rebuild of section 9 and are not kept
-in the repository. The IR map, the spare-cell map and the layer digests are
-kept in the repository with the make targets that write them.
+The hand-off is listed below. The views of release 1.5 are written to
+``build/clampa_133/handoff/`` and those of release 2.1 to
+``build/clampa_150/handoff/`` by the rebuild of section 10, with the same
+file names, and are not kept in the repository. The IR maps, the spare-cell
+maps and the layer digests are kept in the repository with the make
+targets that write them (``part-`` for release 1.5, ``grade-`` for release
+2.1).
 
 ====================  ============================================  ==========================================
 Item                  File or command                               Contents
@@ -50,30 +49,115 @@ parasitics            ``clampa.spef``                               extracted fr
 constraints, func     ``clampa_func.sdc``                           the functional constraints with the
                                                                     clocks propagated
 constraints, shift    ``clampa_shift.sdc``                          the scan shift constraints
-power figures         ``build/clampa_metal/checks/power/``          full-load, partial-load and idle power
-                                                                    of the routed netlist with parasitics
-IR map                ``doc/images/clampa_ir_map.png``              static drop of each rail at 1.25 times
-                      (``make ir-map``)                             full load, drawn from the final layout
-BIST simulation       ``make check-bist``                           the bench's BIST run on the final
+power figures         ``build/clampa_133/checks/power/``,           full-load, partial-load and idle power
+                      ``build/clampa_150/checks/power/``            of the routed netlist with parasitics
+IR maps               ``doc/images/clampa_133_ir_map.png``,         static drop of each rail at 1.25 times
+                      ``doc/images/clampa_150_ir_map.png``          full load, drawn from the final layout
+                      (``make part-ir-map``)
+BIST simulation       ``make part-check-bist``                      the bench's BIST run on the final
                                                                     netlist, with each macro's result
-scan simulation       ``make check-scan-shift``                     shift through all four chains on the
+scan simulation       ``make part-check-scan-shift``                shift through all four chains on the
                                                                     final netlist
-spare-cell map        ``runs/039_spare_map.tsv``                    every spare cell with its cluster, place,
-                      (``make metal-spare-map``)                    ties, clock, reset, scan enable, chain and
-                                                                    use (used with its nets, or free)
-layer digests         ``runs/039_release_1.4_layers.txt``           one digest for each GDS layer, to show a
-                      (``make metal-layer-digest``)                 later metal-only change
-changed masks         ``runs/039_release_1.4_masks.txt``            the layers of release 1.4 against those
-                      (``make metal-layer-check``)                  of release 1.3
+spare-cell maps       ``runs/046_spare_map_1.5.tsv``,               every spare cell with its cluster, place,
+                      ``runs/046_spare_map_2.1.tsv``                ties, clock, reset, scan enable and chain,
+                      (``make part-spare-map``)                     all free
+layer digests         ``runs/046_release_1.5_layers.txt``,          one digest for each GDS layer, to show a
+                      ``runs/046_release_2.1_layers.txt``           later metal-only change
+                      (``make part-layer-digest``)
 ====================  ============================================  ==========================================
 
 ``make final-checks`` runs the scan simulation and the power check on the
 final netlist with the other checks of the project.
 
-2 Release 2.0
+2 Releases 1.5 and 2.1
+======================
+
+2.1 Changes against releases 1.4 and 2.0
+----------------------------------------
+
+Both releases carry revision 2 of the RTL (Clampa Implementation
+Specification, section 12), as follows.
+
+- The first chip of a response sets levels 1 and 2 by the rule of Clampa
+  Signal Processing, section 6.2, with a negative DC gain as well. Releases
+  1.0 to 1.4 and 2.0 compared ``8u`` with ``11s`` for an unsigned ``s``, so
+  that with a negative gain they took the first chip as level 1 in every
+  frame.
+- The SRAM wrappers' check of A_BIST_EN no longer fires at the first macro
+  access after a reset that came while BIST ran. The check is seen only by
+  simulation, and synthesis gives the same netlist with and without the
+  change.
+- Release 1.5 is laid out anew on every mask with release 1.1's floorplan,
+  pad ring, macro places and power grid and with the spare clusters placed
+  at placement, 49 of them with 913 cells, all free. Release 2.1 keeps the
+  grade's flow and has 53 clusters with 981 cells. Both run the router's
+  repair after routing whole.
+- ``REVISION`` reads 0x31 in both, as in releases 1.4 and 2.0, and the part
+  number tells the releases apart.
+- Two benches test the fixes, each with a fault test (Clampa Verification
+  Plan, section 7.4).
+
+2.2 Figures
+-----------
+
+The figures of both releases are listed below with those of releases 1.4
+and 2.0.
+
+==================  ===========================  ===========================  =========  =========
+Figure              Release 1.5                  Release 2.1                  1.4        2.0
+==================  ===========================  ===========================  =========  =========
+sign-off            SIGNOFF PASS, 29 checks      SIGNOFF PASS, 29 checks      30         29
+setup slack, worst  +0.640 ns                    +0.263 ns                    +0.603 ns  +0.260 ns
+hold slack, worst   +0.125 ns                    +0.113 ns                    +0.127 ns  +0.122 ns
+code port           setup +5.038 ns, hold        setup +3.384 ns, hold        -          +3.388,
+                    +0.373 ns                    +0.310 ns                               +0.380 ns
+synthesized cells   30,698, 6,899 registers      30,926, 6,927 registers      30,829     31,007
+spare cells         49 clusters, 913 cells       53 clusters, 981 cells       48         53
+full-load power     10.646 mW                    11.335 mW                    10.527 mW  11.550 mW
+partial-load power  5.278 mW, 49.6%              5.454 mW, 48.1%              49.9%      48.1%
+idle power          1.900 mW, 17.8%              1.992 mW, 17.6%              18.3%      17.4%
+static IR drop      0.118% at 1.25 x full load   0.121%                       0.100%     0.129%
+scan                4 chains of 1,744 to 1,745   4 chains of 1,751 to 1,752   the same   the same
+coverage            98.9% of lines, 98.3% of     99.3% of lines, 98.6% of     98.9%      99.2%
+                    branches                     branches
+mutants caught      27 of 30, 18 of 20           26 of 30, 18 of 20           27, 18     26, 18
+DRC and LVS         no marker counted, LVS 26    the same                     the same   the same
+                    of 26
+==================  ===========================  ===========================  =========  =========
+
+The figures come from runs 046 and, for releases 1.4 and 2.0, from runs 039
+and 043.
+
+2.3 Open items
+--------------
+
+The open items are listed below. The first three stand in ``tb/pending``
+with their figures and causes.
+
+==============================  ==========================================================
+Item                            Figure and cause
+==============================  ==========================================================
+idle power ratio                17.8% on release 1.5 and 17.6% on release 2.1, against
+                                15% (runs 046).
+partial-load power ratio        49.6% and 48.1% against 40% (runs 046).
+unknown share                   the grade's partial-load window has nets unknown for
+                                1.0% of its time in the four-state simulation, over the
+                                power check's 1%; not traced.
+``REVISION``                    reads 0x31 as in releases 1.4 and 2.0, because the bench
+                                that checks it is held fixed, so software tells revision
+                                2 only by the part number.
+capture boundary                the release 1.3 case "error event after the last counted
+                                sample" cannot occur at the grade's clocks; the grade's
+                                bench reaches it with ``smp_clk`` at 19.598 ns (Clampa
+                                Verification Plan, section 7.3).
+release sign-offs               the release sign-offs (``--release``) of the two builds
+                                were not run.
+==============================  ==========================================================
+
+3 Release 2.0
 =============
 
-2.1 Changes against release 1.4
+3.1 Changes against release 1.4
 -------------------------------
 
 Release 2.0 changes the core clock and the layout, and keeps the function
@@ -94,7 +178,7 @@ section 9), as follows.
   grades apart.
 - The hand-off views stand in ``build/clampa_150/handoff/``.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures of the grade are listed below with those of release 1.4.
@@ -124,7 +208,7 @@ coverage                        99.2% of lines, 98.6% of branches, 87% and      
 DRC and LVS                     no marker counted, LVS 26 of 26                 the same         runs 043
 ==============================  ==============================================  ===============  ========
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The open items of the grade are listed below. The first four stand in
@@ -152,10 +236,10 @@ routed repair                   the grade's routed repair skips its slew and loa
                                 (runs 042).
 ==============================  ==========================================================
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Changes since 1.3
+4.1 Changes since 1.3
 ---------------------
 
 Release 1.4 changes the function of the sample FIFO's error counts and
@@ -164,7 +248,7 @@ Clampa Implementation Specification, section 10), as follows.
 
 - Every sample word lost to a full FIFO or dropped for parity sets its
   ``IRQ_STATUS`` bit (8 or 9), whether its count is saturated or not. This
-  fixes the defect of section 3.4.
+  fixes the defect of section 4.4.
 - A write of any value to ``PARITY_ERRORS`` (0x0F) clears it in the cycle of
   its decode. A dropped word in that cycle leaves a count of 1 and sets bit
   9. ``FIFO_OVERFLOWS`` stays cleared by reset only, and a write to it is
@@ -202,7 +286,7 @@ The patch is shown on the final layout below.
    the patch touched, over the whole die and in a close-up, drawn by ``make
    metal-picture`` (runs 039).
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The figures of release 1.4 are listed below with those of release 1.3.
@@ -248,7 +332,7 @@ DRC and LVS                     no marker counted (738 inside the pad cells     
                                 noted), LVS 26 of 26
 ==============================  ==============================================  ===============  ========
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The open items are listed below. The two ratios stand in ``tb/pending``
@@ -274,7 +358,7 @@ worst hold                      3 ps below release 1.2 since release 1.3, from c
                                 leaves it as it is.
 ==============================  ==========================================================
 
-3.4 Defect of releases 1.0 to 1.3
+4.4 Defect of releases 1.0 to 1.3
 ---------------------------------
 
 In releases 1.0 to 1.3 the event flags behind ``IRQ_STATUS`` bits 8 and 9
@@ -287,10 +371,10 @@ Software for those parts must poll both counts and must not rely on the
 interrupt once a count nears saturation (Clampa Integration Notes, section
 4.3). Release 1.4 fixes both.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Changes since 1.2
+5.1 Changes since 1.2
 ---------------------
 
 Release 1.3 changes no function. It adds spare cells to the routed layout of
@@ -330,7 +414,7 @@ The 48 clusters are marked on the final layout below.
    The spare-cell clusters of release 1.3 over its final layout, drawn by
    ``make spare-picture`` (runs 034).
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The figures of release 1.3 are listed below with those of release 1.2.
@@ -385,7 +469,7 @@ netlist, pads and macros included, and gives 25 more: 30,831 for release
 1.2's patched RTL and 30,772 for the RTL of release 1.1, in builds whose
 final DEFs equal those of runs 030 and 026.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The open items are listed below. The two ratios stand in ``tb/pending``
@@ -408,7 +492,7 @@ spare flops' power              each spare gate is tied open, so that sign-off f
                                 buffers draw 0.24 mW at full load.
 ==============================  ==========================================================
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 is release 1.1 with one function added, capture triggered by a
@@ -423,7 +507,7 @@ closes in both modes at all three corners. Neither release 1.2 nor release
 check fails on two ratios after four attempts while sign-off passes
 (sections 5.3 and 6.3).
 
-5.1 Changes since 1.1
+6.1 Changes since 1.1
 ---------------------
 
 ``CAPTURE_CONTROL[3]`` (trigger on error, reset 0) triggers the capture when
@@ -448,7 +532,7 @@ Specification, section 8).
 - The ECO has a sign-off configuration of its own, ``clampa_eco``, with the
   same locked limits, a ``[frozen]`` table and its own goals.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The figures of release 1.2 are listed below with those of release 1.1.
@@ -497,7 +581,7 @@ workloads of the Clampa Implementation Specification, section 5.2, on the
 routed netlist with its SPEF. The pads and macros are given in the Clampa
 Integration Notes, section 6.
 
-5.3 Open items
+6.3 Open items
 --------------
 
 The open items are listed below. Each stands in ``tb/pending`` with its
@@ -522,10 +606,10 @@ rerouted nets                   the router moved wires of 78 neighbouring nets b
                                 77 that the ECO stage routed; holding them was not tried.
 ==============================  ==========================================================
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Changes since 1.0
+7.1 Changes since 1.0
 ---------------------
 
 The RTL, the clock gating and the layout scripts changed to lower the power
@@ -551,7 +635,7 @@ at idle and at partial load (runs 025). The changes are listed below.
 The pins, the registers, the reset and test sequences and the timing budgets
 at the pins are unchanged, and so is the testbench with its vectors.
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The figures of release 1.1 are listed below with those of release 1.0.
@@ -594,7 +678,7 @@ workloads of the Clampa Implementation Specification, section 5.2, on the
 routed netlist with its SPEF. The pads and macros are given in the Clampa
 Integration Notes, section 6.
 
-6.3 Open items
+7.3 Open items
 --------------
 
 The open items of release 1.1 are listed below. Each stands in ``tb/pending`` with its
@@ -617,10 +701,10 @@ partial-load power ratio        49.5% against 40% (runs 026), after the same fou
                                 for every sample and the window gate for every ring write.
 ==============================  ==========================================================
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Figures
+8.1 Figures
 -----------
 
 The figures of release 1.0 are listed below, each with the run that made
@@ -659,7 +743,7 @@ workloads of the Clampa Implementation Specification, section 5.2, on the
 routed netlist with its SPEF. The pads and macros are given in the Clampa
 Integration Notes, section 6.
 
-7.2 Open items
+8.2 Open items
 --------------
 
 The open items of release 1.0 are listed below.
@@ -685,7 +769,7 @@ in runs 017. The top routing layer is no longer an open item, because a
 layout measure now holds every signal and clock wire to Metal1 to Metal5
 (runs 020).
 
-8 Equivalence with the RTL
+9 Equivalence with the RTL
 ==========================
 
 Sign-off's ``rtl`` check compares the netlist with the RTL at every output
@@ -750,8 +834,8 @@ runs, two on the release 1.2 netlist (57 s and 55 s) and one on the release
 releases 1.3 and 1.4 it again fails its copy at the fifth frame (runs 034
 and 039). Both targets run after sign-off in ``make signoff``.
 
-9 Rebuild
-=========
+10 Rebuild
+==========
 
 The release is rebuilt from a clean checkout with the command below. The
 tools and their versions are listed in Tools, section 1, and the sign-off
@@ -763,29 +847,26 @@ files.
 
    make signoff
 
-The command empties the build folders and builds release 1.1 on 8 threads
-(``THREADS``) to its GDS and hand-off views, then the release 1.2 ECO in
-``build/clampa_eco/`` and the release 1.3 spare cells in
-``build/clampa_spare/``. ``make rebuild-check``, ``make eco-rebuild-check``
-and ``make spare-rebuild-check`` compare the three with the digests of runs
-028, 032 and 036, and each check's fault test must fail on a changed copy.
-The command then synthesizes release 1.4's patched RTL, proves the patch
-before layout, applies the metal change and builds the final GDS and
-hand-off views in ``build/clampa_metal/``. It runs the spare and layer
-checks, the whole sign-off of ``clampa_metal``, and the layout measures and
-the project's own checks on the final layout. In runs 039 it took
-2 h 22 min, and a clean run of release 1.3's command took 1 h 48 min to 2 h 03
-min (runs 034 and a later clean run of commit 1a62bbf).
-``SIGNOFF_RECORD=--record`` adds the sign-off figures to
+The command empties the build folders of both products and builds them
+side by side: release 1.5 on 8 threads (``PART_THREADS``) in
+``build/clampa_133/`` and release 2.1 on 7 (``GRADE_THREADS``) in
+``build/clampa_150/``, each from its patched sources through synthesis,
+layout, GDS and hand-off views. It runs each product's spare and layer
+checks, its whole sign-off (``clampa_133``, ``clampa_150``), and the layout
+measures and the project's own checks on its final layout. In runs 046 it
+took 1 h 27 min. ``SIGNOFF_RECORD=--record`` adds the sign-off figures to
 ``runs/signoff.csv``. While the power ratios are missed, the workload power
 check fails on both of them, and the command ends with a failure line that
 names the checks.
 
-Each release can also be rebuilt from its own commit. Release 1.3 alone is
-rebuilt and signed off with ``make signoff-spare``, release 1.2 with ``make
-signoff-eco`` and release 1.1 with ``make signoff-frozen``, at this commit or
-at their own commits 6703ba0, 6eb1588 and bcf4cdf, where ``make signoff``
-does the same; their sources are frozen. Release 1.2's ``make signoff`` took
+Releases 1.1 to 1.4 and 2.0 are rebuilt at commit c8dc473, whose ``make
+signoff`` builds release 1.4 with the rebuilds of releases 1.1 to 1.3 and
+their digest checks, and release 2.0, as in runs 043 (2 h 22 min). At later
+commits the RTL carries the fixes of revision 2, so their stages no longer
+reproduce them. There, release 1.3 alone is rebuilt and signed off with
+``make signoff-spare``, release 1.2 with ``make signoff-eco`` and release
+1.1 with ``make signoff-frozen``, as at their own commits 6703ba0, 6eb1588
+and bcf4cdf, where ``make signoff`` does the same. Release 1.2's ``make signoff`` took
 67 to 88 minutes on 8 threads (runs 030 and a later clean run of commit
 c83f7ac) and release 1.1's 75 minutes to 1 h 46 min (runs 026 and a later
 clean run). Release 1.0 is rebuilt with ``make signoff`` at its commit
