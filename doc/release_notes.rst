@@ -142,7 +142,8 @@ idle power ratio                17.8% on release 1.5 and 17.6% on release 2.1, a
 partial-load power ratio        49.6% and 48.1% against 40% (runs 046).
 unknown share                   the grade's partial-load window has nets unknown for
                                 1.0% of its time in the four-state simulation, over the
-                                power check's 1%; not traced.
+                                power check's 1%, on read registers that hold the
+                                macro model's unknown contents (runs 046).
 ``REVISION``                    reads 0x31 as in releases 1.4 and 2.0, because the bench
                                 that checks it is held fixed, so software tells revision
                                 2 only by the part number.

@@ -98,6 +98,19 @@ enable, clock gating and BIST simulations of the final netlists, the
 read-back of the hand-off views and the layer digests with their fault
 tests.
 
+The grade's unknown share was traced afterwards from this run's activity
+file of the partial-load window and the hand-off netlist, by the driver of
+each net that is unknown for part of the window. Besides the macro outputs
+and the buffers on them, which the check does not count, the unknown time
+lies on the 64 read registers of response buffer 0 (unknown for 89.8% of the
+window), 32 nets of the memory access unit's ``torn_data`` (89.8%), the
+SPI slave's response data (74.4%), and the buffers, delay cells and
+read-multiplexer gates that they drive. All of them take their value from
+a macro's read data, whose model starts unknown, so the share comes from
+the simulation's unknown memory contents held in read registers after a
+read, not from logic that toggles unseen. The check still fails, and the
+row stays in ``tb/pending``.
+
 3 After the run
 ===============
 
