@@ -1488,7 +1488,9 @@ adjustments and the capacitance margin of 25%, on 8 threads. The spare
 stage planned 49 clusters with 913 spare cells, and the four chains hold
 1,744 to 1,745 flops, 20 spare flops in each. Both layouts run the routed
 repair whole, whose slew and load pass found one load over its limit on
-the grade's first layout (runs 045).
+the grade's first layout (runs 045). ``make ci-133`` runs the checks of
+section 11.7 on release 1.5, and ``make ci`` runs both products' with the
+project's own checks.
 
 12.3 Tests
 ----------

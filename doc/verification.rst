@@ -710,7 +710,8 @@ target", never as a pass.
 =================
 
 The ECO of release 1.2 (Clampa Implementation Specification, section 8) is
-checked by the steps below, all of which ``make signoff`` runs.
+checked by the steps below, all of which ``make signoff`` ran up to commit
+c8dc473 (section 7.4).
 
 ==============================  ===============================================================
 Check                           What it shows
@@ -745,7 +746,7 @@ the release 1.2 patch, whose every changed term reads a new register.
 
 The spare cells of release 1.3 (Clampa Implementation Specification,
 section 9) are checked by the steps below, all of which ``make signoff``
-runs. The bench of release 1.3 is release 1.2's patched bench with the
+ran up to commit c8dc473. The bench of release 1.3 is release 1.2's patched bench with the
 further capture cases of ``spare/capture_error_cases.patch`` (section 2.2).
 
 =================================  ============================================================
@@ -1057,6 +1058,12 @@ final layout.
 
 7.4 Revision 2
 --------------
+
+From revision 2 on, ``make signoff`` builds releases 1.5 and 2.1 alone, and
+the checks of sections 7 to 7.2 that build releases 1.1 to 1.4 run as
+recorded at commit c8dc473 only. Release 1.5's sources are release 1.4's,
+so its bench runs every case of sections 7 to 7.2, and ``make
+unit-error-count`` and ``make metal-bench-parity`` run on them in CI.
 
 Revision 2 (Clampa Implementation Specification, section 12) is verified
 with the bench of each product unchanged, and with two benches of the
