@@ -1456,17 +1456,15 @@ revision 2 from revision 1.
 The two changes are listed below.
 
 - The soft step ``s`` of Clampa Signal Processing, section 6.1, is a signed
-  13-bit value in the symbol decoder, the core and the chip timing unit.
-  The first chip's compare ``8u >= 11s`` (section 6.2 there) had taken it
-  unsigned, so that with a negative DC gain the first chip was always taken
-  as level 1. The chip timing unit's compare ``2|d| > s`` already treated
-  it as signed and is unchanged.
+  13-bit value in the symbol decoder, the core and the chip timing unit, so
+  the first chip's compare ``8u >= 11s`` (section 6.2 there) holds for a
+  negative DC gain as well.
 - The SRAM wrappers' check ``a_bist_switch`` skips the first edge of the
   wrapper's clock after power-up or a reset. That clock stops while
   ``rst_n`` clears A_BIST_EN, so the first edge after a reset has no
   earlier value to compare with. The reset's own check marks that edge in
-  a variable that only the checks' actions write, and synthesis gives the
-  same netlist with and without the change (runs 045).
+  a variable that only the checks' actions write, so synthesis sees no
+  register for it (runs 045).
 
 Both changes are made in ``rtl/`` itself, under the patches of releases 1.2
 to 1.4 and of the grade, which apply to it unchanged. The sources of

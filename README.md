@@ -29,12 +29,10 @@ layout, with the same floorplan, is drawn in
 ## Releases 1.5 and 2.1
 
 Both releases carry revision 2 of the RTL (Clampa Implementation
-Specification, section 12). It mends the first chip's level rule of Clampa
-Signal Processing, section 6.2, which releases 1.4 and 2.0 applied with the
-soft step taken unsigned, so that with a negative DC gain every first chip
-was taken as level 1. It also mends the SRAM wrappers' A_BIST_EN check,
-which fired at the first macro access after a reset during BIST and which
-synthesis does not see. `REVISION` still reads 0x31, because the bench that
+Specification, section 12). It applies the first chip's level rule of
+Clampa Signal Processing, section 6.2, with a negative DC gain as well, and
+mends the SRAM wrappers' A_BIST_EN check, which synthesis does not see, for
+a reset during BIST. `REVISION` still reads 0x31, because the bench that
 checks it is held fixed, so the part number tells the releases apart.
 
 Release 1.5, the 133 MHz part, is laid out anew with release 1.1's
