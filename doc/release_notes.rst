@@ -15,7 +15,9 @@ negative DC gain (section 2). Release 1.5 is laid out anew on every mask,
 in place of release 1.4's metal-only change of release 1.3's layout, and
 release 2.1 is the grade laid out again. Both are the clean build of
 commit 7f7580b, whose ``make signoff`` ended with SIGNOFF PASS for
-``clampa_133`` and ``clampa_150``, with 29 checks passed each (runs 046).
+``clampa_133`` and ``clampa_150``, with 29 checks passed each (runs 046),
+and the release sign-offs of the same build ended with SIGNOFF PASS and 30
+checks passed each (runs 047).
 Two power ratios of the Clampa Implementation Specification stay missed on
 both, and the grade's partial-load window has nets unknown for 1.0% of its
 time, so neither chip is signed off against its specification (section
@@ -106,7 +108,8 @@ and 2.0.
 ==================  ===========================  ===========================  =========  =========
 Figure              Release 1.5                  Release 2.1                  1.4        2.0
 ==================  ===========================  ===========================  =========  =========
-sign-off            SIGNOFF PASS, 29 checks      SIGNOFF PASS, 29 checks      30         29
+sign-off            SIGNOFF PASS, 29 checks;     SIGNOFF PASS, 29 checks;     30         29
+                    release 30 (runs 047)        release 30 (runs 047)
 setup slack, worst  +0.640 ns                    +0.263 ns                    +0.603 ns  +0.260 ns
 hold slack, worst   +0.125 ns                    +0.113 ns                    +0.127 ns  +0.122 ns
 code port           setup +5.038 ns, hold        setup +3.384 ns, hold        -          +3.388,
@@ -151,8 +154,6 @@ capture boundary                the release 1.3 case "error event after the last
                                 sample" cannot occur at the grade's clocks; the grade's
                                 bench reaches it with ``smp_clk`` at 19.598 ns (Clampa
                                 Verification Plan, section 7.3).
-release sign-offs               the release sign-offs (``--release``) of the two builds
-                                were not run.
 ==============================  ==========================================================
 
 3 Release 2.0

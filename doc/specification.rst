@@ -1511,7 +1511,8 @@ of ``make signoff`` in runs 046, against the targets of sections 1 and
 =======================  ==========================================  ==========================================
 Item                     Release 1.5, 133 MHz                        Release 2.1, 150 MHz
 =======================  ==========================================  ==========================================
-Sign-off                 SIGNOFF PASS, 29 checks (``clampa_133``)    SIGNOFF PASS, 29 checks (``clampa_150``)
+Sign-off                 SIGNOFF PASS, 29 checks (``clampa_133``);   SIGNOFF PASS, 29 checks (``clampa_150``);
+                         release sign-off 30 checks (runs 047)       release sign-off 30 checks (runs 047)
 Timing, func             setup +0.640 / +2.113 / +2.943 ns and       setup +0.263 / +2.299 / +2.896 ns and
                          hold +0.170 / +0.221 / +0.125 ns at slow,   hold +0.389 / +0.217 / +0.113 ns
                          typical and fast

@@ -118,4 +118,4 @@ The commits after 7f7580b add the tests of revision 2 with their make
 targets and change the simulator script of ``tools/`` (a random start and a
 list of errors beside each log, which the checks of this run did not use),
 documents and run records. None of them changes what the run built or
-checked. The release sign-offs of this build were not run.
+checked. The release sign-offs of this build are runs 047.

@@ -72,4 +72,5 @@ No.   Run                             Stage        WNS ns   TNS ns   Hold ns   O
 50    revision 2, first layouts       ECO          +0.263   0.000    +0.112    0          -      -           ``045_revision2_layouts``
 51    clean build 1.5, SIGNOFF PASS   sign-off     +0.640   0.000    +0.125    0          0      1,254,462   ``046_clean_signoff``
 52    clean build 2.1, SIGNOFF PASS   sign-off     +0.263   0.000    +0.113    0          0      1,271,349   ``046_clean_signoff``
+53    release sign-offs of 1.5, 2.1   sign-off     +0.263   0.000    +0.113    -          0      -           ``047_release``
 ====  ==============================  ===========  =======  =======  ========  =========  =====  ==========  =========================

@@ -43,7 +43,8 @@ instead of as a second metal-only change, which was not tried. Release 2.1
 is the grade laid out again
 (section 11 of the same specification). The clean build of commit 7f7580b
 ends **SIGNOFF PASS** for `clampa_133` and for `clampa_150`, with 29 checks
-passed each (runs 046). Each fix has a bench of its own with a fault test
+passed each (runs 046), and their release sign-offs of the same build
+**SIGNOFF PASS** with 30 each (runs 047). Each fix has a bench of its own with a fault test
 (`make unit-datapath`, `make bench-bist-reset`, Clampa Verification Plan,
 section 7.4), and CI runs them.
 
