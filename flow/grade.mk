@@ -73,40 +73,49 @@ grade-%: $(GRADE_DESIGN)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The grade alone, from an empty build folder: its layout and views, its
-# whole sign-off and the project's checks of release 1.4 on its final layout
+# The checks of the grade's own layout that its sign-off runs beside the
+# project's checks of its final layout
 GRADE_CHECKS = grade-rtl-equiv test-grade-rtl-equiv grade-spare-check test-grade-spare-check grade-spare-map \
                grade-layer-digest test-grade-layer-digest
-
-signoff-150:
-	rm -rf $(GRADE_DIR)
-	$(MAKE) --no-print-directory grade-sources
-	$(GRADE_MAKE) gds handoff
-	@failed=""; \
-	  for step in $(GRADE_CHECKS); do $(MAKE) --no-print-directory $$step GRADE_SPARE_DEF=$(GRADE_DIR)/results/6_final.def \
-	    || failed="$$failed $$step"; done; \
-	  signoff run $(GRADE_SIGNOFF_CONFIG) -j $(GRADE_THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_RECORD) \
-	    $(SIGNOFF_RELEASE) || failed="$$failed signoff"; \
-	  for step in $(SIGNOFF_AFTER); do $(GRADE_CHECK_MAKE) $$step || failed="$$failed $$step"; done; \
-	  if [ -n "$$failed" ]; then echo "signoff-150: failed:$$failed"; exit 1; fi
-
-# Slack, clocks and electrical rules of the grade's final layout, between runs
-signoff-150-quick:
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only slack,electrical,constrained,clocks -j $(GRADE_THREADS) \
-	  --out build/signoff-150-quick
-
-# ----------------------------------------------------------------------------
-# Continuous integration
-# ----------------------------------------------------------------------------
 
 # The grade's function checks, its flow through global placement with the
 # checks that CI holds there, its early sign-off and the netlist proof
 GRADE_CI_CHECKS = ci-function check-reports check-floorplan equiv ci-early
 
-ci-grade: $(GRADE_DESIGN)
-	$(GRADE_CHECK_MAKE) place
-	@failed=""; for check in $(GRADE_CI_CHECKS); do $(GRADE_CHECK_MAKE) $$check || failed="$$failed grade-$$check"; \
-	  done; if [ -n "$$failed" ]; then echo "ci-grade: failed:$$failed"; exit 1; fi
+# Sign-off, quick sign-off and CI of a product laid out with spare clusters,
+# for the grade here and for the 133 MHz part (flow/part133.mk). Arguments:
+# the prefix of its variables, the suffix of its sign-off targets, the
+# prefix of its make targets and its CI target. signoff-N builds the product
+# from an empty build folder, its layout and views, its own checks, its
+# whole sign-off and the project's checks on its final layout.
+# signoff-N-quick judges slack, clocks and electrical rules of its final
+# layout between runs.
+define cluster_product
+signoff-$(2):
+	rm -rf $$($(1)_DIR)
+	$$(MAKE) --no-print-directory $(3)-sources
+	$$($(1)_MAKE) gds handoff
+	@failed=""; \
+	  for step in $$($(1)_CHECKS); do $$(MAKE) --no-print-directory $$$$step $(1)_SPARE_DEF=$$($(1)_DIR)/results/6_final.def \
+	    || failed="$$$$failed $$$$step"; done; \
+	  signoff run $$($(1)_SIGNOFF_CONFIG) -j $$($(1)_THREADS) --out $$($(1)_SIGNOFF_OUT) $$(SIGNOFF_RECORD) \
+	    $$(SIGNOFF_RELEASE) || failed="$$$$failed signoff"; \
+	  for step in $$(SIGNOFF_AFTER); do $$($(1)_CHECK_MAKE) $$$$step || failed="$$$$failed $$$$step"; done; \
+	  if [ -n "$$$$failed" ]; then echo "signoff-$(2): failed:$$$$failed"; exit 1; fi
+
+signoff-$(2)-quick:
+	signoff run $$($(1)_SIGNOFF_CONFIG) --only slack,electrical,constrained,clocks -j $$($(1)_THREADS) \
+	  --out build/signoff-$(2)-quick
+
+$(4): $$($(1)_DESIGN)
+	$$($(1)_CHECK_MAKE) place
+	@failed=""; for check in $$($(1)_CI_CHECKS); do $$($(1)_CHECK_MAKE) $$$$check || failed="$$$$failed $(3)-$$$$check"; \
+	  done; if [ -n "$$$$failed" ]; then echo "$(4): failed:$$$$failed"; exit 1; fi
+
+.PHONY: signoff-$(2) signoff-$(2)-quick $(4)
+endef
+
+$(eval $(call cluster_product,GRADE,150,grade,ci-grade))
 
 # ----------------------------------------------------------------------------
 # Census of the release 1.4 layout at the grade's period
@@ -145,7 +154,7 @@ grade-census:
 	$(MAKE) --no-print-directory census CENSUS_LAYOUT=$(GRADE_DIR)/results/6_final.odb \
 	  CENSUS_SIGNOFF=$(GRADE_SIGNOFF_OUT) CENSUS_DIR=$(GRADE_DIR)/census_final
 
-.PHONY: census grade-census grade-sources signoff-150 signoff-150-quick ci-grade
+.PHONY: census grade-census grade-sources
 
 endif
 

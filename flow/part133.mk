@@ -58,41 +58,15 @@ $(PART_SPARE_TARGETS):
 	  $(if $(PART_SPARE_DEF),GRADE_SPARE_DEF=$(PART_SPARE_DEF))
 
 # ----------------------------------------------------------------------------
-# Sign-off
+# Sign-off and continuous integration
 # ----------------------------------------------------------------------------
 
-# The part alone, from an empty build folder: its layout and views, its
-# whole sign-off and the project's checks on its final layout
-signoff-133:
-	rm -rf $(PART_DIR)
-	$(MAKE) --no-print-directory part-sources
-	$(PART_MAKE) gds handoff
-	@failed=""; \
-	  for step in $(PART_SPARE_TARGETS); do $(MAKE) --no-print-directory $$step \
-	    PART_SPARE_DEF=$(PART_DIR)/results/6_final.def || failed="$$failed $$step"; done; \
-	  signoff run $(PART_SIGNOFF_CONFIG) -j $(PART_THREADS) --out $(PART_SIGNOFF_OUT) $(SIGNOFF_RECORD) \
-	    $(SIGNOFF_RELEASE) || failed="$$failed signoff"; \
-	  for step in $(SIGNOFF_AFTER); do $(PART_CHECK_MAKE) $$step || failed="$$failed $$step"; done; \
-	  if [ -n "$$failed" ]; then echo "signoff-133: failed:$$failed"; exit 1; fi
+# The part's own checks in its sign-off, and the grade's CI checks
+PART_CHECKS    = $(PART_SPARE_TARGETS)
+PART_CI_CHECKS = $(GRADE_CI_CHECKS)
 
-# Slack, clocks and electrical rules of the part's final layout, between runs
-signoff-133-quick:
-	signoff run $(PART_SIGNOFF_CONFIG) --only slack,electrical,constrained,clocks -j $(PART_THREADS) \
-	  --out build/signoff-133-quick
+$(eval $(call cluster_product,PART,133,part,ci-133))
 
-# ----------------------------------------------------------------------------
-# Continuous integration
-# ----------------------------------------------------------------------------
-
-# The part's function checks, its flow through placement with the checks
-# that CI holds there, its early sign-off and the placed netlist's proof
-PART_CI_CHECKS = ci-function check-reports check-floorplan equiv ci-early
-
-ci-133: $(PART_DESIGN)
-	$(PART_CHECK_MAKE) place
-	@failed=""; for check in $(PART_CI_CHECKS); do $(PART_CHECK_MAKE) $$check || failed="$$failed part-$$check"; \
-	  done; if [ -n "$$failed" ]; then echo "ci-133: failed:$$failed"; exit 1; fi
-
-.PHONY: part-sources signoff-133 signoff-133-quick ci-133 $(PART_SPARE_TARGETS)
+.PHONY: part-sources $(PART_SPARE_TARGETS)
 
 endif
