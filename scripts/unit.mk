@@ -11,13 +11,13 @@ ifndef ECO_SUBMAKE
 # The datapath units against the model on every case of the bench, among them
 # the cases with a negative filter DC gain, whose files the case script must
 # write again unchanged. The units are the same files in both products.
-DATAPATH_RTL        ?= $(METAL_SRC)/rtl
-DATAPATH_DIR        ?= $(METAL_DIR)/unit/datapath
+DATAPATH_RTL        ?= $(PART_SRC)/rtl
+DATAPATH_DIR        ?= $(PART_DIR)/unit/datapath
 DATAPATH_GAIN_CASES  = negative_gain negative_gain_1 negative_gain_2 negative_gain_3
 DATAPATH_CASES      ?= full_load partial_load idle errors filter_timing $(DATAPATH_GAIN_CASES)
 DATAPATH_UNIT        = python3 scripts/datapath_unit.py --simulator "$(SIM_RUN)"
 
-unit-datapath: $(METAL_DESIGN)
+unit-datapath: $(PART_DESIGN)
 	python3 tests/unit/datapath/make_gain_cases.py --out $(DATAPATH_DIR)/cases --compare tests/cases
 	$(DATAPATH_UNIT) --rtl-dir $(DATAPATH_RTL) --cases $(DATAPATH_CASES) --work $(DATAPATH_DIR)
 
@@ -30,7 +30,7 @@ DATAPATH_BAD_SIGN = s/^\(.*logic\) signed \(\[12:0\] *step_soft,\)$$/\1 \2/
 DATAPATH_BAD_LOG  = $(DATAPATH_DIR)/checks/test-datapath.log
 
 test-unit-datapath: CHECKS_DIR = $(DATAPATH_DIR)/checks
-test-unit-datapath: $(METAL_DESIGN)
+test-unit-datapath: $(PART_DESIGN)
 	rm -rf $(DATAPATH_BAD_RTL)
 	@mkdir -p $(DATAPATH_BAD_RTL)
 	cp $(DATAPATH_RTL)/*.sv $(DATAPATH_BAD_RTL)/
@@ -58,8 +58,8 @@ test-unit-datapath: $(METAL_DESIGN)
 # each product at the clk period of its design description. Every assertion
 # of the RTL counts, except those that fire on the unknown state before the
 # random start's power-on reset.
-BIST_RESET_DESIGNS ?= $(METAL_DESIGN) $(GRADE_DESIGN)
-BIST_RESET_DESIGN  ?= $(METAL_DESIGN)
+BIST_RESET_DESIGNS ?= $(PART_DESIGN) $(GRADE_DESIGN)
+BIST_RESET_DESIGN  ?= $(PART_DESIGN)
 BIST_RESET_DIR      = $(patsubst %/src/design.json,%,$(BIST_RESET_DESIGN))/checks/bist_reset
 BIST_RESET_ARGS     = --models $(CELL_MODELS) --defines $(CELL_DEFINES) --bench tests/chip/bist_reset_tb.sv \
                       --simulator "$(SIM_RUN)"
